@@ -2,10 +2,12 @@
 # check_floorplan.py : placed layout against floorplan and scan targets
 # ============================================================================
 #
-# openroad -python -no_splash -exit tests/check_floorplan.py LEVEL DATABASE [SETTINGS...]
+# openroad -python -no_splash -exit tests/check_floorplan.py [--final] LEVEL DATABASE [SETTINGS...]
 #
 # The flow's settings are read from the Makefile and flow/*.mk. SETTINGS
 # files are read after them and override them, as on make's command line.
+# With --final only the channels between partitions are checked, on the
+# top's routed database.
 
 import glob
 import re
@@ -26,7 +28,9 @@ PARTITION_PLACES = {"u_corr0": ("west", "north", "R0"), "u_corr1": ("east", "nor
                     "u_corr2": ("west", "south", "MX"), "u_corr3": ("east", "south", "R180")}
 TOLERANCE        = 1.0
 
-level, database = sys.argv[1], sys.argv[2]
+final = "--final" in sys.argv[1:]
+arguments = [argument for argument in sys.argv[1:] if argument != "--final"]
+level, database = arguments[0], arguments[1]
 failures = []
 
 
@@ -49,7 +53,7 @@ def read_settings(paths):
     return found
 
 
-settings = read_settings(["Makefile"] + sorted(glob.glob("flow/*.mk")) + sys.argv[3:])
+settings = read_settings(["Makefile"] + sorted(glob.glob("flow/*.mk")) + arguments[2:])
 
 
 def setting(name):
@@ -59,18 +63,20 @@ def setting(name):
     return settings[name]
 
 
-check(float(setting("TARGET_UTILIZATION")) <= MAX_UTILIZATION, "settings/utilization",
-      f"TARGET_UTILIZATION {setting('TARGET_UTILIZATION')} (at most {MAX_UTILIZATION})")
-check(float(setting("ROW_CHANNEL")) <= MAX_ROW_CHANNEL, "settings/row_channel",
-      f"ROW_CHANNEL {setting('ROW_CHANNEL')} um (at most {MAX_ROW_CHANNEL:g})")
-for name in ("MACRO_HALO", "PARTITION_HALO"):
-    check(float(setting(name)) >= MIN_HALO, f"settings/{name.lower()}", f"{name} {setting(name)} um (at least {MIN_HALO:g})")
-check(float(setting("PIN_CHANNEL")) >= MIN_PIN_CHANNEL, "settings/pin_channel",
-      f"PIN_CHANNEL {setting('PIN_CHANNEL')} um (at least {MIN_PIN_CHANNEL:g})")
-check(int(setting("SCAN_MAX_LENGTH")) <= MAX_CHAIN_LENGTH, "settings/chain_length",
-      f"SCAN_MAX_LENGTH {setting('SCAN_MAX_LENGTH')} (at most {MAX_CHAIN_LENGTH})")
-check(setting("GRID_LAYERS").split() == SIGNAL_LAYERS, "settings/signal_layers",
-      f"GRID_LAYERS {setting('GRID_LAYERS')} (exactly {' '.join(SIGNAL_LAYERS)})")
+def flow_settings():
+    check(float(setting("TARGET_UTILIZATION")) <= MAX_UTILIZATION, "settings/utilization",
+          f"TARGET_UTILIZATION {setting('TARGET_UTILIZATION')} (at most {MAX_UTILIZATION})")
+    check(float(setting("ROW_CHANNEL")) <= MAX_ROW_CHANNEL, "settings/row_channel",
+          f"ROW_CHANNEL {setting('ROW_CHANNEL')} um (at most {MAX_ROW_CHANNEL:g})")
+    for name in ("MACRO_HALO", "PARTITION_HALO"):
+        check(float(setting(name)) >= MIN_HALO, f"settings/{name.lower()}", f"{name} {setting(name)} um (at least {MIN_HALO:g})")
+    check(float(setting("PIN_CHANNEL")) >= MIN_PIN_CHANNEL, "settings/pin_channel",
+          f"PIN_CHANNEL {setting('PIN_CHANNEL')} um (at least {MIN_PIN_CHANNEL:g})")
+    check(int(setting("SCAN_MAX_LENGTH")) <= MAX_CHAIN_LENGTH, "settings/chain_length",
+          f"SCAN_MAX_LENGTH {setting('SCAN_MAX_LENGTH')} (at most {MAX_CHAIN_LENGTH})")
+    check(setting("GRID_LAYERS").split() == SIGNAL_LAYERS, "settings/signal_layers",
+          f"GRID_LAYERS {setting('GRID_LAYERS')} (exactly {' '.join(SIGNAL_LAYERS)})")
+
 
 # ----------------------------------------------------------------------------
 # Database
@@ -108,32 +114,36 @@ def of_master(name):
 
 # Every macro carries a halo of the flow's width, and no standard cell lies
 # inside it
-for inst in macros:
-    wanted = float(setting("PARTITION_HALO" if inst.getMaster().getName() == setting("PARTITION") else "MACRO_HALO"))
-    halo = inst.getHalo()
-    sides = [um(halo.xMin()), um(halo.yMin()), um(halo.xMax()), um(halo.yMax())] if halo else [0.0] * 4
-    check(min(sides) >= wanted - 1e-3, f"halo/{inst.getName()}", f"{min(sides):g} um (at least {wanted:g})")
+def keepouts():
+    for inst in macros:
+        wanted = float(setting("PARTITION_HALO" if inst.getMaster().getName() == setting("PARTITION") else "MACRO_HALO"))
+        halo = inst.getHalo()
+        sides = [um(halo.xMin()), um(halo.yMin()), um(halo.xMax()), um(halo.yMax())] if halo else [0.0] * 4
+        check(min(sides) >= wanted - 1e-3, f"halo/{inst.getName()}", f"{min(sides):g} um (at least {wanted:g})")
 
-    box = inst.getBBox()
-    reach = int(round(wanted * dbu)) - 1
-    inside = [cell.getName() for cell in cells if cell.isPlaced()
-              and cell.getBBox().xMax() > box.xMin() - reach and cell.getBBox().xMin() < box.xMax() + reach
-              and cell.getBBox().yMax() > box.yMin() - reach and cell.getBBox().yMin() < box.yMax() + reach]
-    check(not inside, f"keepout/{inst.getName()}", f"{len(inside)} cells inside the halo {' '.join(inside[:3])}")
+        box = inst.getBBox()
+        reach = int(round(wanted * dbu)) - 1
+        inside = [cell.getName() for cell in cells if cell.isPlaced()
+                  and cell.getBBox().xMax() > box.xMin() - reach and cell.getBBox().xMin() < box.xMax() + reach
+                  and cell.getBBox().yMax() > box.yMin() - reach and cell.getBBox().yMin() < box.yMax() + reach]
+        check(not inside, f"keepout/{inst.getName()}", f"{len(inside)} cells inside the halo {' '.join(inside[:3])}")
+
 
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 # Signal wires are judged on the routed layout by sign-off. Here the layer
 # limit that routing will take, where the database holds one, and the pins.
-top_signal = tech.getDB().getTech().findLayer(SIGNAL_LAYERS[-1]).getRoutingLevel()
-highest = block.getMaxRoutingLayer()
-check(highest <= top_signal, "layers/routing",
-      f"highest signal layer level {'not set yet' if highest < 0 else highest} (at most {top_signal}, {SIGNAL_LAYERS[-1]})")
+def routing_layers():
+    top_signal = tech.getDB().getTech().findLayer(SIGNAL_LAYERS[-1]).getRoutingLevel()
+    highest = block.getMaxRoutingLayer()
+    check(highest <= top_signal, "layers/routing",
+          f"highest signal layer level {'not set yet' if highest < 0 else highest} (at most {top_signal}, {SIGNAL_LAYERS[-1]})")
 
-high_pins = [bterm.getName() for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")
-             for pin in bterm.getBPins() for box in pin.getBoxes() if box.getTechLayer().getName() not in SIGNAL_LAYERS]
-check(not high_pins, "layers/pins", f"{len(high_pins)} signal pins off {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]} {' '.join(high_pins[:3])}")
+    high_pins = [bterm.getName() for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")
+                 for pin in bterm.getBPins() for box in pin.getBoxes() if box.getTechLayer().getName() not in SIGNAL_LAYERS]
+    check(not high_pins, "layers/pins", f"{len(high_pins)} signal pins off {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]} {' '.join(high_pins[:3])}")
+
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -192,6 +202,23 @@ def partition():
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
+def channels(partitions):
+    for west, east in (("u_corr0", "u_corr1"), ("u_corr2", "u_corr3")):
+        if west in partitions and east in partitions:
+            channel = um(partitions[east].getBBox().xMin() - partitions[west].getBBox().xMax())
+            check(0 < channel <= MAX_ROW_CHANNEL, f"channel/{west}-{east}", f"{channel:.2f} um (at most {MAX_ROW_CHANNEL:g})")
+        else:
+            check(False, f"channel/{west}-{east}", "partition missing")
+
+
+# Partitions are fixed from the floorplan on, but the routed database is the
+# one handed off, so the channels are read there again.
+def final_channels():
+    if block.getName() == setting("PARTITION"):
+        sys.exit(f"check_floorplan: --final checks the top, and {database} holds the partition")
+    channels({inst.getName(): inst for inst in of_master(setting("PARTITION"))})
+
+
 def top():
     die_x = um(die.xMin() + die.xMax()) / 2
     die_y = um(die.yMin() + die.yMax()) / 2
@@ -206,10 +233,7 @@ def top():
         placed = ("west" if x < die_x else "east", "north" if y > die_y else "south")
         check(placed == (side, row), f"place/{name}", f"{placed[1]}-{placed[0]} ({row}-{side})")
         check(partitions[name].getOrient() == orientation, f"orient/{name}", f"{partitions[name].getOrient()} ({orientation})")
-    for west, east in (("u_corr0", "u_corr1"), ("u_corr2", "u_corr3")):
-        if west in partitions and east in partitions:
-            channel = um(partitions[east].getBBox().xMin() - partitions[west].getBBox().xMax())
-            check(0 < channel <= MAX_ROW_CHANNEL, f"channel/{west}-{east}", f"{channel:.2f} um (at most {MAX_ROW_CHANNEL:g})")
+    channels(partitions)
 
     # SRAMs of the spine: a shared pin channel between each back-to-back pair
     def facing(pair, item):
@@ -331,11 +355,20 @@ def scan_chains():
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
-if setting(f"{level}_KIND") == "partition" or level == setting("PARTITION"):
+if final:
+    final_channels()
+elif setting(f"{level}_KIND") == "partition" or level == setting("PARTITION"):
+    flow_settings()
+    keepouts()
+    routing_layers()
     partition()
+    scan_chains()
 else:
+    flow_settings()
+    keepouts()
+    routing_layers()
     top()
-scan_chains()
+    scan_chains()
 
 if failures:
     print(f"check_floorplan: {level} FAILED {len(failures)} items")

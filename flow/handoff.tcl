@@ -1,0 +1,80 @@
+# ============================================================================
+# handoff.tcl : netlist, abstract and parasitics of a level
+# ============================================================================
+
+read_db $::env(INPUT)
+set name   [[ord::get_db_block] getName]
+set output $::env(OUTPUT_DIR)/$name
+
+# ----------------------------------------------------------------------------
+# Netlist and abstract
+# ----------------------------------------------------------------------------
+write_verilog -remove_cells $::env(FILL_CELLS) $output.v.tmp
+file rename -force $output.v.tmp $output.v
+
+write_abstract_lef -bloat_occupied_layers $output.lef.tmp
+file rename -force $output.lef.tmp $output.lef
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The cut resistances are those of sign-off's extraction
+source flow/extract.tcl
+dict for {layer ohms} $::cut_resistance {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
+# A placed level has no wires yet, so it gets the placement estimate, which
+# serves only for trial runs before routing.
+set nominal $output.nominal.spef.tmp
+if {$::env(PARASITICS) eq "extract"} {
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      incr routed
+    }
+  }
+  if {!$routed} {
+    error "$name has no routed nets to extract"
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $nominal
+} elseif {$::env(PARASITICS) eq "placement"} {
+  foreach lib $::env(LIBERTY) {
+    read_liberty $lib
+  }
+  source $::env(RC_SETTINGS)
+  estimate_parasitics -placement -spef_file $nominal
+} else {
+  error "PARASITICS is $::env(PARASITICS), neither extract nor placement"
+}
+if {![file exists $nominal] || [file size $nominal] == 0} {
+  error "no parasitics written for $name"
+}
+
+# The platform ships nominal extraction rules only. As in sign-off, the slow
+# and fast corners scale every capacitance by 1.12 and 0.88 through the
+# C_UNIT line, and resistance stays nominal.
+foreach {corner factor} {slow 1.12 typ 1.0 fast 0.88} {
+  set source [open $nominal]
+  set target [open $output.$corner.spef.tmp w]
+  set scaled 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+      puts $target [format "*C_UNIT %g %s" [expr {$value * $factor}] $unit]
+      set scaled 1
+      break
+    }
+    puts $target $line
+  }
+  fcopy $source $target
+  close $source
+  close $target
+  if {!$scaled} {
+    error "no C_UNIT line in the parasitics of $name"
+  }
+  file rename -force $output.$corner.spef.tmp ${output}_$corner.spef
+}
+file delete $nominal

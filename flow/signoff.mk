@@ -1,0 +1,149 @@
+# ============================================================================
+# signoff.mk : own checks, hand-off views and the whole sign-off
+# ============================================================================
+
+OWN          := $(BUILD)/own
+HANDOFF      := $(BUILD)/handoff
+SIGNOFF_OUT  := $(BUILD)/so
+SIGNOFF_JOBS ?= 6
+
+PARTITION_INSTANCES := u_corr0 u_corr1 u_corr2 u_corr3
+
+# The routed layouts of each level. The top may be routed in another build
+# folder: make own-checks tracker_FINAL_DIR=build/topwork/tracker
+correlator_FINAL_DIR ?= $(BUILD)/correlator
+tracker_FINAL_DIR    ?= $(BUILD)/tracker
+
+# Layouts and views are named by absolute path, which no stage rule of the
+# flow matches, so that the checks read them as they are and never rerun a
+# layout stage.
+final_of = $(abspath $($(1)_FINAL_DIR))/final
+
+# Static drop of each level, from its sign-off run
+correlator_IR_RESULT ?= $(SIGNOFF_OUT)/correlator/ir
+tracker_IR_RESULT    ?= $(SIGNOFF_OUT)/tracker/ir
+
+# Routed layouts are extracted. The placement estimate serves trial runs on
+# a level that is not routed yet: tracker_PARASITICS=placement
+correlator_PARASITICS ?= extract
+tracker_PARASITICS    ?= extract
+
+# $(1) level, $(2) corner
+level_liberty = $(CELL_LIB_$(2)) $(SRAM_LIB_$(2)) \
+  $(if $(filter top,$($(1)_KIND)),$(VIEWS)/$(PARTITION)_$(2).lib)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# $(1) level
+define handoff_level
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).lef $(foreach corner,slow typ fast,$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: \
+    $(call final_of,$(1)).odb flow/handoff.tcl flow/extract.tcl
+	@mkdir -p $(HANDOFF)/$(1)/logs
+	@echo "== $(1) handoff netlist, abstract, parasitics"
+	@INPUT=$(call final_of,$(1)).odb OUTPUT_DIR=$(HANDOFF)/$(1) PARASITICS=$($(1)_PARASITICS) \
+	  RCX_RULES=$(RCX_RULES) RC_SETTINGS=$(RC_SETTINGS) LIBERTY="$(call level_liberty,$(1),slow)" \
+	  FILL_CELLS="$(FILL_CELLS)" \
+	  $(OPENROAD) flow/handoff.tcl > $(HANDOFF)/$(1)/logs/handoff.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/$(1)/logs/handoff.log; exit 1; }
+
+$(HANDOFF)/$(1)/$(1).gds: $(call final_of,$(1)).gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(foreach mode,func shift,$(foreach corner,slow typ fast,
+$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc: $(call final_of,$(1)).odb $(HANDOFF)/$(1)/$(1)_$(corner).spef \
+    constraints/$(1)_$(mode).sdc constraints/grade_change.tcl flow/handoff_sdc.tcl
+	@echo "== $(1) handoff constraints $(mode) $(corner)"
+	@$(call session,$(1),$(corner)) LIBERTY="$(call level_liberty,$(1),$(corner))" \
+	  SDC_FILE=constraints/$(1)_$(mode).sdc SIGNOFF_MODE=$(mode) \
+	  INPUT=$(call final_of,$(1)).odb SPEF=$(HANDOFF)/$(1)/$(1)_$(corner).spef \
+	  OUTPUT=$$@ $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF)/$(1)/logs/sdc_$(mode)_$(corner).log 2>&1 \
+	  || { tail -20 $(HANDOFF)/$(1)/logs/sdc_$(mode)_$(corner).log; exit 1; }
+))
+
+.PHONY: handoff-$(1)
+handoff-$(1): $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).gds \
+  $(foreach corner,slow typ fast,$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+  $(foreach mode,func shift,$(foreach corner,slow typ fast,$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc))
+endef
+
+$(foreach name,correlator tracker,$(eval $(call handoff_level,$(name))))
+
+# The partition's timing views are the ones the top was built on
+$(HANDOFF)/$(PARTITION)/$(PARTITION)_%.lib: $(abspath $(VIEWS))/$(PARTITION)_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff-$(PARTITION): $(foreach corner,slow typ fast,$(HANDOFF)/$(PARTITION)/$(PARTITION)_$(corner).lib)
+
+.PHONY: handoff
+handoff: handoff-correlator handoff-tracker
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# The last line of a log that says something, without a verdict word that
+# the summary gives anyway
+last_line = { grep -v '^swig/python' $(1) | tail -n1 | sed -E 's/^(PASS|FAIL) [a-z_ ]+: //'; }
+
+# $(1) file
+need = { test -s $(1) || { echo "missing $(1)"; false; }; }
+
+# $(1) check, $(2) command. A check that can't run fails like one that misses.
+own_check = if { $(2); } > $(OWN)/logs/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+  printf '%-5s %-12s %s\n' $$verdict $(1) "$$($(call last_line,$(OWN)/logs/$(1).log))" >> $(OWN)/summary.txt
+
+.PHONY: own-checks
+own-checks:
+	@mkdir -p $(OWN)/logs
+	@rm -f $(OWN)/summary.txt
+	@echo "== own checks"
+	@$(call own_check,flat_timing,\
+	  $(call need,$(call final_of,correlator).odb) && $(call need,$(call final_of,tracker).odb) && \
+	  $(MAKE) --no-print-directory $(foreach name,correlator tracker,$(HANDOFF)/$(name)/$(name).v \
+	    $(foreach corner,slow fast,$(HANDOFF)/$(name)/$(name)_$(corner).spef)) && \
+	  LIBERTY_slow="$(CELL_LIB_slow) $(SRAM_LIB_slow)" LIBERTY_fast="$(CELL_LIB_fast) $(SRAM_LIB_fast)" \
+	  CORNER_slow=$(CORNER_slow) CORNER_fast=$(CORNER_fast) PARTITION_INSTANCES="$(PARTITION_INSTANCES)" \
+	  bash tests/flat/run.sh $(OWN)/flat $(HANDOFF)/tracker/tracker $(HANDOFF)/$(PARTITION)/$(PARTITION))
+	@$(call own_check,ir_sum,\
+	  python3 tests/ir_sum.py --partition $(correlator_IR_RESULT) --top $(tracker_IR_RESULT) \
+	    --instances $(PARTITION_INSTANCES) --supply $(SUPPLY_VOLTAGE) --limit-pct 2.0 --report $(OWN)/ir_sum.txt)
+	@$(call own_check,channels,\
+	  $(OPENROAD_PYTHON) tests/check_floorplan.py --final tracker $(call final_of,tracker).odb)
+	@cat $(OWN)/summary.txt
+	@! grep -q '^FAIL' $(OWN)/summary.txt
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+
+# Every step runs to its verdict, whatever the earlier ones gave, and the
+# target fails at the end if any step failed. A sign-off run passes only on
+# SIGNOFF PASS, because OPEN also exits with 0.
+signoff_step = if { $(2); } > $(SIGNOFF_OUT)/logs/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+  printf '%-5s %-18s %s\n' $$verdict $(1) "$$($(call last_line,$(SIGNOFF_OUT)/logs/$(1).log))" >> $(SIGNOFF_OUT)/summary.txt; \
+  tail -n1 $(SIGNOFF_OUT)/summary.txt
+
+# $(1) level
+signoff_run = signoff run signoff/$(1).toml --record --out $(SIGNOFF_OUT)/$(1) -j $(SIGNOFF_JOBS) && \
+  tail -n1 $(SIGNOFF_OUT)/logs/signoff-$(1).log | grep -q '^SIGNOFF PASS'
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)/logs
+	@rm -f $(SIGNOFF_OUT)/summary.txt
+	@$(call signoff_step,layout-correlator,$(MAKE) --no-print-directory correlator correlator-gds)
+	@$(call signoff_step,layout-tracker,$(MAKE) --no-print-directory tracker tracker-gds)
+	@$(call signoff_step,signoff-correlator,$(call signoff_run,correlator))
+	@$(call signoff_step,signoff-tracker,$(call signoff_run,tracker))
+	@$(call signoff_step,clock-correlator,$(MAKE) --no-print-directory correlator-check-clock)
+	@$(call signoff_step,clock-tracker,$(MAKE) --no-print-directory tracker-check-clock)
+	@$(call signoff_step,scan-flush,$(MAKE) --no-print-directory scan-flush)
+	@$(call signoff_step,own-checks,$(MAKE) --no-print-directory own-checks)
+	@$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
+	@echo "== sign-off steps"
+	@cat $(SIGNOFF_OUT)/summary.txt
+	@! grep -q '^FAIL' $(SIGNOFF_OUT)/summary.txt

@@ -1,0 +1,126 @@
+===================================================
+Own checks: flat timing, summed drop and channels
+===================================================
+
+1. Checks
+=========
+
+The tracker is signed off level by level, and the top is timed on the partition's timing model.
+Three targets of the specification lie between the levels, where sign-off does not measure them.
+``make own-checks`` runs the three scripts below on the routed layouts and writes one line for each
+to ``build/own/summary.txt``. It fails when any check misses its limit or cannot run (a missing
+file, a tool error, an unread report or a time-out of 25 minutes).
+
+=============  ======================================  ====================================================  ===========
+Check          Script                                  Measured                                              Limit
+=============  ======================================  ====================================================  ===========
+flat_timing    ``tests/flat/run.sh``                   setup and hold of the top with ``u_corr0`` to         0 ns
+               (``flat_timing.tcl`` in ``sta``)        ``u_corr3`` as one netlist, func and shift modes,
+                                                       slow and fast corners
+ir_sum         ``tests/ir_sum.py``                     worst static drop of the partition plus the top's     2% of 1.2 V
+                                                       drop at the partitions' supply pins, per rail         (24 mV)
+channels       ``tests/check_floorplan.py --final``    plain channel between the two partitions of each      40 um
+                                                       row, on the top's routed database
+=============  ======================================  ====================================================  ===========
+
+Flat timing reads the final netlists and the extracted parasitics that ``make handoff`` writes
+from each level's routed database. The partition netlist is linked under each instance, and its
+parasitics are read there with ``read_spef -path``. No timing model of the partition is loaded.
+Extraction uses sign-off's cut resistances (Cont 22, Via1 to Via4 20, TopVia1 4 and TopVia2
+2.2 ohm) and the nominal rules, and the slow and fast parasitics carry ``C_UNIT`` 1.12 and
+0.88 pF. On the partition these files are equal to sign-off's own, byte for byte apart from the
+date line. Each session loads one corner, reads the top's SDC of one mode with the sign-off
+mode, corner and role variables, and propagates the clocks. Beside each result,
+``MODE_CORNER_derates.txt`` holds the derates in effect as the timer writes them back.
+
+The summed drop takes the partition's figure from its sign-off ``ir/`` folder (or the flow's
+``build/correlator/ir.txt``) and the top's figure from the voltage at the ``VDD`` and ``VSS`` pins
+of the four instances in the top's sign-off ``ir/`` folder. A report that holds only the worst
+drop of the whole top is refused, because that figure lies elsewhere on the die. The analysis
+gives one voltage for each supply pin of an instance.
+
+2. Bad inputs
+=============
+
+Each check was run on a bad input and failed, as the following table shows.
+
+===========  ===============================================================  ================================================
+Check        Input                                                            Result
+===========  ===============================================================  ================================================
+flat_timing  ``tests/cases/flat_wrong_partition.v`` as the partition netlist  FAIL, ``linked as black boxes ... correlator``
+flat_timing  ``make own-checks`` with no routed top                           FAIL, ``missing .../build/tracker/final.odb``
+ir_sum       ``tests/cases/ir_sum_over/``                                     FAIL, VDD 13.00 + 11.50 = 24.50 mV of 24.00
+ir_sum       the flow's ``build/tracker/ir.txt`` as the top's report          FAIL, holds the worst drop of the whole top only
+channels     ``tests/cases/channel_wide.py`` (``u_corr1`` 20 um east)         FAIL, ``channel/u_corr0-u_corr1 59.84 um``
+===========  ===============================================================  ================================================
+
+3. Runs on the present layouts
+==============================
+
+The partition is the routed layout of run R1 (``build/correlator/final.odb``, SHA-256
+``b3fb81631a95...``). The top is not routed. It was taken at its clock-tree stage
+(``build/tracker/cts.odb``, SHA-256 ``5db99f034338...``, the tree of run T1) with the placement
+estimate of its wires, by ``make own-checks`` with ``tracker_FINAL_DIR`` on that database and
+``tracker_PARASITICS=placement``. The top's figures are therefore estimates, and none of them is
+a verdict on the design.
+
+The flat timing gave the following slack.
+
+=====  ======  ==============  ==========  =============  =========
+Mode   Corner  Setup WNS (ns)  Setup ends  Hold WNS (ns)  Hold ends
+=====  ======  ==============  ==========  =============  =========
+func   slow    -0.293          169         +0.051         0
+func   fast    +1.995          0           -0.073         6
+shift  slow    +14.143         0           -2.615         48
+shift  fast    +17.636         0           -1.285         54
+=====  ======  ==============  ==========  =============  =========
+
+* Setup at the slow corner misses on the lanes' 34-bit accumulate inside every partition
+  (``u_corr1/g_lane[4].u_lane.corr_total[33]``), 64 ps worse than the partition's own sign-off
+  (-0.229 ns). The worst path across a boundary is ``scan_in[0]`` to
+  ``u_corr0/g_lane[4].u_lane.energy_total[33]`` at -0.099 ns, whose input budget counts from the
+  mean arrival over all registers of both levels.
+* Hold at the fast corner misses across the boundary, from the top's tile loader
+  (``ld_address[11]``) into ``u_corr1/u_tile_control.write_address[3]`` by 73 ps. The partition's
+  timing model does not show it.
+* Hold in shift mode misses inside the top, from the ring clock's registers to the core clock's
+  (``u_ring_target.u_req_sync.meta`` by 2.615 ns), since both shift clocks are timed together.
+
+The derates in effect at the slow corner were ``-early 0.95``, ``-cell_delay -late 1.1235``
+and ``-net_delay -late 1.05``, and at the fast corner ``-early 0.95`` and ``-late 1.05``.
+
+For the summed drop, ``tests/ir_sum.py`` read the partition's sign-off ``ir/`` folder of R1 and
+the pin voltages of a vectorless analysis (0.1 activity) of the placed top, made as in the
+flow's ``ir`` stage with the flow's partition power and the voltage files written out. The
+result is given below.
+
+====  =========  ===============  =======  ======
+Rail  Partition  Top at the pins  Sum      Share
+====  =========  ===============  =======  ======
+VDD   1.34 mV    0.43 mV          1.77 mV  0.148%
+VSS   1.28 mV    0.51 mV          1.79 mV  0.149%
+====  =========  ===============  =======  ======
+
+The channels of the clock-tree database are 39.84 um in both rows, within 40 um.
+
+``make own-checks`` with its defaults, which name the routed top and both sign-off runs under
+``build/so/``, ends with three FAIL lines, because none of those exists yet.
+
+4. Targets judged by sign-off
+=============================
+
+TopMetal2 spacing (the kit's TM2.bR, 5 um between lines wider than 5 um that run side by side
+for over 50 um) is part of the kit's main deck, which sign-off's drc check runs with the
+recommended rules over the whole GDS, supply straps and rings included, and allows no marker.
+The log of R1's run shows ``Executing rule TM2.bR``. The partition has no TopMetal2, and the
+top's grid keeps its 8 um straps 6 um apart. No own script repeats the rule.
+
+The partition's utilization is sign-off's figure ``utilisation_pct`` on the final layout
+(51.46% in R1), judged by a goal of 51% to 53% in the partition's configuration.
+
+5. Not run
+==========
+
+Nothing has run on a routed top: flat timing on its final netlist and extraction, the summed
+drop from its sign-off run, the channels on its ``final.odb`` and its hand-off views. The
+partition's hand-off views were written in ``build/handoff/correlator/``.
