@@ -18,6 +18,7 @@ include flow/place.mk
 include flow/cts.mk
 include flow/route.mk
 include flow/final.mk
+include flow/eco.mk
 
 OPENROAD        := openroad -no_init -no_splash -exit
 OPENROAD_PYTHON := openroad -python -no_splash -exit
@@ -51,6 +52,21 @@ tracker_LIBERTY_slow := $(CELL_LIB_slow) $(SRAM_LIB_slow) $(VIEWS)/$(PARTITION)_
 tracker_LIBERTY_typ  := $(CELL_LIB_typ) $(SRAM_LIB_typ) $(VIEWS)/$(PARTITION)_typ.lib
 tracker_VIEWS        := $(VIEWS)/$(PARTITION).lef $(VIEWS)/$(PARTITION)_slow.lib
 tracker_IR_INPUTS    := $(BUILD)/$(PARTITION)/ir.txt $(VIEWS)/$(PARTITION)_typ.lib
+
+# The top's node-table column and east pins are set after the shared
+# floorplan, so that the partition's floorplan stage keeps its inputs
+tracker_FLOORPLAN_FILES := flow/top_floorplan.py
+tracker_FLOORPLAN_AFTER  = $() && $(call session,tracker,slow) OUTPUT=$(BUILD)/tracker/floorplan.odb \
+  REPORT=$(BUILD)/tracker/floorplan.txt $(OPENROAD_PYTHON) flow/top_floorplan.py
+tracker_CTS_FILES       := flow/top_clock.tcl
+tracker_GRT_FILES       := flow/top_antennas.tcl flow/top_route_repair.tcl
+
+# The partition's abstract has no ORIGIN, and KLayout's DEF reader then
+# places its mirrored copies one outline off, so the GDS is streamed with a
+# copy that states it
+tracker_GDS_LEFS   = $(SRAM_LEF) $(BUILD)/tracker/$(PARTITION)_origin.lef
+tracker_GDS_BEFORE = sed 's/^  FOREIGN $(PARTITION) /  ORIGIN 0 0 ;\n&/' $(VIEWS)/$(PARTITION).lef \
+  > $(BUILD)/tracker/$(PARTITION)_origin.lef && $()
 
 ROLE_slow := slow
 ROLE_typ  := typical
@@ -96,15 +112,15 @@ define level
 $(call stage,$(1),synth,$(BUILD)/$(1)/synth.v,\
   $(RTL_FILES) flow/synth.tcl flow/synth_report.py flow/synth.mk,\
   DESIGN_NAME=$(1) OUTPUT_DIR=$(BUILD)/$(1) CELL_LIB=$(CELL_LIB_slow) MACRO_LIBS="$(SRAM_LIB_slow)" \
-  BLACKBOXES="$($(1)_BLACKBOXES)" SYNTH_ARGS="$($(1)_SYNTH_ARGS)" RTL_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+  BLACKBOXES="$($(1)_BLACKBOXES)" SYNTH_ARGS="$($(1)_SYNTH_ARGS)" PREFIX_ADDER_WIDTH=$($(1)_PREFIX_ADDER_WIDTH) KEEP_REGISTERS="$($(1)_KEEP_REGISTERS)" RTL_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
   CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) ABC_DRIVER_CELL=$(ABC_DRIVER_CELL) ABC_LOAD_FF=$(ABC_LOAD_FF) \
   $(YOSYS) -l $(BUILD)/$(1)/logs/synth.yosys.log -c flow/synth.tcl && \
   python3 flow/synth_report.py $(1) $(BUILD)/$(1)/synth_stat.json $(BUILD)/$(1)/synth_stat.txt)
 
 $(call stage,$(1),floorplan,$(BUILD)/$(1)/floorplan.odb,\
-  $(BUILD)/$(1)/synth.v $($(1)_VIEWS) flow/floorplan.py flow/floorplan.mk flow/scan.mk,\
+  $(BUILD)/$(1)/synth.v $($(1)_VIEWS) flow/floorplan.py flow/floorplan.mk flow/scan.mk $($(1)_FLOORPLAN_FILES),\
   $(call session,$(1),slow) NETLIST=$(BUILD)/$(1)/synth.v OUTPUT=$(BUILD)/$(1)/floorplan.odb \
-  REPORT=$(BUILD)/$(1)/floorplan.txt $(OPENROAD_PYTHON) flow/floorplan.py)
+  REPORT=$(BUILD)/$(1)/floorplan.txt $(OPENROAD_PYTHON) flow/floorplan.py$($(1)_FLOORPLAN_AFTER))
 
 $(call stage,$(1),scan,$(BUILD)/$(1)/scan.odb,\
   $(BUILD)/$(1)/floorplan.odb flow/scan_replace.tcl flow/scan.mk,\
@@ -155,13 +171,13 @@ corners = $(call session,$(1),slow) LIBERTY= \
 define routed
 $(call stage,$(1),cts,$(BUILD)/$(1)/cts.odb,\
   $(BUILD)/$(1)/place.odb $($(1)_SDC) $(filter $(BUILD)/%,$($(1)_LIBERTY_fast)) constraints/clock_rules.tcl \
-  flow/cts.tcl flow/corners.tcl flow/cts.mk flow/place.mk,\
+  flow/cts.tcl flow/clock_fanout.tcl flow/corners.tcl flow/cts.mk flow/place.mk $($(1)_CTS_FILES),\
   $(call corners,$(1)) INPUT=$(BUILD)/$(1)/place.odb OUTPUT=$(BUILD)/$(1)/cts.odb \
   REPORT_DIR=$(BUILD)/$(1) MAX_UTILIZATION=$($(1)_MAX_UTILIZATION) \
   $(OPENROAD) flow/cts.tcl)
 
 $(call stage,$(1),grt,$(BUILD)/$(1)/grt.odb,\
-  $(BUILD)/$(1)/cts.odb $($(1)_SDC) flow/global_route.tcl flow/corners.tcl flow/route.mk,\
+  $(BUILD)/$(1)/cts.odb $($(1)_SDC) flow/global_route.tcl flow/corners.tcl flow/route.mk $($(1)_GRT_FILES),\
   $(call corners,$(1)) INPUT=$(BUILD)/$(1)/cts.odb OUTPUT=$(BUILD)/$(1)/grt.odb \
   REPORT_DIR=$(BUILD)/$(1) MAX_UTILIZATION=$($(1)_MAX_UTILIZATION) \
   $(OPENROAD) flow/global_route.tcl)
@@ -171,23 +187,30 @@ $(call stage,$(1),drt,$(BUILD)/$(1)/route.odb,\
   $(call session,$(1),slow) INPUT=$(BUILD)/$(1)/grt.odb OUTPUT=$(BUILD)/$(1)/route.odb \
   REPORT_DIR=$(BUILD)/$(1) $(OPENROAD) flow/detail_route.tcl)
 
-$(call stage,$(1),final,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.spef,\
-  $(BUILD)/$(1)/route.odb $($(1)_SDC) flow/final.tcl flow/corners.tcl flow/final.mk,\
-  $(call corners,$(1)) INPUT=$(BUILD)/$(1)/route.odb OUTPUT=$(BUILD)/$(1)/final.odb \
+$(call stage,$(1),eco,$(BUILD)/$(1)/eco.odb,\
+  $(BUILD)/$(1)/route.odb $($(1)_SDC) $(filter $(BUILD)/%,$($(1)_LIBERTY_fast)) \
+  flow/eco_rounds.sh flow/eco.tcl flow/rcx.tcl flow/extract.tcl flow/corners.tcl flow/route.mk flow/cts.mk flow/final.mk flow/eco.mk,\
+  $(call corners,$(1)) INPUT=$(BUILD)/$(1)/route.odb OUTPUT=$(BUILD)/$(1)/eco.odb \
+  REPORT_DIR=$(BUILD)/$(1) MAX_UTILIZATION=$($(1)_MAX_UTILIZATION) OPENROAD="$(OPENROAD)" bash flow/eco_rounds.sh)
+
+$(call stage,$(1),final,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.spef \
+  $(BUILD)/$(1)/final_slow.spef $(BUILD)/$(1)/final_fast.spef,\
+  $(BUILD)/$(1)/eco.odb $($(1)_SDC) flow/final.tcl flow/extract.tcl flow/corners.tcl flow/final.mk,\
+  $(call corners,$(1)) INPUT=$(BUILD)/$(1)/eco.odb OUTPUT=$(BUILD)/$(1)/final.odb \
   REPORT_DIR=$(BUILD)/$(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl)
 
 $(call stage,$(1),gds,$(BUILD)/$(1)/final.gds,\
   $(BUILD)/$(1)/final.def $($(1)_GDS) flow/gds.py flow/final.mk,\
-  klayout -b -rd design=$(1) -rd def_path=$(BUILD)/$(1)/final.def -rd output=$(BUILD)/$(1)/final.gds \
-  -rd lefs="$(TECH_LEF) $(CELL_LEF) $($(1)_MACRO_LEFS)" -rd gds="$(KIT_GDS) $($(1)_GDS)" \
+  $($(1)_GDS_BEFORE)klayout -b -rd design=$(1) -rd def_path=$(BUILD)/$(1)/final.def -rd output=$(BUILD)/$(1)/final.gds \
+  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(or $($(1)_GDS_LEFS),$($(1)_MACRO_LEFS))" -rd gds="$(KIT_GDS) $($(1)_GDS)" \
   -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r flow/gds.py)
 
 .PHONY: $(1)-check-clock
-$(1)-check-clock: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef
+$(1)-check-clock: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_slow.spef $(BUILD)/$(1)/final_fast.spef
 	@rm -f $(BUILD)/$(1)/check_clock.txt $(BUILD)/$(1)/logs/check_clock.log
 	@$$(foreach mode,func shift,$$(foreach corner,slow fast,\
 	  $$(call session,$(1),$$(corner)) SDC_FILE=constraints/$(1)_$$(mode).sdc SIGNOFF_MODE=$$(mode) \
-	  INPUT=$(BUILD)/$(1)/final.odb SPEF=$(BUILD)/$(1)/final.spef CORNER=$$(corner) \
+	  INPUT=$(BUILD)/$(1)/final.odb SPEF=$(BUILD)/$(1)/final_$$(corner).spef CORNER=$$(corner) \
 	  REPORT=$(BUILD)/$(1)/check_clock.txt $(OPENROAD) flow/check_clock.tcl >> $(BUILD)/$(1)/logs/check_clock.log 2>&1;))
 	@INPUT=$(BUILD)/$(1)/final.odb REPORT=$(BUILD)/$(1)/check_clock.txt \
 	  $(OPENROAD_PYTHON) flow/check_trunk.py > $(BUILD)/$(1)/logs/check_trunk.log 2>&1
@@ -201,14 +224,20 @@ $(foreach name,correlator tracker,$(eval $(call routed,$(name))))
 # Partition views for the top, from the routed partition, one corner a session
 # ----------------------------------------------------------------------------
 
+# The typical view reads the nominal extraction, the others their corner's
+SPEF_slow := final_slow.spef
+SPEF_typ  := final.spef
+SPEF_fast := final_fast.spef
+
 # $(1) corner
 abstract = $(call session,$(PARTITION),$(1)) TIMING_VIEW=1 CORNER=$(1) \
-  INPUT=$(BUILD)/$(PARTITION)/final.odb SPEF=$(BUILD)/$(PARTITION)/final.spef VIEWS=$(VIEWS) \
+  INPUT=$(BUILD)/$(PARTITION)/final.odb SPEF=$(BUILD)/$(PARTITION)/$(SPEF_$(1)) VIEWS=$(VIEWS) \
   $(OPENROAD) flow/views.tcl
 
 $(eval $(call stage,$(PARTITION),abstract,\
   $(VIEWS)/$(PARTITION).lef $(foreach corner,slow typ fast,$(VIEWS)/$(PARTITION)_$(corner).lib),\
-  $(BUILD)/$(PARTITION)/final.odb $(BUILD)/$(PARTITION)/final.spef $($(PARTITION)_SDC) flow/views.tcl,\
+  $(BUILD)/$(PARTITION)/final.odb $(foreach corner,slow typ fast,$(BUILD)/$(PARTITION)/$(SPEF_$(corner))) \
+  $($(PARTITION)_SDC) flow/views.tcl,\
   mkdir -p $(VIEWS) && $(call abstract,slow) && $(call abstract,typ) && $(call abstract,fast)))
 
 # ----------------------------------------------------------------------------
@@ -240,8 +269,8 @@ ci-tests:
 
 # Each sign-off run gets its own folder, since a run empties it first
 ci-signoff:
-	signoff run signoff/correlator.toml --only lock,design,bench,mutants --out $(BUILD)/ci/correlator -j 6
-	signoff run signoff/tracker.toml --only lock,design,bench,mutants --out $(BUILD)/ci/tracker -j 6
+	signoff run signoff/correlator.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/correlator -j 6
+	signoff run signoff/tracker.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/tracker -j 6
 
 ci-flow: correlator-stitch
 
@@ -259,3 +288,8 @@ scan-flush: $(BUILD)/correlator/place.odb $(BUILD)/tracker/place.odb
 # detailed placement
 ci-floorplan: correlator-place
 	$(OPENROAD_PYTHON) tests/check_floorplan.py correlator $(BUILD)/correlator/place.odb
+
+# ----------------------------------------------------------------------------
+# Own checks, hand-off views and the whole sign-off
+# ----------------------------------------------------------------------------
+include flow/signoff.mk

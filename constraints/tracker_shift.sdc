@@ -93,6 +93,18 @@ set_output_delay {*}$ring_arrival -max $ring_budget [get_ports {ring_dout ring_f
 set_output_delay {*}$ring_arrival -min 0.0          [get_ports {ring_dout ring_fout}]
 
 # ----------------------------------------------------------------------------
+# Ring crossing (core_clk and ring_clk)
+# ----------------------------------------------------------------------------
+
+# No chain crosses between the clocks, and the functional crossing ends at a
+# synchronizer or carries data held from request to acknowledge, as in the
+# func mode. Each path is bounded to one period, with no hold check.
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] $core_period
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
 

@@ -21,7 +21,9 @@ export CTS_BUFFER_DISTANCE  := 200
 # stands
 export CTS_DONT_USE     := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp \
                            sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfbbp_1
-export HOLD_MARGIN      := 0.03
+# The routed scan data paths came out 14 ps short of hold with 30 ps in
+# hand at the tree (run R3)
+export HOLD_MARGIN      := 0.08
 export CTS_SETUP_MARGIN := 0.0
 
 # ----------------------------------------------------------------------------

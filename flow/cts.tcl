@@ -15,12 +15,19 @@ set block [ord::get_db_block]
 # Tree
 # ----------------------------------------------------------------------------
 
+# The top brings its own trunk and names the nets the builder may touch
+set tree_nets {}
+if {$::env(LEVEL_KIND) eq "top"} {
+  source flow/top_clock.tcl
+  set tree_nets [list -clk_nets [join $::top_tree_nets]]
+}
+
 # The tree is built without its own rule, because repair after the tree stops
 # on ODB-0445 with one. The trunk rule is applied once repair is done. Dummy
 # loads are left out, because the tree builder makes them of inv_1, which the
 # clock rules bar.
 estimate_parasitics -placement
-clock_tree_synthesis \
+clock_tree_synthesis {*}$tree_nets \
   -buf_list $::clock_buffers \
   -root_buf $::clock_root_buffer \
   -sink_clustering_enable \
@@ -30,6 +37,9 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -dont_use_dummy_load \
   -apply_ndr none
+source flow/clock_fanout.tcl
+split_clock_fanout $::env(CTS_CLUSTER_SIZE)
+global_connect
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -118,6 +128,9 @@ foreach net [$block getNets] {
   }
 }
 puts "clock_trunk rule on $trunk_count nets"
+if {$::env(LEVEL_KIND) eq "top"} {
+  top_partition_feed_rule $trunk_rule
+}
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -39,15 +39,8 @@ write_stage_db $output
 # Extraction
 # ----------------------------------------------------------------------------
 
-# One set of rules serves both corners, because the platform ships only the
-# nominal extraction patterns
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file rootname $output].spef
-write_spef $spef.tmp
-file rename -force $spef.tmp $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+source flow/extract.tcl
+extract_corners [file rootname $output].spef
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -22,6 +22,11 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 # Global routing
 # ----------------------------------------------------------------------------
 
+# Diodes at the partition edges go in ahead of routing
+if {$::env(LEVEL_KIND) eq "top"} {
+  source flow/top_antennas.tcl
+}
+
 # Congestion is reported and not allowed through: the stage fails with the
 # markers written, because detailed routing needs no overflow at all.
 set congestion_file $report_dir/grt_congestion.rpt
@@ -35,6 +40,11 @@ if {[file exists $congestion_file]} {
   set channel [open $congestion_file]
   set overflow [regexp -all -line {^violation type} [read $channel]]
   close $channel
+}
+
+# Long nets of the top are repaired on their routed lengths
+if {$::env(LEVEL_KIND) eq "top" && !$overflow} {
+  source flow/top_route_repair.tcl
 }
 
 # ----------------------------------------------------------------------------

@@ -20,10 +20,11 @@ export PLACE_DONT_USE  := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ant
 export FREE_PORTS      := scan_en test_mode
 export SETUP_MARGIN    := 0.0
 
-# Slew and load are repaired with a tenth in hand, which legalization of the
-# repaired nets otherwise eats
-export SLEW_MARGIN     := 10
-export CAP_MARGIN      := 10
+# Slew and load are repaired with a margin, because routed wires come out
+# longer than placement estimates them: with a tenth in hand, two tile SRAM
+# read outputs reached 82 fF of their 64 after routing (run R1)
+export SLEW_MARGIN     := 20
+export CAP_MARGIN      := 30
 
 # Repair stops at this utilization, counted over the core with the macros,
 # which at the top fill three quarters of it

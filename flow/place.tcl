@@ -20,6 +20,10 @@ foreach name $::env(FREE_PORTS) {
   unset_case_analysis [get_ports $name]
 }
 
+# Every port meets a buffer of its own, so that the level's port timing does
+# not hang on the logic behind it
+buffer_ports -inputs -outputs -max_utilization $::env(MAX_UTILIZATION)
+
 # Legalization moves the cells that repair placed on top of others, and
 # long nets come back, so repair and legalization run twice.
 set repair_file $report_dir/place_repair.txt

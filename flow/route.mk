@@ -26,3 +26,11 @@ export ROUTE_ANTENNA_ROUNDS := 2
 # Detailed routing
 # ----------------------------------------------------------------------------
 export ROUTE_END_ITERATION := 64
+
+# ----------------------------------------------------------------------------
+# Repair after routing
+# ----------------------------------------------------------------------------
+
+# Timed at the sign-off corners' extraction, so small margins suffice
+export ECO_SETUP_MARGIN := 0.05
+export ECO_HOLD_MARGIN  := 0.02

@@ -10,10 +10,18 @@ correlator_BLACKBOXES :=
 tracker_BLACKBOXES    := correlator
 
 # Parallel-prefix adders for the top, whose normalizer product and counters
-# missed the clock by 2.8 ns with ripple carries. The partition meets its
-# clock without them, and they cost it 10% more cells.
+# missed the clock by 2.8 ns with ripple carries. In the partition they cost
+# 10% more cells, so only its 34-bit lane accumulators get them: with the
+# stock carries those missed setup by 0.23 ns at sign-off (run R1).
 correlator_SYNTH_ARGS :=
 tracker_SYNTH_ARGS    := -extra-map +/choices/kogge-stone.v
+correlator_PREFIX_ADDER_WIDTH := 30
+tracker_PREFIX_ADDER_WIDTH    := 0
+
+# Synthesis merged the lanes' reference operand registers into one, whose
+# buffer tree across all eight lanes then missed setup by 0.25 ns (run R2)
+correlator_KEEP_REGISTERS := *.u_lane.reference_q *.u_lane.start_q *.u_lane.load_q
+tracker_KEEP_REGISTERS    :=
 
 # Clock gates stay out of mapping (the RTL instantiates its own), so do the
 # second drives of the flops, the scan flops, delay cells and the antenna

@@ -38,7 +38,23 @@ foreach module $::env(BLACKBOXES) {
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
+# Registers that the RTL copies on purpose, one for each lane, would be
+# merged into one flop that drives every lane across the level, so they are
+# kept apart
+if {[llength $::env(KEEP_REGISTERS)]} {
+  yosys proc
+  yosys flatten
+  foreach pattern $::env(KEEP_REGISTERS) {
+    yosys "setattr -set keep 1 w:$pattern %ci1:+\$dff,\$adff\[Q\] w:$pattern %d"
+  }
+}
+
 synth -top $top -flatten {*}$::env(SYNTH_ARGS) -run :fine
+
+# Wide adders only get parallel-prefix carries where a level asks for them
+if {$::env(PREFIX_ADDER_WIDTH) > 0} {
+  techmap -map +/techmap.v -map +/choices/kogge-stone.v t:\$alu r:Y_WIDTH>=$::env(PREFIX_ADDER_WIDTH) %i
+}
 synth -top $top {*}$::env(SYNTH_ARGS) -run fine:check
 chformal -remove
 delete t:\$print

@@ -72,3 +72,14 @@ load_ff    = 40
 [[timing.port]]
 name   = ["core_clk"]
 driver = "sg13g2_buf_8"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# The partition is sized for 52% utilization, and the outline follows the
+# synthesized area, so a point either side is allowed
+[[goal]]
+figure = "utilisation_pct"
+min    = 51.0
+max    = 53.0

@@ -38,6 +38,7 @@ name = "correlator"
 lef  = "build/correlator/views/correlator.lef"
 gds  = "build/correlator/final.gds"
 lib  = { slow = "build/correlator/views/correlator_slow.lib", typical = "build/correlator/views/correlator_typ.lib", fast = "build/correlator/views/correlator_fast.lib" }
+report = "build/so/correlator/report.json"
 
 # ----------------------------------------------------------------------------
 # Scan

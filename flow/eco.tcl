@@ -1,0 +1,176 @@
+# ============================================================================
+# eco.tcl : repair on the routed layout at sign-off parasitics
+# ============================================================================
+
+source flow/common.tcl
+source flow/corners.tcl
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_constraints
+
+set report_dir $::env(REPORT_DIR)
+set block [ord::get_db_block]
+set report $::env(ECO_REPORT)
+
+set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Timing before repair
+# ----------------------------------------------------------------------------
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $::env(SPEF)]_$corner.spef
+}
+foreach name $::env(FREE_PORTS) {
+  unset_case_analysis [get_ports $name]
+}
+
+proc eco_summary {title} {
+  set channel [open $::report a]
+  puts $channel [format "%-14s setup slow %7.3f  fast %7.3f   hold slow %7.3f  fast %7.3f" $title \
+    [corner_slack slow max] [corner_slack fast max] [corner_slack slow min] [corner_slack fast min]]
+  close $channel
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::report
+}
+close [open $report w]
+eco_summary "routed"
+report_checks -path_delay min -scenes [sta::find_scene fast] -group_path_count 5 -format end -digits 3 >> $report
+
+# A second detailed route rewrites the clock trunks, and in run R3 it left
+# 38 trunk nets open without a marker. The routed layout is therefore kept
+# as it is whenever it has nothing to repair.
+set misses [expr {[corner_slack slow max] < 0 || [corner_slack fast max] < 0 ||
+                  [corner_slack slow min] < 0 || [corner_slack fast min] < 0 ||
+                  [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
+if {!$misses} {
+  set channel [open $report a]
+  puts $channel "nothing to repair: the routed layout is kept"
+  close $channel
+  write_stage_db $::env(OUTPUT)
+  exit
+}
+
+# Connections and masters of every net, to find the wires that the repair
+# leaves stale
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [$::block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+set before [net_signatures]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Cells already placed stay where they are, so that only new and resized
+# cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked [list $inst [[$inst getMaster] getName]]
+  }
+}
+
+# New nets have no extracted parasitics here, so setup is mended by sizing
+# alone, and slew and load repair keep no margin. In run R2 a fanout buffer
+# drove 130 fF of real wire across all lanes and cost 0.25 ns that the
+# timer could not see. Hold buffers sit next to their sinks.
+set_dont_use $::env(CTS_DONT_USE)
+global_route -start_incremental
+repair_design -slew_margin 0 -cap_margin 0
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
+  -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+
+# A resized cell keeps its lock and would overlap its neighbours
+foreach entry $locked {
+  lassign $entry inst master
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach entry $locked {
+  [lindex $entry 0] setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Routing of the touched nets
+# ----------------------------------------------------------------------------
+# The trunk nets are routed afresh from their guides too, because the
+# router rewrote their old wires into opens (run R3)
+set after [net_signatures]
+set touched 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getNonDefaultRule] eq "NULL" && [dict exists $before $name] &&
+      [dict get $before $name] eq [dict get $after $name]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+global_route -end_incremental
+global_connect
+check_placement -verbose
+
+set ::drc_file $report_dir/eco_drc.rpt
+file delete -force $::drc_file
+proc route_all {} {
+  detailed_route -output_drc $::drc_file -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+}
+route_all
+
+# Rerouted nets can break the antenna rule again
+set round 0
+while {[check_antennas] && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
+  incr round
+  repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
+    -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+  global_connect
+  route_all
+}
+set markers 0
+if {[file exists $::drc_file]} {
+  set channel [open $::drc_file]
+  set markers [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+}
+set antenna_nets [check_antennas]
+
+# ----------------------------------------------------------------------------
+# Timing after repair
+# ----------------------------------------------------------------------------
+# Extraction would reorder the new wires, so the result is timed at
+# global-route parasitics here and extracted in the final stage
+estimate_parasitics -global_routing
+read_constraints
+eco_summary "after (groute)"
+set channel [open $report a]
+puts $channel "nets rerouted             $touched"
+puts $channel "antenna rounds            $round"
+puts $channel "router DRC markers        $markers"
+puts $channel "nets with antenna misses  $antenna_nets"
+close $channel
+report_checks -path_delay max -scenes [sta::find_scene slow] -group_path_count 5 -format end -digits 3 >> $report
+report_checks -path_delay min -scenes [sta::find_scene fast] -group_path_count 5 -format end -digits 3 >> $report
+
+if {$markers} {
+  write_db $::env(OUTPUT).failed
+  error "routing after repair left $markers DRC markers, see $::drc_file"
+}
+write_stage_db $::env(OUTPUT)
