@@ -20,6 +20,12 @@ P3     correlator  detailed placement        +0.001     0.000      --        -- 
 P4     tracker     detailed placement        +0.182     0.000      --        --         --     78% with macros
 R1     correlator  sign-off (OPEN)           -0.229     -2.318     +0.006    0          0      51.5%
 T1     tracker     global route (stopped)    +0.001     --         -0.037    4,047      --     --
+R2     correlator  final (slack missed)      -0.251     -0.954     +0.005    0          0      52%
+R3     correlator  sign-off (FAIL)           +0.066     0.000      +0.007    0          87     51.0%
+R4     correlator  sign-off (stopped)        met        0.000      met       0          --     51%
+R5     correlator  sign-off (FAIL, stale)    +0.096     0.000      +0.069    0          0      51.3%
+R6     correlator  sign-off (PASS)           +0.096     0.000      +0.069    0          0      51.3%
+T2-T5  tracker     GDS, sign-off (FAIL)      +0.089     0.000      +0.028    0          0      79% with macros
 =====  ==========  ========================  =========  =========  ========  =========  =====  ==============
 
 2. Records
@@ -28,6 +34,10 @@ T1     tracker     global route (stopped)    +0.001     --         -0.037    4,0
 * ``sizing.rst``: cell counts of the first synthesis and the choice of ``LANES`` (S1).
 * ``placement.rst``: the first placements of both levels and the fixes that met the
   placement target (P1 to P4).
-* ``tracker_route.rst``: the top's clock tree and its global route, stopped with overflow (T1).
-* ``correlator_route.rst``: the partition through routing, GDS and its first whole sign-off
-  run (R1).
+* ``correlator_route.rst``: the partition through routing, GDS and its whole sign-off runs
+  (R1 to R6).
+* ``tracker_route.rst``: the top's congestion, clock trunk, routing and first sign-off runs
+  (T2 to T5, on the partition's views of R1).
+* ``rtl_freeze.rst``: the RTL freeze and the measured outlines.
+* ``own_checks.rst``: flat timing, the summed static drop and the channels.
+* ``signoff.csv``: the figures that ``signoff run --record`` wrote.

@@ -70,9 +70,9 @@ from   = ["req", "ack"]
 reason = "four-phase request and acknowledge of the ring crossing, each through a two-flop synchronizer"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["core_reset_n", "ring_reset_n"]
-reason = "each synchronized reset also reaches the other clock's end of the crossing through a two-flop synchronizer"
+scheme = "reset"
+from   = ["u_core_reset.released", "u_ring_reset.released"]
+reason = "each synchronized reset also clears the other clock's end of the crossing, through a reset synchronizer of that clock"
 
 [[crossing]]
 scheme = "qualified"

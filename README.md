@@ -17,17 +17,20 @@ records (`runs/`).
 
 ## Status
 
-The design is **not signed off**. The RTL, its reference model and the self-checking testbench
-are complete at full size. The partition is routed to GDS, and its first whole sign-off run ends
-SIGNOFF OPEN: DRC, LVS, equivalence, gate simulation, crossings, antennas, grid and static drop
-pass, and setup at the slow corner (-0.229 ns on the lanes' accumulators), four electrical items
-and the run record stay open. Its two unread inputs (`bc_align`, unused at 8 lanes) are now
-listed with their reason, and the structure check passes on the same layout. The top is placed with setup met, and its global
-route does not yet converge around the node-table column at the spine's east end. Every open item
-stands in `signoff/pending` with its figure.
+The design is **not signed off** as a whole. The partition `correlator` is: its whole sign-off
+run on the layout of run R5 ended `SIGNOFF PASS correlator: 29 passed` (run R6), with timing at
+every corner and mode, electrical limits, DRC, LVS, antennas, static drop, equivalence, gate
+simulation, crossings, coverage and mutants. The first run on that layout failed only on a stale
+row of `signoff/pending` (the utilization goal, met at 51.3%). The top `tracker` is routed to
+GDS on the partition's final views (run T6). TOPSTATUS Every open item stands in
+`signoff/pending` with its figure and cause.
 
-The figures below come from runs of commit 4f645f4, whose RTL, constraints and flow are those run, and the runs named beside them
-(`runs/index.rst`).
+The RTL is frozen (`runs/rtl_freeze.rst`), with the measured outlines: the partition at
+1,609.92 x 714.42 um and the die at 3,300.00 x 2,199.96 um (3:2). Line and branch coverage run in
+CI from the freeze on.
+
+The figures below come from the runs named beside them (`runs/index.rst`). R5, R6 and T6 are runs of
+commit 29f9751.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,21 +38,23 @@ The figures below come from runs of commit 4f645f4, whose RTL, constraints and f
 | Last correlation product to result | 96 cycles | 71 | bench `workload` |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | partition 29, 16; top 27, 16 | signoff `mutants` |
 | Line and branch coverage | 90% | 100%, 100% | signoff `coverage` |
-| Setup, slow corner with derates, partition | 0 ns | -0.229 ns (27 endpoints) | R1 sign-off |
-| Hold, every corner, partition | 0 ns | +0.006 ns (fast) | R1 sign-off |
-| Partition insertion delay, skew | 5.1 ns, 0.7 ns (whole tree) | 1.52 ns, 0.28 ns | R1 sign-off |
-| Clock-pin slew | 0.4 ns | 0.397 ns worst, slow | R1 `correlator-check-clock` |
-| Clock trunks on Metal4/Metal5 at double width | every segment | 275 of 1,315 segments off (leaf stubs) | R1 `correlator-check-clock` |
-| Partition utilization | 52% | 51.5% | R1 sign-off |
-| Partition DRC, LVS | clean | 0, pass | R1 sign-off |
-| Partition static drop | 1% | 0.11% | R1 sign-off |
-| Setup at slow corner, placed top | WNS >= -0.37 ns at placement | +0.182 ns | P4 |
-| Plain channel between partitions | 40 um | 39.84 um | P4 |
-| Die outline | 3:2 | 3,254.88 x 2,169.72 um (1.500) | P4 |
-| Top routing | no overflow | 4,047 overflows after 8 global-route iterations, stopped | T1 |
-| Partition size (estimate 18,000 cells) | reported | 20,460 logic cells, 2,633 flops | S1 |
-| Top's own size (estimate 14,000 cells) | reported | 22,084 logic cells, 3,861 flops | S1 |
-| Static IR drop, both levels added | 2% per rail | not measured on the routed top | open |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R6 |
+| Setup, slow corner with end-of-life derates, partition | 0 ns | +0.096 ns | R5 sign-off |
+| Hold, every corner, partition | 0 ns | +0.069 ns | R5 sign-off |
+| Partition insertion delay, skew (own check) | 5.1 ns, 0.7 ns | 1.80 ns, 0.38 ns | R5 `correlator-check-clock` |
+| Clock-pin slew, every corner and mode (own check) | 0.4 ns | 0.169 ns worst, slow | R5 `correlator-check-clock` |
+| Clock trunks on Metal4/Metal5 at double width (own check) | every segment | partition: 218 of 1,471 segments off (551 um of 36,113) | R5 `correlator-check-clock` |
+| Partition utilization | 52% | 51.3% | R5 sign-off |
+| Partition DRC, LVS | clean | 0, pass | R5 sign-off |
+| Partition static drop | 1% | 0.10% | R5 sign-off |
+| Partition power (workload) | reported | 39.9 mW | R5 sign-off |
+TOPROWS| Plain channel between partitions | 40 um | 39.84 um | T6 floorplan |
+| Die outline | 3:2 | 3,300.00 x 2,199.96 um (1.500) | T6 floorplan |
+| Partition size (estimate 18,000 cells) | reported | 22,277 logic cells, 2,731 flops | R5 synthesis |
+| Top's own size (estimate 14,000 cells) | reported | 22,084 logic cells, 3,861 flops | T6 synthesis |
+
+TopMetal2 spacing (the kit's TM2.bR, straps and rings included) is judged by sign-off's own DRC
+deck, which runs the rule on the whole GDS, so no script of the project repeats it.
 
 ![Routed partition: the two search tiles on the outer edge, pins at the inner end](doc/images/correlator_routed.png)
 
@@ -65,17 +70,20 @@ in `$FLOW_HOME/platforms/ihp-sg13g2`, both read in place.
     make ci
 
 It runs the model's tests and the four-state reset check, `signoff run --only
-lock,design,bench,mutants` on both levels, the partition's flow through global placement and
+lock,design,bench,coverage,mutants` on both levels, the partition's flow through global placement and
 chain stitching, `signoff run --early` on both levels, and the floorplan check. `.ci/run` installs
 what it needs and calls it.
 
 ## Building
 
+    make signoff            # every level to GDS, both sign-off runs, own checks, hand-off views
     make correlator         # partition: synthesis to GDS, static drop, views from the routed layout
-    make tracker            # top through placement, on the partition's views
-    make tracker-grt        # any level and stage: NAME-synth, -floorplan, -place, -cts, -grt, -drt, -final, -gds
+    make tracker-gds        # top to GDS, on the partition's views
+    make tracker-grt        # any level and stage: NAME-synth, -floorplan, -place, -cts, -grt, -drt, -eco, -final, -gds
     make correlator-check-clock   # clock-pin slew, insertion, skew and trunk compliance on the final layout
     make scan-flush         # scan shift through every chain of both placed levels
+    make own-checks         # flat timing, summed static drop and channels on the final layouts
+    make handoff            # GDS, LEF, Liberty, netlist, SPEF and SDC of each level in build/handoff
 
 `build/` holds every output. It is never committed, and a stage reruns when the content of its
 inputs changes.
