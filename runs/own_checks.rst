@@ -118,9 +118,28 @@ top's grid keeps its 8 um straps 6 um apart. No own script repeats the rule.
 The partition's utilization is sign-off's figure ``utilisation_pct`` on the final layout
 (51.46% in R1), judged by a goal of 51% to 53% in the partition's configuration.
 
-5. Not run
-==========
+5. Runs on the routed layouts
+=============================
 
-Nothing has run on a routed top: flat timing on its final netlist and extraction, the summed
-drop from its sign-off run, the channels on its ``final.odb`` and its hand-off views. The
-partition's hand-off views were written in ``build/handoff/correlator/``.
+``make own-checks`` ran on the partition's layout of run R5 and the top's layout of run T6, with
+the hand-off netlists and parasitics written from them. Flat timing and the channels passed.
+
+=====  ======  ==============  =============
+Mode   Corner  Setup WNS (ns)  Hold WNS (ns)
+=====  ======  ==============  =============
+func   slow    +0.094          +0.115
+func   fast    +2.077          +0.064
+shift  slow    +13.887         +0.115
+shift  fast    +17.707         +0.064
+=====  ======  ==============  =============
+
+The channels of the top's final database are 39.84 um in both rows. The summed drop was run by
+``tests/ir_sum.py`` on the two sign-off runs' ``ir/`` folders once the top's run had written its
+own, and passed.
+
+====  =========  ===============  =======  ======
+Rail  Partition  Top at the pins  Sum      Share
+====  =========  ===============  =======  ======
+VDD   1.05 mV    0.63 mV          1.68 mV  0.140%
+VSS   1.20 mV    0.68 mV          1.88 mV  0.156%
+====  =========  ===============  =======  ======

@@ -189,3 +189,31 @@ against 150 ps at the typical corner.
 * The slew misses need buffers on the routed nets between the table channels, which the shared
   repair after routing does not add.
 * The skew limit of 0.7 ns is not met at the top: the gated branches are not balanced.
+
+9. Run T6: the top on the partition's final views
+=================================================
+
+Run T6 rebuilt the top in ``build/`` from its floorplan, with the views of the partition's
+signed-off layout (R5, outline 1,609.92 x 714.42 um) and the flow of commit 29f9751: the die
+grew to 3,300.00 x 2,199.96 um, and the repair on the routed layout ran in up to three rounds,
+each extracted at sign-off's RC in a session of its own. The table gives each stage's figures
+from its report in ``build/tracker/``.
+
+=====================  ==========  ==========  ========  ==========  ========
+T6 stage               Setup (ns)  Hold (ns)   Overflow  Router DRC  Time (s)
+=====================  ==========  ==========  ========  ==========  ========
+placement              +0.032      --          --        --          65
+cts, after repair      -0.006      +0.068      --        --          154
+grt, after repair      -0.524      +0.052      0         --          579
+drt                    -0.977      +0.027      0         0           1,540
+repair round 1         -0.018      +0.030      0         0           --
+repair round 2         -0.011      +0.037      0         0           --
+repair round 3, final  -0.011      +0.037      0         0           2,121 (all rounds)
+=====================  ==========  ==========  ========  ==========  ========
+
+Setup and hold are at the slow and fast corners at sign-off's RC once routed, with the scan
+enable free in the repair rounds. The routed layout missed by 0.977 ns on the ring read-back,
+from ``tbl_node[8]`` through a ``sg13g2_buf_2`` that drove 442 fF at a 1.40 ns slew to
+``ack_rdata[14]``. The first round's slew repair and sizing mended it, and the last miss left is
+``res_data[45]`` at -0.011 ns. A fourth round was not run. The layout picture is
+``doc/images/tracker_routed.png``.

@@ -9,8 +9,6 @@ integrator and the register ring on its own 25 MHz clock. The design has 15 sing
 two search tiles in each partition, and two kernel buffers, a score memory and four node tables
 at the top.
 
-![Placed top level: four partitions around the spine, kernel buffers west, node tables east](doc/images/tracker_placed.png)
-
 The documents are in `doc/`: the specification (`doc/specification.rst`), the interface
 datasheet (`doc/interface.rst`), the design review record (`doc/design_review.rst`) and the run
 records (`runs/`).
@@ -22,8 +20,18 @@ run on the layout of run R5 ended `SIGNOFF PASS correlator: 29 passed` (run R6),
 every corner and mode, electrical limits, DRC, LVS, antennas, static drop, equivalence, gate
 simulation, crossings, coverage and mutants. The first run on that layout failed only on a stale
 row of `signoff/pending` (the utilization goal, met at 51.3%). The top `tracker` is routed to
-GDS on the partition's final views (run T6). TOPSTATUS Every open item stands in
-`signoff/pending` with its figure and cause.
+GDS on the partition's final views (run T6), with no global-route overflow and no router DRC
+marker. Its whole sign-off run (T6) had ended every group but DRC at this commit, with electrical failed and rtl open, so it cannot end in a pass; the DRC deck was still running. Setup and hold pass at every corner and mode
+at the top (sign-off, on the partition's timing views) and flat over both levels (own check). Still
+open at the top: 14 pins over the slew limit and one SRAM output over its load limit after the
+last repair round, the RTL comparison of the top's netlist, the own trunk-compliance report and
+the skew over both levels' registers. Every open item stands in `signoff/pending` with its figure
+and cause.
+
+`make signoff` builds every level, runs both sign-off runs, the clock checks, the scan flush, the
+own checks and the hand-off views, and fails at the end if any step failed. It has not yet been
+run as one command from a clean checkout: the figures here come from the same stages, run one
+level at a time in this build folder.
 
 The RTL is frozen (`runs/rtl_freeze.rst`), with the measured outlines: the partition at
 1,609.92 x 714.42 um and the die at 3,300.00 x 2,199.96 um (3:2). Line and branch coverage run in
@@ -48,7 +56,15 @@ commit 29f9751.
 | Partition DRC, LVS | clean | 0, pass | R5 sign-off |
 | Partition static drop | 1% | 0.10% | R5 sign-off |
 | Partition power (workload) | reported | 39.9 mW | R5 sign-off |
-TOPROWS| Plain channel between partitions | 40 um | 39.84 um | T6 floorplan |
+| Setup, hold at the top, every corner and mode | 0 ns | +0.078 ns (slow), +0.068 ns (fast) | T6 sign-off |
+| Flat setup, hold over both levels (own check) | 0 ns | +0.094 ns (slow), +0.064 ns (fast) | T6 `own-checks` |
+| Top insertion delay over both levels (own check) | 5.1 ns | 3.09 ns | T6 `tracker-check-clock` |
+| Skew over both levels' registers (own check) | 0.7 ns | 2.43 ns | T6 `tracker-check-clock` |
+| Clock-pin slew at the top (own check) | 0.4 ns | 0.232 ns worst, slow | T6 `tracker-check-clock` |
+| Clock trunks at the top (own check) | every segment | 1,106 of 3,561 segments off (3,201 um of 68,303) | T6 `tracker-check-clock` |
+| Top routing | no overflow, no DRC | 0 overflow, 0 router markers, LVS pass; DRC deck not finished | T6 |
+| Static IR drop, both levels added (own check) | 2% per rail | 0.156% (VSS), 0.140% (VDD) | T6 `tests/ir_sum.py` |
+| Plain channel between partitions | 40 um | 39.84 um | T6 floorplan |
 | Die outline | 3:2 | 3,300.00 x 2,199.96 um (1.500) | T6 floorplan |
 | Partition size (estimate 18,000 cells) | reported | 22,277 logic cells, 2,731 flops | R5 synthesis |
 | Top's own size (estimate 14,000 cells) | reported | 22,084 logic cells, 3,861 flops | T6 synthesis |
@@ -56,7 +72,9 @@ TOPROWS| Plain channel between partitions | 40 um | 39.84 um | T6 floorplan |
 TopMetal2 spacing (the kit's TM2.bR, straps and rings included) is judged by sign-off's own DRC
 deck, which runs the rule on the whole GDS, so no script of the project repeats it.
 
-![Routed partition: the two search tiles on the outer edge, pins at the inner end](doc/images/correlator_routed.png)
+![Routed top (run T6): four partitions around the spine, kernel buffers west, node tables east](doc/images/tracker_routed.png)
+
+![Routed partition (run R5): the two search tiles on the outer edge, pins at the inner end](doc/images/correlator_routed.png)
 
 ## Tools
 
