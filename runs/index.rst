@@ -26,7 +26,7 @@ R4     correlator  sign-off (stopped)        met        0.000      met       0  
 R5     correlator  sign-off (FAIL, stale)    +0.096     0.000      +0.069    0          0      51.3%
 R6     correlator  sign-off (PASS)           +0.096     0.000      +0.069    0          0      51.3%
 T2-T5  tracker     GDS, sign-off (FAIL)      +0.089     0.000      +0.028    0          0      79% with macros
-T6     tracker     sign-off (see README)     +0.078     0.000      +0.068    0          0      79% with macros
+T6     tracker     sign-off (FAIL)           +0.078     0.000      +0.068    0          0      79% with macros
 =====  ==========  ========================  =========  =========  ========  =========  =====  ==============
 
 2. Records

@@ -217,3 +217,17 @@ from ``tbl_node[8]`` through a ``sg13g2_buf_2`` that drove 442 fF at a 1.40 ns s
 ``ack_rdata[14]``. The first round's slew repair and sizing mended it, and the last miss left is
 ``res_data[45]`` at -0.011 ns. A fourth round was not run. The layout picture is
 ``doc/images/tracker_routed.png``.
+
+The whole sign-off run on this layout (``signoff run signoff/tracker.toml --record --out
+build/so/tracker -j 8``) ended as follows. DRC took 3,873 s.
+
+::
+
+   PASS  slack        39 of 39 items passed
+   FAIL  electrical   15 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 14 pins over; worst place12472/A 0.9174 ns (at most 0.8)
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst ...gen_table[1].u_table.u_macro/A_DOUT[17] 65.94 fF (at most 64)
+   OPEN  rtl          5 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF FAIL tracker (not signed off): 28 passed; failed: electrical; open: rtl

@@ -21,7 +21,7 @@ every corner and mode, electrical limits, DRC, LVS, antennas, static drop, equiv
 simulation, crossings, coverage and mutants. The first run on that layout failed only on a stale
 row of `signoff/pending` (the utilization goal, met at 51.3%). The top `tracker` is routed to
 GDS on the partition's final views (run T6), with no global-route overflow and no router DRC
-marker. Its whole sign-off run (T6) had ended every group but DRC at this commit, with electrical failed and rtl open, so it cannot end in a pass; the DRC deck was still running. Setup and hold pass at every corner and mode
+marker. Its whole sign-off run (T6) ended `SIGNOFF FAIL tracker: 28 passed; failed: electrical; open: rtl`, with DRC, LVS, routing, static drop (power 175.5 mW), mutants and the levels check (on the partition's passing run) passed; electrical failed because its row was added to `signoff/pending` after the run had read the list. Setup and hold pass at every corner and mode
 at the top (sign-off, on the partition's timing views) and flat over both levels (own check). Still
 open at the top: 14 pins over the slew limit and one SRAM output over its load limit after the
 last repair round, the RTL comparison of the top's netlist, the own trunk-compliance report and
@@ -62,7 +62,7 @@ commit 29f9751.
 | Skew over both levels' registers (own check) | 0.7 ns | 2.43 ns | T6 `tracker-check-clock` |
 | Clock-pin slew at the top (own check) | 0.4 ns | 0.232 ns worst, slow | T6 `tracker-check-clock` |
 | Clock trunks at the top (own check) | every segment | 1,106 of 3,561 segments off (3,201 um of 68,303) | T6 `tracker-check-clock` |
-| Top routing | no overflow, no DRC | 0 overflow, 0 router markers, LVS pass; DRC deck not finished | T6 |
+| Top routing | no overflow, no DRC | 0 overflow, 0 router markers, DRC and LVS pass | T6 |
 | Static IR drop, both levels added (own check) | 2% per rail | 0.156% (VSS), 0.140% (VDD) | T6 `tests/ir_sum.py` |
 | Plain channel between partitions | 40 um | 39.84 um | T6 floorplan |
 | Die outline | 3:2 | 3,300.00 x 2,199.96 um (1.500) | T6 floorplan |
