@@ -77,11 +77,20 @@ foreach pin $tree_pins {
 # ----------------------------------------------------------------------------
 # Insertion delay and skew at the sinks
 # ----------------------------------------------------------------------------
-set arrivals {}
+# Registers of unrelated clocks have no skew between them, so each clock's
+# sinks are judged apart. A partition's clock pin is no sink: its registers
+# are judged with the partition and over both levels by the flat check.
+set arrivals [dict create]
 foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(PARTITION)} {
+    continue
+  }
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival ne "" && abs($arrival) < 1e6} {
-    lappend arrivals $arrival
+  if {$arrival eq "" || abs($arrival) >= 1e6} {
+    continue
+  }
+  foreach clock [get_property $pin clock_domains] {
+    dict lappend arrivals [get_full_name $clock] $arrival
   }
 }
 
@@ -100,16 +109,17 @@ if {![llength $tree_pins]} {
     [verdict [expr {$over_slew == 0}]] $mode $corner $worst_slew $slew_limit $worst_pin $over_slew [llength $tree_pins]]
 }
 if {$corner eq "slow"} {
-  if {![llength $arrivals]} {
+  if {![dict size $arrivals]} {
     lappend lines "FAIL insertion $mode $corner: no clocked sink"
-  } else {
-    set latest   [tcl::mathfunc::max {*}$arrivals]
-    set earliest [tcl::mathfunc::min {*}$arrivals]
+  }
+  dict for {clock sinks} $arrivals {
+    set latest   [tcl::mathfunc::max {*}$sinks]
+    set earliest [tcl::mathfunc::min {*}$sinks]
     set skew     [expr {$latest - $earliest}]
-    lappend lines [format "%s insertion %-5s %-4s %.3f ns (limit %.2f) over %d sinks" \
-      [verdict [expr {$latest <= $insertion_limit}]] $mode $corner $latest $insertion_limit [llength $arrivals]]
-    lappend lines [format "%s skew    %-5s %-4s %.3f ns (limit %.2f), earliest sink %.3f ns" \
-      [verdict [expr {$skew <= $skew_limit}]] $mode $corner $skew $skew_limit $earliest]
+    lappend lines [format "%s insertion %-5s %-4s %-8s %.3f ns (limit %.2f) over %d sinks" \
+      [verdict [expr {$latest <= $insertion_limit}]] $mode $corner $clock $latest $insertion_limit [llength $sinks]]
+    lappend lines [format "%s skew    %-5s %-4s %-8s %.3f ns (limit %.2f), earliest sink %.3f ns" \
+      [verdict [expr {$skew <= $skew_limit}]] $mode $corner $clock $skew $skew_limit $earliest]
   }
 }
 

@@ -108,9 +108,21 @@ own-checks:
 	  LIBERTY_slow="$(CELL_LIB_slow) $(SRAM_LIB_slow)" LIBERTY_fast="$(CELL_LIB_fast) $(SRAM_LIB_fast)" \
 	  CORNER_slow=$(CORNER_slow) CORNER_fast=$(CORNER_fast) PARTITION_INSTANCES="$(PARTITION_INSTANCES)" \
 	  bash tests/flat/run.sh $(OWN)/flat $(HANDOFF)/tracker/tracker $(HANDOFF)/$(PARTITION)/$(PARTITION))
+	@$(call own_check,flat_clock,\
+	  for report in $(foreach mode,func shift,$(foreach corner,slow fast,$(OWN)/flat/$(mode)_$(CORNER_$(corner))_clock.txt)); do \
+	    $(call need,$$report) || exit 1; done && \
+	  { grep -h '^PASS' $(OWN)/flat/*_clock.txt; grep -h '^FAIL' $(OWN)/flat/*_clock.txt; true; } && \
+	  ! grep -q '^FAIL' $(OWN)/flat/*_clock.txt)
 	@$(call own_check,ir_sum,\
 	  python3 tests/ir_sum.py --partition $(correlator_IR_RESULT) --top $(tracker_IR_RESULT) \
 	    --instances $(PARTITION_INSTANCES) --supply $(SUPPLY_VOLTAGE) --limit-pct 2.0 --report $(OWN)/ir_sum.txt)
+	@$(call own_check,place_ir,\
+	  $(call need,$(BUILD)/correlator/ir.txt) && $(call need,$(BUILD)/tracker/ir.txt) && \
+	  grep -q 'static drop at placement' $(BUILD)/correlator/ir.txt && \
+	  grep -q 'static drop at placement' $(BUILD)/tracker/ir.txt && \
+	  { grep -H '^PASS static drop' $(BUILD)/correlator/ir.txt $(BUILD)/tracker/ir.txt; \
+	    grep -H '^FAIL static drop' $(BUILD)/correlator/ir.txt $(BUILD)/tracker/ir.txt; true; } && \
+	  ! grep -q '^FAIL static drop' $(BUILD)/correlator/ir.txt $(BUILD)/tracker/ir.txt)
 	@$(call own_check,channels,\
 	  $(OPENROAD_PYTHON) tests/check_floorplan.py --final tracker $(call final_of,tracker).odb)
 	@cat $(OWN)/summary.txt

@@ -21,7 +21,16 @@ tracker_PREFIX_ADDER_WIDTH    := 0
 # Synthesis merged the lanes' reference operand registers into one, whose
 # buffer tree across all eight lanes then missed setup by 0.25 ns (run R2)
 correlator_KEEP_REGISTERS := *.u_lane.reference_q *.u_lane.start_q *.u_lane.load_q
-tracker_KEEP_REGISTERS    :=
+
+# The top merged flops that hold the same value: the fit results' sign bits,
+# the peak fitter's score valid with its memory write, and the unload
+# collector's first start delay with the broadcast's last flag. Their RTL
+# registers start from separate states in the rtl check, which then matched
+# 250 registers of the top to nothing, so these are kept apart too.
+tracker_KEEP_REGISTERS    := *.u_peak_fitter.fit_depth *.u_peak_fitter.fit_beam \
+                             *.u_peak_fitter.fit_elevation *.u_peak_fitter.score_valid \
+                             *.u_peak_fitter.memory_write *.u_reference_broadcast.bc_last \
+                             *.u_unload_collector.start_delay
 
 # Clock gates stay out of mapping (the RTL instantiates its own), so do the
 # second drives of the flops, the scan flops, delay cells and the antenna

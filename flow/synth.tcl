@@ -40,12 +40,13 @@ foreach module $::env(BLACKBOXES) {
 # ----------------------------------------------------------------------------
 # Registers that the RTL copies on purpose, one for each lane, would be
 # merged into one flop that drives every lane across the level, so they are
-# kept apart
+# kept apart. The frontend leaves registers with an asynchronous reset as
+# $aldff until opt_dff runs, so that type is matched as well.
 if {[llength $::env(KEEP_REGISTERS)]} {
   yosys proc
   yosys flatten
   foreach pattern $::env(KEEP_REGISTERS) {
-    yosys "setattr -set keep 1 w:$pattern %ci1:+\$dff,\$adff\[Q\] w:$pattern %d"
+    yosys "setattr -set keep 1 w:$pattern %ci1:+\$dff,\$adff,\$aldff\[Q\] w:$pattern %d"
   }
 }
 

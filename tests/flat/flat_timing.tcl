@@ -138,6 +138,11 @@ report_checks -path_delay max -group_path_count 5 -format end -digits 3 >> $repo
 report_checks -path_delay min -group_path_count 5 -format end -digits 3 >> $report.txt
 
 # ----------------------------------------------------------------------------
+# Clock tree over both levels
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] flat_clock.tcl]
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 set channel [open $report.txt a]
