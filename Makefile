@@ -19,6 +19,7 @@ include flow/cts.mk
 include flow/route.mk
 include flow/final.mk
 include flow/eco.mk
+include flow/mend.mk
 
 OPENROAD        := openroad -no_init -no_splash -exit
 OPENROAD_PYTHON := openroad -python -no_splash -exit
@@ -195,8 +196,8 @@ $(call stage,$(1),eco,$(BUILD)/$(1)/eco.odb,\
 
 $(call stage,$(1),final,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.spef \
   $(BUILD)/$(1)/final_slow.spef $(BUILD)/$(1)/final_fast.spef,\
-  $(BUILD)/$(1)/eco.odb $($(1)_SDC) flow/final.tcl flow/extract.tcl flow/corners.tcl flow/final.mk,\
-  $(call corners,$(1)) INPUT=$(BUILD)/$(1)/eco.odb OUTPUT=$(BUILD)/$(1)/final.odb \
+  $(BUILD)/$(1)/$($(1)_CLOSED).odb $($(1)_SDC) flow/final.tcl flow/extract.tcl flow/corners.tcl flow/final.mk,\
+  $(call corners,$(1)) INPUT=$(BUILD)/$(1)/$($(1)_CLOSED).odb OUTPUT=$(BUILD)/$(1)/final.odb \
   REPORT_DIR=$(BUILD)/$(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl)
 
 $(call stage,$(1),gds,$(BUILD)/$(1)/final.gds,\
@@ -219,6 +220,21 @@ $(1)-check-clock: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_slow.spef $(BUILD)
 endef
 
 $(foreach name,correlator tracker,$(eval $(call routed,$(name))))
+
+# Buffers for the top's last slew and load misses, then repair rounds again
+$(eval $(call stage,tracker,mend,$(BUILD)/tracker/mend.odb,\
+  $(BUILD)/tracker/eco.odb $(tracker_SDC) $(filter $(BUILD)/%,$(tracker_LIBERTY_fast)) \
+  flow/mend.tcl flow/mend.mk flow/eco_rounds.sh flow/eco.tcl flow/rcx.tcl flow/extract.tcl flow/corners.tcl \
+  flow/route.mk flow/cts.mk flow/final.mk flow/eco.mk,\
+  mkdir -p $(BUILD)/tracker/mend && \
+  $(call corners,tracker) INPUT=$(BUILD)/tracker/eco.odb SPEF=$(BUILD)/tracker/mend/mend.spef \
+  $(OPENROAD) flow/rcx.tcl && \
+  $(call corners,tracker) INPUT=$(BUILD)/tracker/eco.odb SPEF=$(BUILD)/tracker/mend/mend.spef \
+  OUTPUT=$(BUILD)/tracker/mend/mend.odb REPORT_DIR=$(BUILD)/tracker/mend MEND_REPORT=$(BUILD)/tracker/mend/mend.txt \
+  $(OPENROAD) flow/mend.tcl && \
+  $(call corners,tracker) INPUT=$(BUILD)/tracker/mend/mend.odb OUTPUT=$(BUILD)/tracker/mend.odb \
+  REPORT_DIR=$(BUILD)/tracker/mend MAX_UTILIZATION=$(tracker_MAX_UTILIZATION) ECO_ROUNDS=$(MEND_ROUNDS) \
+  OPENROAD="$(OPENROAD)" bash flow/eco_rounds.sh))
 
 # ----------------------------------------------------------------------------
 # Partition views for the top, from the routed partition, one corner a session
