@@ -143,3 +143,188 @@ proc top_partition_feed_rule {rule} {
     [[ord::get_db_block] findNet $name] setNonDefaultRule $rule
   }
 }
+
+# ----------------------------------------------------------------------------
+# Balance after the tree
+# ----------------------------------------------------------------------------
+# The builder balances each listed net on its own, so the gated branches,
+# the node-table clocks and the partitions came out 1.1 ns apart over both
+# levels (run T6). Early sinks therefore get one clock buffer a pass until
+# every core_clk sink, the partitions' registers included, lies within the
+# window below the latest. The builder's command is wrapped, so that this
+# runs right after it and ahead of the repairs that read the tree.
+set balance_window 0.55
+set balance_passes 10
+set balance_step   0.25
+set late_derate    [expr {1.05 * 1.07}]
+
+# The partitions' own insertion delay, from their slow timing view, with
+# the long-life grade's late cell derate that the top applies to it
+set channel [open [lsearch -inline $::env(LIBERTY_SLOW) *$::env(PARTITION)_slow.lib]]
+set view [read $channel]
+close $channel
+set clock_pin [string range $view [string first "pin(\"$::env(CORE_CLOCK_PORT)\")" $view] end]
+foreach {type name} {min_clock_tree_path partition_early max_clock_tree_path partition_late} {
+  if {![regexp "timing_type : $type;\\s*cell_rise\\(scalar\\) \{\\s*values\\(\"(\[0-9.\]+)\"\\)" \
+        $clock_pin -> value]} {
+    error "top_clock: no $type arc on $::env(CORE_CLOCK_PORT) in the partition's slow view"
+  }
+  set ::$name [expr {$value * $late_derate}]
+}
+
+# Register, macro and partition clock pins of core_clk, each with its
+# earliest and latest arrival
+proc clock_sink_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    if {"core_clk" ni [lmap clock [get_property $pin clock_domains] {get_full_name $clock}]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) >= 1e6} {
+      continue
+    }
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(PARTITION)} {
+      dict set arrivals [get_full_name $pin] [list [expr {$arrival + $::partition_early}] \
+        [expr {$arrival + $::partition_late}]]
+    } else {
+      dict set arrivals [get_full_name $pin] [list $arrival $arrival]
+    }
+  }
+  return $arrivals
+}
+
+proc iterm_pin {iterm} {
+  return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Sinks below a tree net, through buffers and gates
+proc subtree_sinks {net} {
+  if {[dict exists $::subtree $net]} {
+    return [dict get $::subtree $net]
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name [get_full_name [iterm_pin $iterm]]
+    if {[dict exists $::arrivals $name]} {
+      lappend sinks $name
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+          && [sta::is_clock [iterm_pin $output]]} {
+        lappend sinks {*}[subtree_sinks [$output getNet]]
+      }
+    }
+  }
+  dict set ::subtree $net $sinks
+  return $sinks
+}
+
+proc arrival_range {sinks} {
+  set early inf
+  set late -inf
+  foreach sink $sinks {
+    lassign [dict get $::arrivals $sink] first last
+    set early [expr {min($early, $first)}]
+    set late [expr {max($late, $last)}]
+  }
+  return [list $early $late]
+}
+
+proc delay_buffers {net count loads} {
+  set driver [$net getFirstOutput]
+  set box [expr {$driver ne "NULL" ? [$driver getBBox] : [[lindex [$net getITerms] 0] getBBox]}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set name [get_full_name [get_nets -of_objects [iterm_pin [expr {$driver ne "NULL" ? $driver : [lindex [$net getITerms] 0]}]]]]
+  # A buffer of the driver's own drive adds about one stage of the tree
+  set master [expr {$driver ne "NULL" ? [[[$driver getInst] getMaster] getName] : ""}]
+  if {$master ni $::clock_buffers} {
+    set master [lindex $::clock_buffers end]
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    set options [list -buffer_cell $master -net $name -location $location \
+      -buffer_name clock_balance -net_name clock_balance]
+    if {[llength $loads]} {
+      lappend options -load_pins $loads
+    }
+    set inst [insert_buffer {*}$options]
+    set output [get_full_name [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==output"]]]
+    if {$name in $::partition_feed_nets} {
+      lappend ::partition_feed_nets $output
+    }
+    set name $output
+    set loads {}
+    incr ::balance_buffers
+  }
+}
+
+# A branch whose sinks all come early is delayed at its root, by one buffer
+# a pass while its latest sink stays clear of the latest. Otherwise the search goes down the tree,
+# and early sinks on a mixed leaf net get a buffer of their own.
+proc balance_branch {net} {
+  lassign [arrival_range [subtree_sinks $net]] early late
+  if {$early >= $::balance_floor} {
+    return
+  }
+  if {$late + $::balance_step <= $::balance_latest} {
+    delay_buffers $net 1 {}
+    return
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name [get_full_name [iterm_pin $iterm]]
+    if {[dict exists $::arrivals $name]} {
+      lassign [dict get $::arrivals $name] first last
+      if {$first < $::balance_floor && $last + $::balance_step <= $::balance_latest} {
+        lappend loads $name
+      }
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+          && [sta::is_clock [iterm_pin $output]]} {
+        balance_branch [$output getNet]
+      }
+    }
+  }
+  if {[llength $loads]} {
+    delay_buffers $net 1 $loads
+  }
+}
+
+proc balance_clock_sinks {} {
+  set block [ord::get_db_block]
+  set root [$block findNet $::root_net]
+  set ::balance_buffers 0
+  set_propagated_clock [all_clocks]
+  for {set pass 1} {$pass <= $::balance_passes} {incr pass} {
+    estimate_parasitics -placement
+    set ::arrivals [clock_sink_arrivals]
+    set ::subtree [dict create]
+    set ranges [arrival_range [dict keys $::arrivals]]
+    set ::balance_latest [lindex $ranges 1]
+    set ::balance_floor [expr {$::balance_latest - $::balance_window}]
+    puts [format "top_clock: balance pass %d, core_clk sinks from %.3f to %.3f ns, %d buffers so far" \
+      $pass {*}$ranges $::balance_buffers]
+    set before $::balance_buffers
+    balance_branch $root
+    if {$::balance_buffers == $before} {
+      break
+    }
+  }
+  puts "top_clock: $::balance_buffers balance buffers"
+}
+
+rename clock_tree_synthesis build_clock_tree
+proc clock_tree_synthesis {args} {
+  build_clock_tree {*}$args
+  balance_clock_sinks
+}
