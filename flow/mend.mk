@@ -10,4 +10,9 @@ tracker_CLOSED    := mend
 # wires still leave them under it
 export MEND_SLEW_LIMIT := 0.76
 export MEND_BUFFER     := sg13g2_buf_8
+
+# Sign-off holds register clock pins to 150 ps at the typical corner, which
+# is 0.17 ns at the slow corner that the stage times (T7: 0.406 ns slow for
+# 0.355 ns typical)
+export MEND_CLOCK_SLEW := 0.17
 MEND_ROUNDS            := 2

@@ -228,11 +228,55 @@ dict for {net_name name} $worst {
     $driver_slew $kind {*}$location]
 }
 puts $close "buffers inserted $count"
+
+# ----------------------------------------------------------------------------
+# Register clock pins on branch nets
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves a few registers on a branch net, whose buffer can
+# sit a millimetre from its loads (T7: 355 ps at the typical corner on
+# u_tile_loader.step_first[2], against sign-off's 150 ps). Such a register
+# gets a clock buffer of its own beside it, like a leaf of the tree.
+set moved 0
+foreach pin [sta::all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $::env(MEND_CLOCK_SLEW)} {
+    continue
+  }
+  set name [get_full_name $pin]
+  set iterm [iterm_of $name]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set branch 0
+  foreach load [[$iterm getNet] getITerms] {
+    set child [$load getInst]
+    if {[$load isInputSignal] && [string match *_buf_* [[$child getMaster] getName]]
+        && [sta::is_clock [get_pins -quiet "[$child getName]/X"]]} {
+      set branch 1
+    }
+  }
+  if {!$branch} {
+    puts $close [format "%-64s clock slew %.3f, on a leaf net, left as it is" $name $slew]
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set location [to_microns [centre_of $iterm]]
+  set inserted [insert_buffer -buffer_cell $::env(MEND_BUFFER) -net [get_full_name $net] -load_pins [list $name] \
+    -location $location -buffer_name mend_clock -net_name mend_clock]
+  lappend mended [sta::sta_to_db_net $net] \
+    [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $inserted -filter "direction==output"]]]
+  incr moved
+  puts $close [format "%-64s clock slew %.3f, own leaf buffer %s at (%.1f %.1f)" $name $slew \
+    [get_full_name $inserted] {*}$location]
+}
+puts $close "register clock pins given a leaf buffer $moved"
 close $close
 
-if {$count} {
+if {$count || $moved} {
   detailed_placement
 }
+set mended [lsort -unique $mended]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
