@@ -27,6 +27,10 @@ R5     correlator  sign-off (FAIL, stale)    +0.096     0.000      +0.069    0  
 R6     correlator  sign-off (PASS)           +0.096     0.000      +0.069    0          0      51.3%
 T2-T5  tracker     GDS, sign-off (FAIL)      +0.089     0.000      +0.028    0          0      79% with macros
 T6     tracker     sign-off (FAIL)           +0.078     0.000      +0.068    0          0      79% with macros
+T7     tracker     sign-off (FAIL, stopped)  +0.047     0.000      +0.061    0          0      79% with macros
+T8     tracker     sign-off (FAIL, stopped)  +0.091     0.000      +0.049    0          0      79% with macros
+T9     tracker     sign-off (PASS)           +0.048     0.000      +0.061    0          0      79% with macros
+C1     both        make signoff (FAIL)       +0.049     0.000      +0.061    0          0      79% with macros
 =====  ==========  ========================  =========  =========  ========  =========  =====  ==============
 
 2. Records
@@ -41,4 +45,7 @@ T6     tracker     sign-off (FAIL)           +0.078     0.000      +0.068    0  
   (T2 to T5, on the partition's views of R1).
 * ``rtl_freeze.rst``: the RTL freeze and the measured outlines.
 * ``own_checks.rst``: flat timing, the summed static drop and the channels.
+* ``tracker_closure.rst``: the top's RTL match, the mend stage for the last slews and clock pins,
+  the clock balancing and the per-clock and flat clock checks (T7 to T9).
+* ``clean_run.rst``: ``make signoff`` from a clean checkout (C1).
 * ``signoff.csv``: the figures that ``signoff run --record`` wrote.

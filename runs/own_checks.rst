@@ -6,8 +6,9 @@ Own checks: flat timing, summed drop and channels
 =========
 
 The tracker is signed off level by level, and the top is timed on the partition's timing model.
-Three targets of the specification lie between the levels, where sign-off does not measure them.
-``make own-checks`` runs the three scripts below on the routed layouts and writes one line for each
+Three targets of the specification lie between the levels, where sign-off does not measure them,
+and the clock tree's limits hold over both levels' registers. ``make own-checks`` runs the scripts
+below on the routed layouts and writes one line for each
 to ``build/own/summary.txt``. It fails when any check misses its limit or cannot run (a missing
 file, a tool error, an unread report or a time-out of 25 minutes).
 
@@ -21,6 +22,11 @@ ir_sum         ``tests/ir_sum.py``                     worst static drop of the 
                                                        drop at the partitions' supply pins, per rail         (24 mV)
 channels       ``tests/check_floorplan.py --final``    plain channel between the two partitions of each      40 um
                                                        row, on the top's routed database
+flat_clock     ``tests/flat/flat_clock.tcl`` (in the   slew on every clock pin, and per clock the insertion  0.4 ns,
+               flat timing session)                    delay and skew over every register and macro clock    5.1 ns,
+                                                       pin of both levels, slow corner for the last two      0.7 ns
+place_ir       the ``ir`` stage of each level          static drop estimate of the placed level, vectorless  1% of 1.2 V
+                                                       at 0.1 input activity                                 (early)
 =============  ======================================  ====================================================  ===========
 
 Flat timing reads the final netlists and the extracted parasitics that ``make handoff`` writes
@@ -52,7 +58,12 @@ flat_timing  ``make own-checks`` with no routed top                           FA
 ir_sum       ``tests/cases/ir_sum_over/``                                     FAIL, VDD 13.00 + 11.50 = 24.50 mV of 24.00
 ir_sum       the flow's ``build/tracker/ir.txt`` as the top's report          FAIL, holds the worst drop of the whole top only
 channels     ``tests/cases/channel_wide.py`` (``u_corr1`` 20 um east)         FAIL, ``channel/u_corr0-u_corr1 59.84 um``
+flat_clock   the hand-off views of run T6 (node-table clocks 1.1 ns early)    FAIL, ``core_clk 1.132 ns (limit 0.70)``
+place_ir     the partition's placement of run R5                              FAIL, ``VSS drops 25.20 mV``
 ===========  ===============================================================  ================================================
+
+Neither of the last two inputs was made for the test: both are layouts of the design on which the
+check misses its limit.
 
 3. Runs on the present layouts
 ==============================
@@ -143,3 +154,37 @@ Rail  Partition  Top at the pins  Sum      Share
 VDD   1.05 mV    0.63 mV          1.68 mV  0.140%
 VSS   1.20 mV    0.68 mV          1.88 mV  0.156%
 ====  =========  ===============  =======  ======
+
+6. Runs on the layouts of T9
+============================
+
+``make own-checks`` ran in the build folder of run T9 (the partition's layout of R5 and the top's
+layout of T9, with the hand-off netlists and parasitics written from them, and both levels'
+sign-off ``ir/`` folders). Flat timing, the summed drop and the channels passed. The flat clock
+check and the placement drop estimate failed.
+
+=====  ======  ==============  =============
+Mode   Corner  Setup WNS (ns)  Hold WNS (ns)
+=====  ======  ==============  =============
+func   slow    +0.015          +0.172
+func   fast    +2.198          +0.061
+shift  slow    +14.589         +0.172
+shift  fast    +17.895         +0.061
+=====  ======  ==============  =============
+
+The flat clock check gave the following figures in both modes.
+
+========  ================================  ========================================  ========
+Clock     Figure                            Measured                                  Verdict
+========  ================================  ========================================  ========
+all       slew on 21,938 clock pins         0.397 ns slow, 0.318 ns fast, at          PASS
+                                            ``clkbuf_leaf_105_clock_tap13949_regs/A``
+core_clk  insertion over 14,669 sinks       3.156 ns                                  PASS
+core_clk  skew                              1.369 ns, earliest 1.787 ns at the score  FAIL
+                                            memory's ``A_CLK``
+ring_clk  insertion over 152 sinks          0.691 ns                                  PASS
+ring_clk  skew                              0.042 ns                                  PASS
+========  ================================  ========================================  ========
+
+The summed drop was 1.68 mV on VDD (0.140%) and 1.88 mV on VSS (0.156%), and the channels 39.84 um.
+``make scan-flush`` on the placed levels of the same runs flushed 32 of 32 chains.

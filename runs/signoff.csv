@@ -19,16 +19,16 @@ tracker,bench_node_cycles,2304
 tracker,bench_result_latency,71
 tracker,bench_steady_from_ns,51882
 tracker,bench_steady_to_ns,427379
-tracker,cell_area_um2,553704
+tracker,cell_area_um2,558064
 tracker,core_area_um2,7.21387e+06
 tracker,die_area_um2,7.25987e+06
-tracker,excepted_endpoints,1256
+tracker,excepted_endpoints,1260
 tracker,exceptions,17
-tracker,hold_slack_ns,0.067887
+tracker,hold_slack_ns,0.061387
 tracker,max_delays_ns,47.407
 tracker,period_ns,7.407
-tracker,power_mw,175.459
-tracker,setup_slack_ns,0.077946
-tracker,synth_cells,23366
-tracker,timed_endpoints,18716
-tracker,wire_length_um,2.0479e+06
+tracker,power_mw,175.476
+tracker,setup_slack_ns,0.047555
+tracker,synth_cells,23087
+tracker,timed_endpoints,18804
+tracker,wire_length_um,2.04879e+06

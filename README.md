@@ -15,30 +15,41 @@ records (`runs/`).
 
 ## Status
 
-The design is **not signed off** as a whole. The partition `correlator` is: its whole sign-off
-run on the layout of run R5 ended `SIGNOFF PASS correlator: 29 passed` (run R6), with timing at
-every corner and mode, electrical limits, DRC, LVS, antennas, static drop, equivalence, gate
-simulation, crossings, coverage and mutants. The first run on that layout failed only on a stale
-row of `signoff/pending` (the utilization goal, met at 51.3%). The top `tracker` is routed to
-GDS on the partition's final views (run T6), with no global-route overflow and no router DRC
-marker. Its whole sign-off run (T6) ended `SIGNOFF FAIL tracker: 28 passed; failed: electrical; open: rtl`, with DRC, LVS, routing, static drop (power 175.5 mW), mutants and the levels check (on the partition's passing run) passed; electrical failed because its row was added to `signoff/pending` after the run had read the list. Setup and hold pass at every corner and mode
-at the top (sign-off, on the partition's timing views) and flat over both levels (own check). Still
-open at the top: 14 pins over the slew limit and one SRAM output over its load limit after the
-last repair round, the RTL comparison of the top's netlist, the own trunk-compliance report and
-the skew over both levels' registers. Every open item stands in `signoff/pending` with its figure
-and cause.
+Both levels are routed to GDS and have had whole sign-off runs. The partition `correlator` is
+signed off: run R6 on the layout of R5 ended `SIGNOFF PASS correlator: 29 passed`. The top
+`tracker` is signed off too: its whole sign-off run on the layout of run T9 ended
+`SIGNOFF PASS tracker: 29 passed`, with timing at every corner and mode (setup +0.048 ns, hold
++0.061 ns), electrical limits, register clock-pin slew, DRC, LVS, routing, antennas, static drop,
+power (175.5 mW), RTL comparison, equivalence, gate simulation, crossings, coverage, mutants and
+the levels check on the partition's passing run. The run was made in a second checkout of commit
+877495d, where the `lock` check had no locked copy beside it and was counted as not applicable.
+`signoff run --only lock` in this checkout passes. T9 is T7's repaired layout finished by the
+`mend` stage of 877495d, which buffers the last slew and load misses and gives two registers left
+on a branch clock net a leaf buffer each (`runs/tracker_closure.rst`).
 
-`make signoff` builds every level, runs both sign-off runs, the clock checks, the scan flush, the
-own checks and the hand-off views, and fails at the end if any step failed. It has not yet been
-run as one command from a clean checkout: the figures here come from the same stages, run one
-level at a time in this build folder.
+Still open, each with its figure and cause in `signoff/pending`, are three own checks: the skew
+of `core_clk` over both levels' registers (1.369 ns against 0.7 ns), the trunk-compliance report
+of both levels (the router reaches the tree buffers' Metal1 pins on Metal2 and Metal3), and the
+drop estimate at placement (25.2 mV on the partition's VSS, where sign-off reads 1.2 mV at worst on
+the routed partition). A balancing of the top's clock sinks brought the skew to 0.792 ns (run T8)
+and was taken out again (`runs/tracker_closure.rst`).
+
+`make signoff` was run from a clean checkout of commit b7f04e3 (run C1, `runs/clean_run.rst`).
+Both levels were built from the RTL to GDS. The partition ended `SIGNOFF PASS correlator: 28
+passed`, with a final database byte for byte that of R5, and the top `SIGNOFF FAIL tracker: 27
+passed; failed: clocks; open: electrical`: that commit has neither the mend stage nor its clock-pin
+part, which T9 then added. The scan flush, the hand-off views and flat timing passed, and the own
+clock and drop checks failed as listed above. The first invocation was stopped by a kill meant for
+another run and was started again in the same folder, which kept the built stages. A clean run of
+the final commit has not been made.
 
 The RTL is frozen (`runs/rtl_freeze.rst`), with the measured outlines: the partition at
-1,609.92 x 714.42 um and the die at 3,300.00 x 2,199.96 um (3:2). Line and branch coverage run in
-CI from the freeze on.
+1,609.92 x 714.42 um and the die at 3,300.00 x 2,199.96 um (3:2). After the freeze the top's
+synthesis keeps 21 registers apart that it had merged, because the rtl check failed on them (a
+report's reason, `runs/tracker_closure.rst`). Line and branch coverage run in CI.
 
-The figures below come from the runs named beside them (`runs/index.rst`). R5, R6 and T6 are runs of
-commit 29f9751.
+The figures below come from the runs named beside them (`runs/index.rst`). R5 and R6 are runs of
+commit 29f9751, and T9 ran the flow of commit 877495d.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -47,6 +58,7 @@ commit 29f9751.
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | partition 29, 16; top 27, 16 | signoff `mutants` |
 | Line and branch coverage | 90% | 100%, 100% | signoff `coverage` |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R6 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | T9 |
 | Setup, slow corner with end-of-life derates, partition | 0 ns | +0.096 ns | R5 sign-off |
 | Hold, every corner, partition | 0 ns | +0.069 ns | R5 sign-off |
 | Partition insertion delay, skew (own check) | 5.1 ns, 0.7 ns | 1.80 ns, 0.38 ns | R5 `correlator-check-clock` |
@@ -56,23 +68,24 @@ commit 29f9751.
 | Partition DRC, LVS | clean | 0, pass | R5 sign-off |
 | Partition static drop | 1% | 0.10% | R5 sign-off |
 | Partition power (workload) | reported | 39.9 mW | R5 sign-off |
-| Setup, hold at the top, every corner and mode | 0 ns | +0.078 ns (slow), +0.068 ns (fast) | T6 sign-off |
-| Flat setup, hold over both levels (own check) | 0 ns | +0.094 ns (slow), +0.064 ns (fast) | T6 `own-checks` |
-| Top insertion delay over both levels (own check) | 5.1 ns | 3.09 ns | T6 `tracker-check-clock` |
-| Skew over both levels' registers (own check) | 0.7 ns | 2.43 ns | T6 `tracker-check-clock` |
-| Clock-pin slew at the top (own check) | 0.4 ns | 0.232 ns worst, slow | T6 `tracker-check-clock` |
-| Clock trunks at the top (own check) | every segment | 1,106 of 3,561 segments off (3,201 um of 68,303) | T6 `tracker-check-clock` |
-| Top routing | no overflow, no DRC | 0 overflow, 0 router markers, DRC and LVS pass | T6 |
-| Static IR drop, both levels added (own check) | 2% per rail | 0.156% (VSS), 0.140% (VDD) | T6 `tests/ir_sum.py` |
-| Plain channel between partitions | 40 um | 39.84 um | T6 floorplan |
-| Die outline | 3:2 | 3,300.00 x 2,199.96 um (1.500) | T6 floorplan |
+| Setup, hold at the top, every corner and mode | 0 ns | +0.048 ns (slow), +0.061 ns | T9 sign-off |
+| Register clock-pin slew at the typical corner (sign-off) | 150 ps | passed, 16 of 16 items | T9 sign-off |
+| Flat setup, hold over both levels (own check) | 0 ns | +0.015 ns (slow), +0.061 ns (fast) | T9 `own-checks` |
+| Insertion delay over both levels (own check) | 5.1 ns | 3.156 ns (core_clk), 0.691 ns (ring_clk) | T9 `own-checks` |
+| Skew over both levels' registers, core_clk (own check) | 0.7 ns | 1.369 ns (ring_clk 0.042 ns) | T9 `own-checks` |
+| Clock-pin slew over both levels (own check) | 0.4 ns | 0.397 ns worst, slow | T9 `own-checks` |
+| Clock trunks at the top (own check) | every segment | 1,083 of 3,354 segments off (3,556 um of 69,608) | T9 `tracker-check-clock` |
+| Top routing | no overflow, no DRC | 0 overflow, 0 router markers, DRC, LVS and routing pass | T9 |
+| Static IR drop, both levels added (own check) | 2% per rail | 0.156% (VSS), 0.140% (VDD) | T9 `own-checks` |
+| Plain channel between partitions | 40 um | 39.84 um | T9 `own-checks` |
+| Die outline | 3:2 | 3,300.00 x 2,199.96 um (1.500) | T9 floorplan |
 | Partition size (estimate 18,000 cells) | reported | 22,277 logic cells, 2,731 flops | R5 synthesis |
-| Top's own size (estimate 14,000 cells) | reported | 22,084 logic cells, 3,861 flops | T6 synthesis |
+| Top's own size (estimate 14,000 cells) | reported | 21,844 logic cells, 3,882 flops | T7 synthesis |
 
 TopMetal2 spacing (the kit's TM2.bR, straps and rings included) is judged by sign-off's own DRC
 deck, which runs the rule on the whole GDS, so no script of the project repeats it.
 
-![Routed top (run T6): four partitions around the spine, kernel buffers west, node tables east](doc/images/tracker_routed.png)
+![Routed top (run T9): four partitions around the spine, kernel buffers west, node tables east](doc/images/tracker_routed.png)
 
 ![Routed partition (run R5): the two search tiles on the outer edge, pins at the inner end](doc/images/correlator_routed.png)
 
@@ -98,9 +111,10 @@ what it needs and calls it.
     make correlator         # partition: synthesis to GDS, static drop, views from the routed layout
     make tracker-gds        # top to GDS, on the partition's views
     make tracker-grt        # any level and stage: NAME-synth, -floorplan, -place, -cts, -grt, -drt, -eco, -final, -gds
+                        # (the top adds -mend after -eco)
     make correlator-check-clock   # clock-pin slew, insertion, skew and trunk compliance on the final layout
     make scan-flush         # scan shift through every chain of both placed levels
-    make own-checks         # flat timing, summed static drop and channels on the final layouts
+    make own-checks         # flat timing and clock tree, summed static drop, placement drop, channels
     make handoff            # GDS, LEF, Liberty, netlist, SPEF and SDC of each level in build/handoff
 
 `build/` holds every output. It is never committed, and a stage reruns when the content of its
