@@ -1,9 +1,64 @@
-==========================================
-Run C1: make signoff from a clean checkout
-==========================================
+=========================================
+Clean runs: make signoff from a checkout
+=========================================
 
-1. Run
-======
+1. Run C2
+=========
+
+Commit 5fc5551 was cloned into an empty folder beside the main checkout, with no ``build/`` link,
+and one ``make signoff`` was run there to its end, from 14:02 to 18:25 UTC. It built both levels
+from the RTL to GDS, ran ``signoff`` on each, the per-level clock checks, the scan flush, the own
+checks and the hand-off views. The locked limits lay beside the clone, so ``lock`` ran at both
+levels and passed. The flow and the partition views of this commit are those of T9, and
+``runs/signoff.csv`` came out of both ``--record`` runs unchanged.
+
+2. C2 reproduction
+==================
+
+The partition's final database is byte for byte that of R5 and C1 (SHA-256 ``7af0be8d...``), and
+the top's ``eco.odb`` that of T7 and C1 (``d74fbd2f...``). The mend stage then wrote the same
+report as in T9, and the top's ``final.def``, ``final_report.txt`` and extracted parasitics equal
+T9's, apart from the date line of the SPEF. The two ``mend.odb`` files differ in their bytes only.
+
+==========  =====  =====  =====  =====  ======  ======  ======  =====  =====
+Level       synth  place  cts    grt    drt     eco     mend    final  gds
+==========  =====  =====  =====  =====  ======  ======  ======  =====  =====
+correlator  28 s   36 s   85 s   234 s  1072 s  844 s   --      47 s   9 s
+tracker     46 s   52 s   106 s  300 s  1926 s  2230 s  1692 s  49 s   14 s
+==========  =====  =====  =====  =====  ======  ======  ======  =====  =====
+
+The partition's layout took 42 minutes and the top's 109. The sign-off runs took 30 minutes for
+the partition and 67 for the top, whose DRC alone took 4,008 s. The machine also ran the trial of
+run T10 during the top's routing stages.
+
+3. C2 verdicts
+==============
+
+The step summary (``build/so/summary.txt``), with the clock and own-check lines abridged from
+``build/NAME/check_clock.txt`` and ``build/own/summary.txt``:
+
+::
+
+   PASS  layout-correlator  == correlator gds
+   PASS  layout-tracker     == tracker gds
+   PASS  signoff-correlator SIGNOFF PASS correlator: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  signoff-tracker    SIGNOFF PASS tracker: 30 passed; not applicable: frozen, rebuilt, faults, record
+   FAIL  clock-correlator   trunk: 218 of 1471 segments of 158 trunk nets off Metal4/Metal5
+   FAIL  clock-tracker      core_clk skew 1.369 ns (limit 0.70); trunk 1083 of 3354 segments off
+   PASS  scan-flush         SCAN PASS: 32 of 32 chains flush
+   FAIL  own-checks         flat_clock (core_clk skew 1.369 ns) and place_ir (VSS 25.20 mV);
+                            flat_timing, ir_sum (0.156%) and channels passed
+   PASS  handoff
+
+Both levels are signed off. The top's figures are T9's: setup +0.048 ns at the slow corner
+(``res_ready`` to ``res_data[34]``), hold +0.061 ns, 175.48 mW, and the partition's R5's. The four
+failed lines are the own items of ``signoff/pending`` (``clock_tree`` and ``place_ir``), each with
+its figure and cause there. The per-level clock slews passed (0.397 ns worst at the top, 0.169 ns
+in the partition), as did insertion delay (3.156 ns flat) and the flat clock-pin slew.
+
+
+4. Run C1
+=========
 
 Commit b7f04e3 was cloned into an empty folder, with no ``build/`` link, and ``make signoff`` was
 started there. It built both levels from the RTL to GDS, signed off the partition, and was stopped
@@ -13,8 +68,8 @@ found its inputs' content unchanged and was kept, and every sign-off step, check
 again to its verdict. The step summary (``build/so/summary.txt``) of the second invocation is
 given in section 3.
 
-2. Reproduction
-===============
+5. C1 reproduction
+==================
 
 The partition's final database of C1 is byte for byte the one of run R5 (SHA-256 ``7af0be8d...``),
 and its sign-off figures are R5's (setup +0.096 ns, hold +0.069 ns, 39.926 mW). The top's
@@ -32,8 +87,8 @@ The stage times are those of the first invocation, with the partition's flow and
 this session sharing the machine's 15 cores. Commit b7f04e3 has no mend stage, so C1's top is T7's
 layout before the mend.
 
-3. Verdicts
-===========
+6. C1 verdicts
+==============
 
 ::
 

@@ -31,6 +31,8 @@ T7     tracker     sign-off (FAIL, stopped)  +0.047     0.000      +0.061    0  
 T8     tracker     sign-off (FAIL, stopped)  +0.091     0.000      +0.049    0          0      79% with macros
 T9     tracker     sign-off (PASS)           +0.048     0.000      +0.061    0          0      79% with macros
 C1     both        make signoff (FAIL)       +0.049     0.000      +0.061    0          0      79% with macros
+T10    tracker     mend (repair stopped)     -0.227     -1.0       -0.458    0          0      79% with macros
+C2     both        both PASS, own FAIL       +0.048     0.000      +0.061    0          0      79% with macros
 =====  ==========  ========================  =========  =========  ========  =========  =====  ==============
 
 2. Records
@@ -46,6 +48,7 @@ C1     both        make signoff (FAIL)       +0.049     0.000      +0.061    0  
 * ``rtl_freeze.rst``: the RTL freeze and the measured outlines.
 * ``own_checks.rst``: flat timing, the summed static drop and the channels.
 * ``tracker_closure.rst``: the top's RTL match, the mend stage for the last slews and clock pins,
-  the clock balancing and the per-clock and flat clock checks (T7 to T9).
-* ``clean_run.rst``: ``make signoff`` from a clean checkout (C1).
+  the clock balancing, the per-clock and flat clock checks, and the skew trims on the routed top
+  (T7 to T10).
+* ``clean_run.rst``: ``make signoff`` from a clean checkout (C1, C2).
 * ``signoff.csv``: the figures that ``signoff run --record`` wrote.

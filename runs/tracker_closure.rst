@@ -218,3 +218,64 @@ The second checkout has no locked copy of the limits beside it, so ``lock`` was 
 there. ``signoff run --only lock`` in the main checkout passed (2 of 2 items). The slowest register
 clock pin at the typical corner, ``res_data[63]``, is 3 ps inside the bar. It sits on a leaf net,
 which the mend stage leaves alone.
+
+7. Run T10: skew trims on the routed top
+========================================
+
+T10 tried the skew again on the routed layout, at sign-off parasitics, where the balancing of T8
+had worked on placement estimates. The flat check of T9 placed the seven top SRAM clocks at 1.79
+to 1.94 ns, every register from 2.31 to 2.92 ns except the unload collector's port registers, and
+those at up to 3.16 ns, all on one gated branch. A flat session on T9's hand-off netlists and
+parasitics of both levels gave the following slacks at the top's SRAMs (ns, ``read`` from the SRAM
+clock, ``input`` to its A pins).
+
+===============================================  ==========  ==========  ==========
+SRAM                                             read setup  input hold  input hold
+                                                 slow        slow        fast
+===============================================  ==========  ==========  ==========
+node tables (``gen_table[0]`` to ``[3]``)        1.55-1.61   0.67-0.72   0.23-0.26
+score memory                                     1.58        0.30        0.14
+kernel buffers (``g_buffer[0]``, ``[1]``)        0.98, 1.11  0.24, 0.33  0.16, 0.16
+===============================================  ==========  ==========  ==========
+
+The early SRAM clocks therefore carry the macros' hold time. A trial section in the mend stage
+(branch ``skew-trims``, not merged) timed every ``core_clk`` sink after extraction, moved the
+clock pin of each gated branch that ended after the partitions' latest register up the tree, and
+gave each sink more than 0.62 ns ahead of the new latest a chain of ``buf_8`` clock buffers at its
+pin. Its report on T9's repaired layout:
+
+::
+
+   partitions' registers from 1.305 to 1.679 ns behind their clock pins, latest 2.855 ns
+   u_search_engine.u_unload_collector.u_port_gate.u_cell  branch ends at 3.156 ns,
+        moved from clknet_leaf_5_clock_tap13949 to clknet_1_1_1_clock_tap13949, about 0.281 ns earlier
+   u_fit_engine.u_peak_fitter.u_normalizer.gen_stage_gate\[3\].u_gate.u_cell  branch ends at 2.915 ns,
+        moved from clknet_leaf_0_clock_tap13949 to clknet_1_0_1_clock_tap13949, about 0.346 ns earlier
+   core_clk sinks to lie from 2.255 to 2.875 ns after the moves
+   clknet_leaf_9_clock_tap13949  1 early of 4 loads from 1.787 ns, 5 delay buffers at the loads,
+        then 2.318 ns before routing
+   router DRC markers        0
+
+The 29 changed nets routed clean, but the first repair round found the layout far off:
+
+::
+
+   routed         setup slow  -0.227  fast   2.025   hold slow  -0.458  fast  -0.226
+   [INFO RSZ-0046] Found 176 endpoints with hold violations.
+   u_search_engine.u_reference_broadcast.g_buffer[0].u_kernel.u_macro/A_DIN[4]  -0.458
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'u_fit_engine.u_peak_fitter.memory_addr\[3\]$_DFF_P_/Q'.
+
+Three causes stand behind it. The SRAM clocks, 0.4 to 0.5 ns later, left 176 SRAM input pins
+short of hold at both corners. The top's worst path, ``res_ready`` to ``res_data[34]`` (+0.048 ns
+in T9), is timed from the port budget's reference register, the sink closest to the mean arrival,
+which moved from ``u_normalizer.index_9[0]`` (2.577 ns) to the unload collector's
+``corr_port[102]`` (2.784 ns), and sizing recovered only 0.046 ns of the 0.227 ns. Hold repair then
+stopped inside the resizer (RSZ-3009, after RSZ-3015 "no loads specified"). An earlier
+try of the same round stopped on ODB-0359 while sizing the locked port buffer of ``res_ready``.
+No flat skew was measured on T10, since its layout never met timing, and the trial was not kept.
+
+T7/T9, T8 and T10 are three different attempts at the 0.7 ns skew, all missed. The best measured
+figure stays T8's 0.792 ns and the figure of the signed-off layout T9's 1.369 ns. A next attempt
+needs the SRAM input hold and the port budgets in hand before the tree moves: the balancing at the
+tree stage, where hold buffers are cheap, judged on extracted clock wires rather than placement
+estimates.

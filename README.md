@@ -15,33 +15,28 @@ records (`runs/`).
 
 ## Status
 
-Both levels are routed to GDS and have had whole sign-off runs. The partition `correlator` is
-signed off: run R6 on the layout of R5 ended `SIGNOFF PASS correlator: 29 passed`. The top
-`tracker` is signed off too: its whole sign-off run on the layout of run T9 ended
-`SIGNOFF PASS tracker: 29 passed`, with timing at every corner and mode (setup +0.048 ns, hold
-+0.061 ns), electrical limits, register clock-pin slew, DRC, LVS, routing, antennas, static drop,
-power (175.5 mW), RTL comparison, equivalence, gate simulation, crossings, coverage, mutants and
-the levels check on the partition's passing run. The run was made in a second checkout of commit
-877495d, where the `lock` check had no locked copy beside it and was counted as not applicable.
-`signoff run --only lock` in this checkout passes. T9 is T7's repaired layout finished by the
-`mend` stage of 877495d, which buffers the last slew and load misses and gives two registers left
-on a branch clock net a leaf buffer each (`runs/tracker_closure.rst`).
+Both levels are signed off, and one `make signoff` from a clean checkout of commit 5fc5551 (run
+C2, `runs/clean_run.rst`) rebuilt them from the RTL to GDS and ended with `SIGNOFF PASS
+correlator: 29 passed` and `SIGNOFF PASS tracker: 30 passed`, the `lock` check included. The
+partition's final database came out byte for byte that of run R5, and the top's layout and
+extraction equal those of run T9. The top passes timing at every corner and mode (setup +0.048 ns,
+hold +0.061 ns), electrical limits, register clock-pin slew, DRC, LVS, routing, antennas, static
+drop, power (175.5 mW), RTL comparison, equivalence, gate simulation, crossings, coverage, mutants
+and the levels check. T9 is T7's repaired layout finished by the `mend` stage, which buffers the
+last slew and load misses and gives two registers left on a branch clock net a leaf buffer each
+(`runs/tracker_closure.rst`). In C2 the scan flush (32 of 32 chains), flat timing, the summed
+static drop, the channel check and the hand-off views passed as well.
 
-Still open, each with its figure and cause in `signoff/pending`, are three own checks: the skew
-of `core_clk` over both levels' registers (1.369 ns against 0.7 ns), the trunk-compliance report
-of both levels (the router reaches the tree buffers' Metal1 pins on Metal2 and Metal3), and the
-drop estimate at placement (25.2 mV on the partition's VSS, where sign-off reads 1.2 mV at worst on
-the routed partition). A balancing of the top's clock sinks brought the skew to 0.792 ns (run T8)
-and was taken out again (`runs/tracker_closure.rst`).
-
-`make signoff` was run from a clean checkout of commit b7f04e3 (run C1, `runs/clean_run.rst`).
-Both levels were built from the RTL to GDS. The partition ended `SIGNOFF PASS correlator: 28
-passed`, with a final database byte for byte that of R5, and the top `SIGNOFF FAIL tracker: 27
-passed; failed: clocks; open: electrical`: that commit has neither the mend stage nor its clock-pin
-part, which T9 then added. The scan flush, the hand-off views and flat timing passed, and the own
-clock and drop checks failed as listed above. The first invocation was stopped by a kill meant for
-another run and was started again in the same folder, which kept the built stages. A clean run of
-the final commit has not been made.
+Still open, each with its figure and cause in `signoff/pending`, are three own checks, which make
+`make signoff` end with a failure: the skew of `core_clk` over both levels' registers and SRAM
+clocks (1.369 ns against 0.7 ns), the trunk-compliance report of both levels (the router reaches
+the tree buffers' Metal1 pins on Metal2 and Metal3), and the drop estimate at placement (25.2 mV on
+the partition's VSS, where sign-off reads 1.2 mV at worst on the routed partition). Three attempts
+at the skew missed it: the tree builder alone (T9), a balancing after the tree on placement
+estimates (T8, 0.792 ns, taken out), and trims on the routed top (T10), whose later SRAM clocks
+left 176 SRAM input pins short of hold and broke the `res_ready` port budget, so it was not kept
+(`runs/tracker_closure.rst`, branch `skew-trims`). The early SRAM clocks carry the SRAMs' input
+hold, so a next attempt has to balance at the tree stage, with hold buffers still cheap.
 
 The RTL is frozen (`runs/rtl_freeze.rst`), with the measured outlines: the partition at
 1,609.92 x 714.42 um and the die at 3,300.00 x 2,199.96 um (3:2). After the freeze the top's
@@ -49,7 +44,8 @@ synthesis keeps 21 registers apart that it had merged, because the rtl check fai
 report's reason, `runs/tracker_closure.rst`). Line and branch coverage run in CI.
 
 The figures below come from the runs named beside them (`runs/index.rst`). R5 and R6 are runs of
-commit 29f9751, and T9 ran the flow of commit 877495d.
+commit 29f9751, T9 ran the flow of commit 877495d, and C2 rebuilt both levels at commit 5fc5551
+with the same figures. Later commits change records only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -57,8 +53,8 @@ commit 29f9751, and T9 ran the flow of commit 877495d.
 | Last correlation product to result | 96 cycles | 71 | bench `workload` |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | partition 29, 16; top 27, 16 | signoff `mutants` |
 | Line and branch coverage | 90% | 100%, 100% | signoff `coverage` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R6 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | T9 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R6, C2 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with `lock` in C2) | T9, C2 |
 | Setup, slow corner with end-of-life derates, partition | 0 ns | +0.096 ns | R5 sign-off |
 | Hold, every corner, partition | 0 ns | +0.069 ns | R5 sign-off |
 | Partition insertion delay, skew (own check) | 5.1 ns, 0.7 ns | 1.80 ns, 0.38 ns | R5 `correlator-check-clock` |
