@@ -28,3 +28,8 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# Outline: the partition at 52% utilization (1,609.92 x 714.42 um at RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max    = 1150200

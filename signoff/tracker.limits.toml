@@ -61,3 +61,9 @@ max    = 2304
 [[goal]]
 figure = "bench_result_latency"
 max    = 96
+
+# Outline: the 3:2 die around four partitions at 52% utilization
+# (3,300.00 x 2,199.96 um at RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max    = 7260000
