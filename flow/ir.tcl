@@ -33,10 +33,60 @@ if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+([0-9.eE+-]+)} $text -> total_pow
   error "no total in the power report"
 }
 
+# ----------------------------------------------------------------------------
+# Grid resistance
+# ----------------------------------------------------------------------------
+
+# The platform's set_layer_rc values are fitted to signal wires, and the grid
+# analysis reads them too (they are also stored in the database's layers).
+# They put Metal1 at ten times the kit's sheet resistance and the vias at a
+# tenth, so the grid is given the technology LEF's values, as in sign-off,
+# once the power is known.
+set channel [open $::env(TECH_LEF)]
+set layer_name ""
+set lef_resistance {}
+foreach line [split [read $channel] \n] {
+  set line [string trim [regsub {#.*} $line {}]]
+  if {[regexp {^LAYER\s+(\S+)$} $line -> layer_name]} {
+    continue
+  }
+  if {[regexp {^END\s+(\S+)$} $line -> name] && $name eq $layer_name} {
+    set layer_name ""
+  } elseif {$layer_name ne "" && [regexp {^RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> ohms]} {
+    dict set lef_resistance $layer_name $ohms
+  }
+}
+close $channel
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set grid_resistance {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  set name [$layer getName]
+  set type [$layer getType]
+  if {$type eq "ROUTING" || ($type eq "CUT" && [[$layer getLowerLayer] getRoutingLevel] > 0)} {
+    if {![dict exists $lef_resistance $name]} {
+      error "no resistance for $name in $::env(TECH_LEF)"
+    }
+    set ohms [dict get $lef_resistance $name]
+    # The analysis multiplies the figure per micron by the minimum width
+    if {$type eq "ROUTING"} {
+      set width [expr {[$layer getWidth] / double($dbu)}]
+      set_layer_rc -layer $name -resistance [sta::resistance_sta_ui [expr {$ohms / $width}]]
+    } else {
+      set_layer_rc -via $name -resistance [sta::resistance_sta_ui $ohms]
+    }
+    lappend grid_resistance "$name $ohms"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Static drop
+# ----------------------------------------------------------------------------
 set report $::env(REPORT)
 set channel [open $report w]
 puts $channel "[current_design] static drop at $::env(SIGNOFF_CORNER), $::env(SUPPLY_VOLTAGE) V, input activity $::env(IR_INPUT_ACTIVITY)"
 puts $channel $text
+puts $channel "grid resistance (ohm per square or cut): [join $grid_resistance {, }]"
 puts $channel [format "total power %.6f W" $total_power]
 if {[info exists partition_power]} {
   puts $channel [format "partition power %.6f W each, added to the drop analysis" $partition_power]
