@@ -3,7 +3,6 @@
 # ============================================================================
 
 import argparse
-import re
 import sys
 import textwrap
 from pathlib import Path
@@ -13,11 +12,6 @@ from openroad import Design, Tech
 BEGIN = ".. pin table begin"
 END = ".. pin table end"
 EDGES = ("west", "south", "east", "north")
-
-
-def bus_order(name):
-    match = re.fullmatch(r"(.*)\[(\d+)\]", name)
-    return (match.group(1), int(match.group(2))) if match else (name, -1)
 
 
 def paragraph(text):
@@ -121,7 +115,13 @@ for edge in EDGES:
 # ----------------------------------------------------------------------------
 
 # A strap crossing the die appears with a short stub at each end, so only
-# the shapes that span the die are counted as straps.
+# the shapes that span the die are counted as straps, and every other shape
+# must lie on one of them.
+def inside(box, strap):
+    return (box.getTechLayer() == strap.getTechLayer() and strap.xMin() <= box.xMin() and box.xMax() <= strap.xMax()
+            and strap.yMin() <= box.yMin() and box.yMax() <= strap.yMax())
+
+
 if supplies:
     rows = []
     for name in sorted(supplies):
@@ -130,6 +130,9 @@ if supplies:
         straps = [box for box in boxes if box.getDX() == die.dx() or box.getDY() == die.dy()]
         if not straps:
             raise SystemExit(f"pin_table: supply {name} has no shape across the die")
+        loose = [box for box in boxes if not any(inside(box, strap) for strap in straps)]
+        if loose:
+            raise SystemExit(f"pin_table: {len(loose)} shapes of supply {name} lie on no strap across the die")
         across = [box for box in straps if box.getDX() == die.dx()]
         if across:
             centres = sorted((box.yMin() + box.yMax()) / 2 / dbu for box in across)
