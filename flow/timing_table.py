@@ -289,12 +289,12 @@ def document(levels, flat_rows, flat_clocks, runs, command):
         verdict = f"Run {run} of ``{level}`` ended with the sign-off verdict {result['verdict']}"
         parts = []
         if result["failed"]:
-            parts.append("failed: " + ", ".join(result["failed"]))
+            parts.append(", ".join(result["failed"]) + " failed")
         if result["open"]:
-            parts.append("open: " + ", ".join(result["open"]))
-        lines += [verdict + (f" ({'; '.join(parts)})." if parts else "."), ""]
+            parts.append(", ".join(result["open"]) + " open")
+        lines += [verdict + (", with " + " and ".join(parts) if parts else "") + ".", ""]
         for note in result["notes"]:
-            lines += [f"The slack check notes: {note}.", ""]
+            lines += [f"The slack check of this run notes \"{note}\".", ""]
         lines += [f"The timing of ``{level}`` at every mode and corner is given below.", ""]
         lines += table(TIMING_HEADER, [timing_row(row, run) for row in result["rows"]]) + [""]
 
