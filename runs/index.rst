@@ -33,6 +33,7 @@ T9     tracker     sign-off (PASS)           +0.048     0.000      +0.061    0  
 C1     both        make signoff (FAIL)       +0.049     0.000      +0.061    0          0      79% with macros
 T10    tracker     mend (repair stopped)     -0.227     -1.0       -0.458    0          0      79% with macros
 C2     both        both PASS, own FAIL       +0.048     0.000      +0.061    0          0      79% with macros
+D1     correlator  placement drop estimate   --         --         --        --         --     4.64 mV of 12
 =====  ==========  ========================  =========  =========  ========  =========  =====  ==============
 
 2. Records
@@ -51,4 +52,6 @@ C2     both        both PASS, own FAIL       +0.048     0.000      +0.061    0  
   the clock balancing, the per-clock and flat clock checks, and the skew trims on the routed top
   (T7 to T10).
 * ``clean_run.rst``: ``make signoff`` from a clean checkout (C1, C2).
+* ``drop_estimate.rst``: why the drop estimate at placement read twenty times sign-off's drop,
+  and its fix (D1).
 * ``signoff.csv``: the figures that ``signoff run --record`` wrote.

@@ -59,11 +59,12 @@ ir_sum       ``tests/cases/ir_sum_over/``                                     FA
 ir_sum       the flow's ``build/tracker/ir.txt`` as the top's report          FAIL, holds the worst drop of the whole top only
 channels     ``tests/cases/channel_wide.py`` (``u_corr1`` 20 um east)         FAIL, ``channel/u_corr0-u_corr1 59.84 um``
 flat_clock   the hand-off views of run T6 (node-table clocks 1.1 ns early)    FAIL, ``core_clk 1.132 ns (limit 0.70)``
-place_ir     the partition's placement of run R5                              FAIL, ``VSS drops 25.20 mV``
+place_ir     ``tests/cases/vss_straps_removed.py`` (4 of 21 VSS straps kept)  FAIL, ``VSS drops 19.40 mV``
 ===========  ===============================================================  ================================================
 
-Neither of the last two inputs was made for the test: both are layouts of the design on which the
-check misses its limit.
+The flat_clock input was not made for the test: it is a layout of the design on which the check
+misses its limit. The place_ir case is the partition's placement with most VSS straps removed
+(run D1, ``runs/drop_estimate.rst``).
 
 3. Runs on the present layouts
 ==============================
