@@ -300,6 +300,16 @@ scan-flush: $(BUILD)/correlator/place.odb $(BUILD)/tracker/place.odb
 	bash tests/scan/run.sh correlator
 	bash tests/scan/run.sh tracker
 
+# Placed cells of each level by kind, from the final layouts
+.PHONY: sizes
+sizes: $(BUILD)/correlator/final.odb $(BUILD)/tracker/final.odb
+	@for name in correlator tracker; do \
+	  INPUT=$(BUILD)/$$name/final.odb REPORT=$(BUILD)/$$name/cells.txt \
+	    $(OPENROAD_PYTHON) flow/cell_count.py > $(BUILD)/$$name/logs/cells.log 2>&1 \
+	    || { tail -5 $(BUILD)/$$name/logs/cells.log; exit 1; }; \
+	  cat $(BUILD)/$$name/cells.txt; \
+	done
+
 # Keep-outs are held only after legalization, so the check reads the
 # detailed placement
 ci-floorplan: correlator-place
