@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.tcl : netlist, abstract and parasitics of a level
+# handoff.tcl : netlists, abstract and parasitics of a level
 # ============================================================================
 
 read_db $::env(INPUT)
@@ -7,10 +7,13 @@ set name   [[ord::get_db_block] getName]
 set output $::env(OUTPUT_DIR)/$name
 
 # ----------------------------------------------------------------------------
-# Netlist and abstract
+# Netlists and abstract
 # ----------------------------------------------------------------------------
 write_verilog -remove_cells $::env(FILL_CELLS) $output.v.tmp
 file rename -force $output.v.tmp $output.v
+
+write_verilog -include_pwr_gnd -remove_cells $::env(FILL_CELLS) $output.pg.v.tmp
+file rename -force $output.pg.v.tmp $output.pg.v
 
 write_abstract_lef -bloat_occupied_layers $output.lef.tmp
 file rename -force $output.lef.tmp $output.lef

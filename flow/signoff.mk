@@ -38,10 +38,11 @@ level_liberty = $(CELL_LIB_$(2)) $(SRAM_LIB_$(2)) \
 
 # $(1) level
 define handoff_level
-$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).lef $(foreach corner,slow typ fast,$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: \
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).pg.v $(HANDOFF)/$(1)/$(1).lef \
+  $(foreach corner,slow typ fast,$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: \
     $(call final_of,$(1)).odb flow/handoff.tcl flow/extract.tcl
 	@mkdir -p $(HANDOFF)/$(1)/logs
-	@echo "== $(1) handoff netlist, abstract, parasitics"
+	@echo "== $(1) handoff netlists, abstract, parasitics"
 	@INPUT=$(call final_of,$(1)).odb OUTPUT_DIR=$(HANDOFF)/$(1) PARASITICS=$($(1)_PARASITICS) \
 	  RCX_RULES=$(RCX_RULES) RC_SETTINGS=$(RC_SETTINGS) LIBERTY="$(call level_liberty,$(1),slow)" \
 	  FILL_CELLS="$(FILL_CELLS)" \
@@ -51,6 +52,18 @@ $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).lef $(foreach corner,slow typ fast,$
 $(HANDOFF)/$(1)/$(1).gds: $(call final_of,$(1)).gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
+
+# The report goes out as it reads, FAIL included. The target fails only
+# when the report is not written or carries no verdict.
+$(HANDOFF)/$(1)/$(1)_trunk.txt: $(call final_of,$(1)).odb flow/check_trunk.py
+	@mkdir -p $(HANDOFF)/$(1)/logs
+	@echo "== $(1) handoff trunk compliance"
+	@rm -f $$@.tmp
+	@INPUT=$(call final_of,$(1)).odb REPORT=$$@.tmp \
+	  $(OPENROAD_PYTHON) flow/check_trunk.py > $(HANDOFF)/$(1)/logs/trunk.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/$(1)/logs/trunk.log; exit 1; }
+	@grep -E '^(PASS|FAIL) trunk' $$@.tmp || { echo "no verdict in $$@.tmp"; exit 1; }
+	@mv $$@.tmp $$@
 
 $(foreach mode,func shift,$(foreach corner,slow typ fast,
 $(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc: $(call final_of,$(1)).odb $(HANDOFF)/$(1)/$(1)_$(corner).spef \
@@ -64,8 +77,8 @@ $(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc: $(call final_of,$(1)).odb $(HANDOFF)
 ))
 
 .PHONY: handoff-$(1)
-handoff-$(1): $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).gds \
-  $(foreach corner,slow typ fast,$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+handoff-$(1): $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).pg.v $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).gds \
+  $(foreach corner,slow typ fast,$(HANDOFF)/$(1)/$(1)_$(corner).spef) $(HANDOFF)/$(1)/$(1)_trunk.txt \
   $(foreach mode,func shift,$(foreach corner,slow typ fast,$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc))
 endef
 
