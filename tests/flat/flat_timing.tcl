@@ -138,6 +138,12 @@ report_checks -path_delay max -group_path_count 5 -format end -digits 3 >> $repo
 report_checks -path_delay min -group_path_count 5 -format end -digits 3 >> $report.txt
 
 # ----------------------------------------------------------------------------
+# Slack at the partition ports
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] port_slack.tcl]
+port_slack $instances ${report}_ports.txt
+
+# ----------------------------------------------------------------------------
 # Clock tree over both levels
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] flat_clock.tcl]

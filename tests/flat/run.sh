@@ -22,7 +22,7 @@ for mode in func shift; do
     liberty=LIBERTY_$corner
     name=CORNER_$corner
     report=$out/${mode}_${!name}.txt
-    rm -f "$report" "$out/${mode}_${!name}_clock.txt"
+    rm -f "$report" "$out/${mode}_${!name}_clock.txt" "$out/${mode}_${!name}_ports.txt"
     LIBERTY="${!liberty}" SIGNOFF_MODE=$mode SIGNOFF_CORNER="${!name}" SIGNOFF_ROLE=$corner \
       TOP_NETLIST=$top.v TOP_SPEF=${top}_$corner.spef \
       PARTITION_NETLIST=$partition.v PARTITION_SPEF=${partition}_$corner.spef \
