@@ -98,6 +98,23 @@ handoff: handoff-correlator handoff-tracker
 # Own checks
 # ----------------------------------------------------------------------------
 
+# The top on the partition's timing models, against the flat run's slack at
+# the partition ports. A model named here replaces the hand-off's.
+ABSTRACT_OUT        ?= $(OWN)/abstract
+ABSTRACT_MODEL_slow ?=
+ABSTRACT_MODEL_fast ?=
+
+abstract_compare = $(MAKE) --no-print-directory \
+    $(foreach corner,slow fast,$(HANDOFF)/$(PARTITION)/$(PARTITION)_$(corner).lib) && \
+  LIBERTY_slow="$(CELL_LIB_slow) $(SRAM_LIB_slow)" LIBERTY_fast="$(CELL_LIB_fast) $(SRAM_LIB_fast)" \
+  CORNER_slow=$(CORNER_slow) CORNER_fast=$(CORNER_fast) PARTITION_INSTANCES="$(PARTITION_INSTANCES)" \
+  MODEL_slow=$(ABSTRACT_MODEL_slow) MODEL_fast=$(ABSTRACT_MODEL_fast) \
+  bash tests/flat/abstract.sh $(ABSTRACT_OUT) $(HANDOFF)/tracker/tracker $(HANDOFF)/$(PARTITION)/$(PARTITION) $(OWN)/flat
+
+.PHONY: abstract-compare
+abstract-compare:
+	@$(abstract_compare)
+
 # The last line of a log that says something, without a verdict word that
 # the summary gives anyway
 last_line = { grep -v '^swig/python' $(1) | tail -n1 | sed -E 's/^(PASS|FAIL) [a-z_ ]+: //'; }
@@ -121,6 +138,7 @@ own-checks:
 	  LIBERTY_slow="$(CELL_LIB_slow) $(SRAM_LIB_slow)" LIBERTY_fast="$(CELL_LIB_fast) $(SRAM_LIB_fast)" \
 	  CORNER_slow=$(CORNER_slow) CORNER_fast=$(CORNER_fast) PARTITION_INSTANCES="$(PARTITION_INSTANCES)" \
 	  bash tests/flat/run.sh $(OWN)/flat $(HANDOFF)/tracker/tracker $(HANDOFF)/$(PARTITION)/$(PARTITION))
+	@$(call own_check,abstract,$(abstract_compare))
 	@$(call own_check,flat_clock,\
 	  for report in $(foreach mode,func shift,$(foreach corner,slow fast,$(OWN)/flat/$(mode)_$(CORNER_$(corner))_clock.txt)); do \
 	    $(call need,$$report) || exit 1; done && \

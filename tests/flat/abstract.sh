@@ -1,0 +1,51 @@
+#!/bin/bash
+# ============================================================================
+# abstract.sh : partition models against flat timing at the ports
+# ============================================================================
+# Usage: tests/flat/abstract.sh OUT TOP_STEM MODEL_STEM FLAT_DIR
+# The models are MODEL_STEM_slow.lib and MODEL_STEM_fast.lib unless
+# MODEL_slow or MODEL_fast names another file.
+
+set -u
+cd "$(dirname "$0")/../.."
+
+out=${1:?output folder}
+top=${2:?top stem}
+model=${3:?model stem}
+flat=${4:?flat timing folder}
+mkdir -p "$out"
+
+# ----------------------------------------------------------------------------
+# One session a mode and corner
+# ----------------------------------------------------------------------------
+failed=()
+for mode in func shift; do
+  for corner in slow fast; do
+    liberty=LIBERTY_$corner
+    name=CORNER_$corner
+    override=MODEL_$corner
+    report=$out/${mode}_${!name}_compare.txt
+    rm -f "$report" "$out/${mode}_${!name}_ports.txt"
+    LIBERTY="${!liberty}" MODEL="${!override:-${model}_$corner.lib}" \
+      SIGNOFF_MODE=$mode SIGNOFF_CORNER="${!name}" SIGNOFF_ROLE=$corner \
+      TOP_NETLIST=$top.v TOP_SPEF=${top}_$corner.spef FLAT_PORTS="$flat/${mode}_${!name}_ports.txt" \
+      DESIGN_NAME=$(basename "$top") SDC_FILE=constraints/$(basename "$top")_$mode.sdc REPORT_DIR="$out" \
+      timeout 900 sta -no_splash -exit tests/flat/abstract_compare.tcl > "$out/${mode}_$corner.log" 2>&1
+    status=$?
+    if [ $status -eq 0 ] && grep -q '^PASS' "$report"; then
+      grep '^PASS' "$report"
+    else
+      failed+=("$mode $corner")
+      grep -h '^FAIL' "$report" 2>/dev/null || echo "FAIL abstract $mode $corner: $(tail -n1 "$out/${mode}_$corner.log")"
+    fi
+  done
+done
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+if [ ${#failed[@]} -ne 0 ]; then
+  echo "FAIL abstract: ${failed[*]}"
+  exit 1
+fi
+echo "PASS abstract: the models match flat timing at every port in both modes at both corners"

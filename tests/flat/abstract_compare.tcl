@@ -1,0 +1,210 @@
+# ============================================================================
+# abstract_compare.tcl : top on partition models against flat timing
+# ============================================================================
+
+sta::set_thread_count 4
+set mode      $::env(SIGNOFF_MODE)
+set corner    $::env(SIGNOFF_CORNER)
+set report    $::env(REPORT_DIR)/${mode}_$corner
+set instances $::env(PARTITION_INSTANCES)
+
+# A difference beyond this fails the comparison. It allows for the model's
+# delay arcs taking the cell derate on the partition's own wires (7% more
+# than the net derate at the slow corner, on up to 0.3 ns of wire) and a
+# few picoseconds of table interpolation.
+set tolerance 0.025
+
+foreach name {LIBERTY MODEL TOP_NETLIST TOP_SPEF SDC_FILE FLAT_PORTS PARTITION_INSTANCES} {
+  if {![llength $::env($name)]} {
+    error "$name names no file or instance"
+  }
+}
+foreach path [concat $::env(LIBERTY) $::env(MODEL) $::env(TOP_NETLIST) $::env(TOP_SPEF) \
+                $::env(SDC_FILE) $::env(FLAT_PORTS)] {
+  if {![file readable $path]} {
+    error "missing input $path"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Top on the partition's timing model
+# ----------------------------------------------------------------------------
+foreach lib $::env(LIBERTY) {
+  read_liberty $lib
+}
+read_liberty $::env(MODEL)
+sta::redirect_string_begin
+read_verilog $::env(TOP_NETLIST)
+set failed [catch {link_design $::env(DESIGN_NAME)} message]
+set text [sta::redirect_string_end]
+puts -nonewline $text
+if {$failed} {
+  error "linking $::env(DESIGN_NAME) failed: $message"
+}
+set missing [regexp -all -line -inline {module (\S+) not found} $text]
+if {[llength $missing]} {
+  error "linked as black boxes, with no Liberty cell or module: [lsort -unique [lmap {line name} $missing { set name }]]"
+}
+
+foreach instance $instances {
+  set cell [get_cells -quiet $instance]
+  if {![llength $cell] || [get_property $cell is_hierarchical]} {
+    error "$instance is not linked to the partition's timing model"
+  }
+}
+
+read_spef $::env(TOP_SPEF)
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# As in the flat run, so that both see the same clocks, modes and derates
+set ::SIGNOFF_MODE   $mode
+set ::SIGNOFF_CORNER $corner
+set ::SIGNOFF_ROLE   $::env(SIGNOFF_ROLE)
+set ::clock_tree_built 1
+
+sta::redirect_string_begin
+set failed [catch {read_sdc $::env(SDC_FILE)} message]
+set text [sta::redirect_string_end]
+puts -nonewline $text
+if {$failed} {
+  error "reading $::env(SDC_FILE) failed: $message"
+}
+set unmatched [regexp -all -line {^\[?Warning:? .*(not found|no valid objects)} $text]
+incr unmatched [regexp -all -line {^\[WARNING STA-\d+\] .*(not found|no valid objects)} $text]
+if {$unmatched} {
+  error "$unmatched constraint(s) in $::env(SDC_FILE) match nothing"
+}
+
+# ----------------------------------------------------------------------------
+# Slack at the partition ports
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] port_slack.tcl]
+port_slack $instances ${report}_ports.txt
+
+proc read_ports {path} {
+  set channel [open $path]
+  gets $channel
+  set rows [dict create]
+  while {[gets $channel line] >= 0} {
+    if {[llength $line] != 5} {
+      error "unparsed line in $path: $line"
+    }
+    lassign $line instance port direction setup hold
+    dict set rows $instance/$port [list $direction $setup $hold]
+  }
+  close $channel
+  return $rows
+}
+set flat [read_ports $::env(FLAT_PORTS)]
+set abstract [read_ports ${report}_ports.txt]
+
+# The model lists its supply pins as plain inputs, which the netlist lacks.
+# A port known to one view only must be untimed there.
+set faults {}
+foreach {view rows other} [list flat $flat $abstract model $abstract $flat] {
+  dict for {name row} $rows {
+    if {![dict exists $other $name]} {
+      if {[lindex $row 1] ni {open -} || [lindex $row 2] ni {open -}} {
+        lappend faults "$name is timed in the $view view and missing in the other"
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Comparison by instance and direction
+# ----------------------------------------------------------------------------
+
+# A port timed in one view and not in the other fails, since one of them
+# then misses a path
+set groups [dict create]
+dict for {name row} $flat {
+  if {![dict exists $abstract $name]} {
+    continue
+  }
+  lassign $row direction flat_setup flat_hold
+  lassign [dict get $abstract $name] model_direction abstract_setup abstract_hold
+  if {$model_direction ne $direction} {
+    error "$name is an $direction in the flat run and an $model_direction in the model"
+  }
+  set instance [lindex [split $name /] 0]
+  set group "$instance [expr {$direction eq "input" ? "in" : "out"}]"
+  foreach check {setup hold} flat_slack [list $flat_setup $flat_hold] abstract_slack [list $abstract_setup $abstract_hold] {
+    if {($flat_slack eq "clock" && $abstract_slack eq "clock") ||
+        ($flat_slack in {open -} && $abstract_slack in {open -})} {
+      continue
+    }
+    if {![string is double -strict $flat_slack] || ![string is double -strict $abstract_slack]} {
+      lappend faults "$name $check is $flat_slack in the flat run and $abstract_slack in the model"
+      continue
+    }
+    set difference [expr {$abstract_slack - $flat_slack}]
+    set key [list $group $check]
+    if {![dict exists $groups $key]} {
+      dict set groups $key [list $flat_slack $abstract_slack $difference $name 0]
+    }
+    lassign [dict get $groups $key] worst_flat worst_abstract worst_difference worst_port count
+    if {$flat_slack < $worst_flat} {
+      set worst_flat $flat_slack
+    }
+    if {$abstract_slack < $worst_abstract} {
+      set worst_abstract $abstract_slack
+    }
+    if {abs($difference) > abs($worst_difference)} {
+      set worst_difference $difference
+      set worst_port $name
+    }
+    dict set groups $key [list $worst_flat $worst_abstract $worst_difference $worst_port [incr count]]
+  }
+}
+if {![dict size $groups]} {
+  error "no timed port on $instances"
+}
+
+set channel [open ${report}_compare.txt w]
+puts $channel "partition ports, top on $::env(MODEL) against flat timing, mode $mode, corner $corner"
+puts $channel "slack in ns, difference = model - flat (positive: the model is optimistic), tolerance [format %.3f $tolerance] ns"
+puts $channel ""
+puts $channel [format "%-12s %-6s %6s %9s %9s %9s %9s  %s" group check ports flat model "diff" "worst" "at port"]
+set over 0
+set largest 0.0
+set largest_at ""
+foreach key [lsort -dictionary [dict keys $groups]] {
+  lassign $key group check
+  lassign [dict get $groups $key] worst_flat worst_abstract worst_difference worst_port count
+  puts $channel [format "%-12s %-6s %6d %9.3f %9.3f %9.3f %9.3f  %s" $group $check $count \
+    $worst_flat $worst_abstract [expr {$worst_abstract - $worst_flat}] $worst_difference $worst_port]
+  if {abs($worst_difference) > $tolerance} {
+    incr over
+  }
+  if {abs($worst_difference) > abs($largest)} {
+    set largest $worst_difference
+    set largest_at "$worst_port $check"
+  }
+}
+foreach fault $faults {
+  puts $channel "mismatch: $fault"
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+set summary [format "worst difference %+.3f ns at %s, %d of %d groups beyond %.3f ns" \
+  $largest $largest_at $over [dict size $groups] $tolerance]
+if {$over || [llength $faults]} {
+  set verdict "FAIL abstract $mode $corner: $summary"
+  if {[llength $faults]} {
+    append verdict ", [llength $faults] port(s) timed in one view only"
+  }
+} else {
+  set verdict "PASS abstract $mode $corner: $summary"
+}
+puts $channel $verdict
+close $channel
+puts $verdict
+if {[string match FAIL* $verdict]} {
+  error $verdict
+}
