@@ -94,6 +94,10 @@ handoff-$(PARTITION): $(foreach corner,slow typ fast,$(HANDOFF)/$(PARTITION)/$(P
 .PHONY: handoff
 handoff: handoff-correlator handoff-tracker
 
+.PHONY: handoff-manifest
+handoff-manifest: handoff
+	python3 flow/handoff_manifest.py --handoff $(HANDOFF) --output doc/handoff.rst
+
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
