@@ -19,6 +19,8 @@ mkdir -p "$out"
 # One session a mode and corner
 # ----------------------------------------------------------------------------
 failed=()
+worst=
+worst_magnitude=0
 for mode in func shift; do
   for corner in slow fast; do
     liberty=LIBERTY_$corner
@@ -32,6 +34,14 @@ for mode in func shift; do
       DESIGN_NAME=$(basename "$top") SDC_FILE=constraints/$(basename "$top")_$mode.sdc REPORT_DIR="$out" \
       timeout 900 sta -no_splash -exit tests/flat/abstract_compare.tcl > "$out/${mode}_$corner.log" 2>&1
     status=$?
+    line=$(grep -h '^\(PASS\|FAIL\) abstract' "$report" 2>/dev/null)
+    if [[ $line =~ worst\ difference\ ([-+][0-9.]+)\ ns\ at\ ([^,]+) ]]; then
+      magnitude=${BASH_REMATCH[1]#[-+]}
+      if [ -z "$worst" ] || awk "BEGIN { exit !($magnitude > ${worst_magnitude}) }"; then
+        worst="${BASH_REMATCH[1]} ns at ${BASH_REMATCH[2]}, $mode ${!name}"
+        worst_magnitude=$magnitude
+      fi
+    fi
     if [ $status -eq 0 ] && grep -q '^PASS' "$report"; then
       grep '^PASS' "$report"
     else
@@ -45,7 +55,7 @@ done
 # Verdict
 # ----------------------------------------------------------------------------
 if [ ${#failed[@]} -ne 0 ]; then
-  echo "FAIL abstract: ${failed[*]}"
+  echo "FAIL abstract: ${#failed[@]} of 4 sessions beyond the tolerance, worst ${worst:-not found}"
   exit 1
 fi
-echo "PASS abstract: the models match flat timing at every port in both modes at both corners"
+echo "PASS abstract: every port within the tolerance in both modes at both corners, worst $worst"
