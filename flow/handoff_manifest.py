@@ -7,6 +7,7 @@ import hashlib
 import os
 import re
 import sys
+import textwrap
 
 PARTITION = "correlator"
 TOP = "tracker"
@@ -166,13 +167,15 @@ def main():
         "1. Design",
         "=========",
         "",
-        f"The hand-off set holds the views of both levels, the ``{PARTITION}`` partition and the",
-        f"``{TOP}`` top, as signed off. Each is written from the level's final database",
-        "(``final.odb``) or copied from the flow's own outputs, never edited. The GDS is the one the",
-        "flow's gds stage streams, with the filler cells of the final stage",
-        f"({', '.join(f'``{cell}``' for cell in fills)}) and no density fill. Both netlists leave",
-        "the filler cells out. The parasitics are extracted with sign-off's cut resistances, and the",
-        "slow and fast files scale the nominal capacitance by 1.12 and 0.88 through ``C_UNIT``.",
+        *textwrap.wrap(
+            f"The hand-off set holds the views of both levels, the ``{PARTITION}`` partition and the "
+            f"``{TOP}`` top, as signed off. Each is written from the level's final database "
+            "(``final.odb``) or copied from the flow's own outputs, never edited. The GDS is the one the "
+            "flow's gds stage streams, with the filler cells of the final stage "
+            f"({', '.join(f'``{cell}``' for cell in fills)}) and no density fill. Both netlists leave "
+            "the filler cells out. The parasitics are extracted with sign-off's cut resistances, and the "
+            "slow and fast files scale the nominal capacitance by 1.12 and 0.88 through ``C_UNIT``.",
+            width=96, break_on_hyphens=False),
         "",
         "The partition's timing models and abstract are the ones the top was built on. The models are",
         "written from the routed partition with its extracted parasitics, one corner a session,",
