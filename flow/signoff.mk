@@ -163,6 +163,14 @@ own-checks:
 	@cat $(OWN)/summary.txt
 	@! grep -q '^FAIL' $(OWN)/summary.txt
 
+# doc/timing.rst from both sign-off runs and the flat check. RUN names the run
+# of every row, or of each part: make doc-timing RUN="correlator=R7 tracker=T11 flat=T11"
+.PHONY: doc-timing
+doc-timing:
+	@test -n "$(RUN)" || { echo "doc-timing: name the run, e.g. make doc-timing RUN=C2"; exit 1; }
+	python3 flow/timing_table.py $(foreach run,$(RUN),--run $(run)) --signoff $(SIGNOFF_OUT) \
+	  --flat $(OWN)/flat --out doc/timing.rst
+
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------

@@ -34,6 +34,7 @@ C1     both        make signoff (FAIL)       +0.049     0.000      +0.061    0  
 T10    tracker     mend (repair stopped)     -0.227     -1.0       -0.458    0          0      79% with macros
 C2     both        both PASS, own FAIL       +0.048     0.000      +0.061    0          0      79% with macros
 D1     correlator  placement drop estimate   --         --         --        --         --     4.64 mV of 12
+A1     both        hand-off, abstract check  --         --         --        --         --     31 files
 =====  ==========  ========================  =========  =========  ========  =========  =====  ==============
 
 2. Records
@@ -54,4 +55,5 @@ D1     correlator  placement drop estimate   --         --         --        -- 
 * ``clean_run.rst``: ``make signoff`` from a clean checkout (C1, C2).
 * ``drop_estimate.rst``: why the drop estimate at placement read twenty times sign-off's drop,
   and its fix (D1).
+* ``handoff_views.rst``: the hand-off set and the partition's views against flat timing (A1).
 * ``signoff.csv``: the figures that ``signoff run --record`` wrote.
