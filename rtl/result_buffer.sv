@@ -83,11 +83,15 @@ module result_buffer
 
     logic [63:0] stored;
 
+    // The source is chosen by the next entry's valid flag, which equals
+    // ~load_result[e] whenever the gate is open, because the valid flags
+    // stay contiguous. res_ready then reaches only the gates and the flags,
+    // and not the 64 data selects.
     if (e < RESULT_DEPTH - 1) begin : gen_shift
       assign load_shift[e] = result_accepted & entry_valid[e+1];
 
       always_ff @(posedge entry_clk) begin
-        stored <= load_result[e] ? result_data : entry_data[e+1];
+        stored <= entry_valid[e+1] ? entry_data[e+1] : result_data;
       end
     end else begin : gen_tail
       assign load_shift[e] = 1'b0;
