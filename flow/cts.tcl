@@ -39,6 +39,9 @@ clock_tree_synthesis {*}$tree_nets \
   -apply_ndr none
 source flow/clock_fanout.tcl
 split_clock_fanout $::env(CTS_CLUSTER_SIZE)
+if {$::env(LEVEL_KIND) eq "top"} {
+  source flow/top_balance.tcl
+}
 global_connect
 detailed_placement
 
