@@ -224,7 +224,7 @@ $(foreach name,correlator tracker,$(eval $(call routed,$(name))))
 # Buffers for the top's last slew and load misses, then repair rounds again
 $(eval $(call stage,tracker,mend,$(BUILD)/tracker/mend.odb,\
   $(BUILD)/tracker/eco.odb $(tracker_SDC) $(filter $(BUILD)/%,$(tracker_LIBERTY_fast)) \
-  flow/mend.tcl flow/mend.mk flow/eco_rounds.sh flow/eco.tcl flow/rcx.tcl flow/extract.tcl flow/corners.tcl \
+  flow/mend.tcl flow/mend_gates.tcl flow/mend.mk flow/eco_rounds.sh flow/eco.tcl flow/rcx.tcl flow/extract.tcl flow/corners.tcl \
   flow/route.mk flow/cts.mk flow/final.mk flow/eco.mk,\
   mkdir -p $(BUILD)/tracker/mend && \
   $(call corners,tracker) INPUT=$(BUILD)/tracker/eco.odb SPEF=$(BUILD)/tracker/mend/mend.spef \

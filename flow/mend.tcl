@@ -271,6 +271,7 @@ foreach pin [sta::all_registers -clock_pins] {
     [get_full_name $inserted] {*}$location]
 }
 puts $close "register clock pins given a leaf buffer $moved"
+source flow/mend_gates.tcl
 close $close
 
 if {$count || $moved} {
