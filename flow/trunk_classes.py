@@ -212,7 +212,7 @@ def pieces_of(net):
 # Classes
 # ----------------------------------------------------------------------------
 CLASSES = (
-    ("port",      "leg at the partition clock pin"),
+    ("port",      "leg at a partition's clock pin"),
     ("pin_leg",   "leg at a tree cell's Metal1 pin"),
     ("pin_pin",   "pin to pin below Metal4"),
     ("detour",    "router detour, trunk layers free"),
@@ -247,7 +247,7 @@ for net in block.getNets():
                 touched.append((kind, term, pin_box))
         rises = [box for layers, box in piece.vias if layers[1] in TRUNK_LAYERS]
 
-        if any(kind == "bterm" for kind, _, _ in touched):
+        if any(kind == "bterm" or term.getInst().getMaster().isBlock() for kind, term, _ in touched):
             name = "port"
         elif touched and rises:
             name = "pin_leg"
