@@ -8,7 +8,8 @@ Speckle tracker: design review record
 The architecture was reviewed against the requirements alone, by reviewers outside the design
 work, in two rounds. The first round (rows R) worked ordinary operation, limits and mode
 changes, and the budgets through concrete cases. The second round (rows S) reviewed the
-corrected architecture in the same way. Every fault below was shown with its failing case and is
+corrected architecture in the same way. A third round (rows R11 to R15) read the layouts and run
+records of the first full pass, and its last column names the runs. Every fault below was shown with its failing case and is
 fixed in the specification and the interface datasheet. The last column names the testbench run
 (``+test=NAME``) or the flow check that covers it. The ``long512`` run is too long for CI and is
 run by make outside it.
@@ -107,6 +108,33 @@ run by make outside it.
 | S6    | Two different tie rules were given, first    | medium   | One rule: nearest zero displacement, then    | +test=flat (exact ties on each |
 |       | index and nearest zero displacement, so the  |          | lower index.                                 | axis, distance before index).  |
 |       | model and the RTL could disagree.            |          |                                              |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R11   | Skew held by early SRAM clocks and           | high     | Balance at the tree stage against the window | Flat clock check: 0.569 ns on  |
+|       | unbalanced gated branches: T9 put the top's  |          | of the partitions' registers (their views'   | T12. Sink arrival table before |
+|       | SRAM clocks at 1.79 to 1.94 ns and the       |          | clock tree paths), SRAM clocks inside it     | and after (clock_balance.rst). |
+|       | unload collector's port registers at 3.16    |          | with their input hold met by hold buffers,   |                                |
+|       | ns, 1.369 ns of flat core_clk skew against   |          | and late gated branches hung higher up the   |                                |
+|       | 0.7 ns.                                      |          | tree at sign-off parasitics.                 |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R12   | res_ready to res_data[34] is the top's worst | medium   | The head entry selects by the next entry's   | T12 sign-off setup +0.089 ns.  |
+|       | path (+0.048 ns in T9, -0.227 ns in T10),    |          | valid flag, so res_ready reaches only the    | Flat timing misses by 0.012 ns |
+|       | through the 64 data selects of the head      |          | clock gates and the valid flags. Proved      | (open). result_select proof,   |
+|       | result entry.                                |          | against the frozen buffer.                   | bench workload (71 cycles).    |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R13   | Clock trunks leave Metal4 and Metal5 at tree | high     | Trunk nets routed alone on Metal4 and Metal5 | Trunk-compliance report of     |
+|       | cell pins and detours: 218 of 1,471 segments |          | and fixed before the other nets. Open: the   | both levels. Run K1: 0         |
+|       | in the partition and 1,083 of 3,354 at the   |          | repair stage still reroutes them.            | segments on the partition's    |
+|       | top.                                         |          |                                              | routed layout.                 |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R14   | The drop estimate at placement read 25.2 mV  | medium   | The estimate solved the grid with the        | place_ir own check, failed by  |
+|       | on VSS where sign-off reads 0.6 mV at the    |          | platform's signal-wire resistances. It now   | a grid with 17 of 21 VSS       |
+|       | same cells.                                  |          | takes the technology LEF's, and predicts     | straps removed. Run D1.        |
+|       |                                              |          | sign-off within a factor of 4.               |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R15   | The sizes are above the requirements'        | low      | The measured sizes are reported from the     | make sizes on the final        |
+|       | estimates of about 86,000 placed cells.      |          | final layouts, nothing padded or cut: 28,544 | layouts (README).              |
+|       |                                              |          | placed cells a partition and 33,717 at the   |                                |
+|       |                                              |          | top, 147,893 in all.                         |                                |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 
 2. Budgets rechecked

@@ -1,0 +1,76 @@
+=============================================
+Run K1: clock trunks off Metal4 and Metal5
+=============================================
+
+1. Classes
+==========
+
+``flow/trunk_classes.py`` sorts every trunk segment off Metal4/Metal5 by what it touches: a
+clock pin of the level or of a partition instance (``port``), a tree cell's Metal1 pin with a
+rise to Metal4 (``pin_leg``), cell pins joined below Metal4 (``pin_pin``), and pieces that leave
+and rejoin the trunk layers with a free double-width track nearby (``detour``) or none
+(``congested``). Its totals equal those of ``flow/check_trunk.py`` on every layout read, and it
+fails on a layout without trunk nets. The table below gives the segments and their length in um
+on the final layouts of R5 (partition), T9 and T12 (top).
+
+=========  ============  ===============  ===============
+Class      R5            T9               T12
+=========  ============  ===============  ===============
+port       1, 0.5        26, 298          28, 349
+pin_leg    197, 483      826, 2,527       901, 2,501
+pin_pin    19, 64        215, 601         275, 830
+detour     1, 4          8, 94            7, 22
+congested  0             8, 35            5, 25
+total      218 of 1,471  1,083 of 3,354   1,216 of 3,680
+=========  ============  ===============  ===============
+
+At the top the ``port`` class is the partition feeds' runs to the partitions' Metal2 clock pins,
+up to 90 um on T12. T12 has more trunk nets than T9 (386 against 320), because the balance
+buffers of ``runs/clock_balance.rst`` drive tree buffers too.
+
+2. Cause
+========
+
+Global routing puts Metal1 to Metal4 guides into every pin's gcell of a trunk net, because the
+via stack needs them. Where the Metal4 track that the detailed router takes is not right above
+the pin's access point, the sideways step goes on Metal3, or on Metal2 under a Metal5 trunk,
+since that costs two vias fewer than a step on Metal5. Two routes of R5's trunk nets alone, with
+every other net held back, rule out the other causes. On Metal2 to Metal5 they kept 193
+segments off the trunk layers, so congestion is not the cause. On Metal4 and Metal5 only they
+had none, with the Metal2 and Metal3 minimum-area landings made as patches of at most 0.20 x
+0.57 um, so stacked vias to the Metal1 pins are legal as the router builds them. In that route
+the partition's clock pin was reached by a stack inside the Metal2 pin.
+
+3. Trials on the partition
+==========================
+
+Each trial started from R5's global route and was judged by ``check_trunk.py`` and the router's
+markers, as the following table shows.
+
+===============================================================  ===============  =======  ======================
+Trial                                                            Off (seg, um)    Markers  Setup slow, hold fast
+===============================================================  ===============  =======  ======================
+R5 detailed route, as built                                      221, 555         0        +0.093, -0.021 ns
+trunks alone on Metal4/Metal5 in the global-route session        87, 136          0        stopped
+trunks alone in a session of their own, then every net           151, 1,494       0        +0.076, -0.018 ns
+the same, with the trunks' wiring rewritten as FIXED             0                0        +0.081, -0.020 ns
+the same, through the unchanged repair stage                     199, 502         0        +0.080, +0.029 ns
+===============================================================  ===============  =======  ======================
+
+The trunk pass has to run in an OpenROAD session of its own, because a second
+``detailed_route`` in the same session stopped with DRT-0218. Without FIXED wiring the routing
+of every net tore up the trunks and routed parts of them again off their guides. With it the
+routed partition had no trunk segment off Metal4/Metal5. The repair stage (``flow/eco.tcl``)
+destroys and reroutes every trunk net in each round, so the legs come back (199 segments). The
+trunk pass and the FIXED wiring are kept on branch ``work-h13`` (``flow/detail_route.tcl``,
+``flow/trunk_wiring.py``) and are not in the flow: the repair stage needs the same treatment, or
+has to keep the trunks' wiring, before a final layout can pass, and the top's flow needs it too.
+
+4. Not run
+==========
+
+No trial reached the final stage, the clock check or sign-off, so DRC is judged only by the
+router's markers. Nothing was run at the top. The router options for pin access
+(``-via_in_pin_*``, ``-via_access_layer``), guide edits, a post-route replacement of legs and a
+Metal4 clock pin were not tried, since the trunk-only route showed where the cause lies. The
+87 segments left by the pass in the global-route session were not traced.
