@@ -236,6 +236,15 @@ $(eval $(call stage,tracker,mend,$(BUILD)/tracker/mend.odb,\
   REPORT_DIR=$(BUILD)/tracker/mend MAX_UTILIZATION=$(tracker_MAX_UTILIZATION) ECO_ROUNDS=$(MEND_ROUNDS) \
   OPENROAD="$(OPENROAD)" bash flow/eco_rounds.sh))
 
+# core_clk sink arrivals of the top by class, at the slow and fast corners
+.PHONY: tracker-clock-sinks
+tracker-clock-sinks: $(BUILD)/tracker/final.odb $(BUILD)/tracker/final_slow.spef $(BUILD)/tracker/final_fast.spef
+	@$(foreach corner,slow fast,$(call session,tracker,$(corner)) INPUT=$(BUILD)/tracker/final.odb \
+	  SPEF=$(BUILD)/tracker/final_$(corner).spef REPORT=$(BUILD)/tracker/clock_sinks_$(corner).txt \
+	  $(OPENROAD) flow/clock_sinks.tcl > $(BUILD)/tracker/logs/clock_sinks_$(corner).log 2>&1 \
+	  || { tail -5 $(BUILD)/tracker/logs/clock_sinks_$(corner).log; exit 1; };)
+	@tail -n1 $(BUILD)/tracker/clock_sinks_slow.txt $(BUILD)/tracker/clock_sinks_fast.txt
+
 # ----------------------------------------------------------------------------
 # Partition views for the top, from the routed partition, one corner a session
 # ----------------------------------------------------------------------------

@@ -9,17 +9,18 @@ read_constraints
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
-# Partition registers lie behind each clock pin by the slow view's clock
-# tree paths, derated like any cell of the top
-set late_derate [expr {1.05 * 1.07}]
-set channel [open [lsearch -inline $::env(LIBERTY) *$::env(PARTITION)_slow.lib]]
+# Partition registers lie behind each clock pin by the view's clock tree
+# paths, derated like any cell of the top: the grade's 1.1235 at the slow
+# corner and 1.05 at the others
+set late_derate [expr {$::env(SIGNOFF_ROLE) eq "slow" ? 1.05 * 1.07 : 1.05}]
+set channel [open [lsearch -inline $::env(LIBERTY) *$::env(PARTITION)_*.lib]]
 set view [read $channel]
 close $channel
 set clock_pin [string range $view [string first "pin(\"$::env(CORE_CLOCK_PORT)\")" $view] end]
 foreach {type name} {min_clock_tree_path partition_early max_clock_tree_path partition_late} {
   if {![regexp "timing_type : $type;\\s*cell_rise\\(scalar\\) \{\\s*values\\(\"(\[0-9.\]+)\"\\)" \
         $clock_pin -> value]} {
-    error "clock_sinks: no $type arc on $::env(CORE_CLOCK_PORT) in the partition's slow view"
+    error "clock_sinks: no $type arc on $::env(CORE_CLOCK_PORT) in the partition's view"
   }
   set $name [expr {$value * $late_derate}]
 }

@@ -122,7 +122,12 @@ all sinks                                    1.787-3.156   2.663-3.184
 spread                                       1.369         0.521
 ===========================================  ============  ============
 
-The four partition clock pins lie within 0.053 ns of each other.
+The four partition clock pins lie within 0.053 ns of each other. At the fast corner the same
+table (``make tracker-clock-sinks``, the fast view's clock tree paths derated by 1.05) spreads
+0.271 ns, from 1.124 to 1.395 ns. The partitions' own registers still spread 0.37 ns behind
+their pins at the slow corner, over the plan's budget of 0.3 ns, which the partition's layout
+(R5) sets, and the clock-pin slew at the unload collector's port gate is 0.393 ns, within the
+0.4 ns limit but without margin.
 
 5. Stages
 =========
