@@ -172,6 +172,21 @@ such opens are caught. T11 was stopped there and is not kept. Its setup on the r
 7. T12 sign-off and own checks
 ==============================
 
+T12's sign-off took 67 minutes, DRC 3,989 s of it. It passed timing at every corner and mode
+(setup +0.089 ns at the slow corner, hold +0.068 ns at the fast one), electrical limits, clocks,
+DRC, LVS, routing, antennas, parasitics, power (176.9 mW), static drop (0.069%), the goals, RTL
+comparison, equivalence, gate simulation, crossings, coverage and mutants, and failed one check:
+
+::
+
+   FAIL  levels       0 of 1 items passed
+         fail correlator: build/so/correlator/report.json says PASS, but changed since: rtl/result_buffer.sv
+   SIGNOFF FAIL tracker (not signed off): 29 passed; failed: levels; not applicable: lock, frozen, rebuilt, faults
+
+The partition's run R7 had read the RTL files before the result buffer changed, although the
+partition holds none of it. Run R8 signed the partition off again on this commit's RTL, and the
+top's sign-off was run again on the same layout (section 8).
+
 T12's flat checks over both levels (``make own-checks`` on its hand-off views) read:
 
 ::
