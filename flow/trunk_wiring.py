@@ -1,0 +1,118 @@
+# ============================================================================
+# trunk_wiring.py : clock trunk wiring rewritten as FIXED
+# ============================================================================
+import os
+
+import odb
+from openroad import Design, Tech
+
+TRUNK_RULE = "clock_trunk"
+
+tech = Tech()
+design = Design(tech)
+design.readDb(os.environ["INPUT"])
+block = design.getBlock()
+Decoder = odb.dbWireDecoder
+
+
+def shapes_of(wire):
+    found = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        item = odb.dbWirePathShape()
+        while paths.getNextShape(item):
+            shape = item.shape
+            found.append((shape.isVia(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(),
+                          item.layer.getName() if item.layer else ""))
+    return sorted(found)
+
+
+# ----------------------------------------------------------------------------
+# Wiring of each trunk net, decoded
+# ----------------------------------------------------------------------------
+
+# The binding returns no patch from the decoder, so a patch is read from the
+# raw wire data, where its four offsets follow the opcode
+def decode(wire):
+    steps = []
+    decoder = Decoder()
+    decoder.begin(wire)
+    while True:
+        opcode = decoder.next()
+        if opcode == Decoder.END_DECODE:
+            return steps
+        index = decoder.getJunctionId()
+        if opcode == Decoder.PATH:
+            steps.append(["path", decoder.getLayer(), None])
+        elif opcode == Decoder.JUNCTION:
+            steps.append(["junction", decoder.getJunctionValue(), None])
+        elif opcode == Decoder.RULE:
+            steps[-1][2] = decoder.getRule()
+        elif opcode == Decoder.POINT:
+            steps.append(["point", index, tuple(decoder.getPoint())])
+        elif opcode == Decoder.POINT_EXT:
+            steps.append(["point", index, tuple(decoder.getPoint_ext())])
+        elif opcode == Decoder.TECH_VIA:
+            steps.append(["tech_via", index, decoder.getTechVia()])
+        elif opcode == Decoder.VIA:
+            steps.append(["via", index, decoder.getVia()])
+        elif opcode == Decoder.RECT:
+            steps.append(["rect", index, tuple(wire.getData(index + offset) for offset in range(4))])
+        elif opcode == Decoder.ITERM:
+            steps.append(["iterm", index, decoder.getITerm()])
+        elif opcode == Decoder.BTERM:
+            steps.append(["bterm", index, decoder.getBTerm()])
+        else:
+            raise SystemExit(f"trunk_wiring: opcode {opcode} on {wire.getNet().getName()} is not handled")
+
+
+# ----------------------------------------------------------------------------
+# Wiring encoded again, every path FIXED
+# ----------------------------------------------------------------------------
+def encode(wire, steps):
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    junctions = {}
+    for kind, first, second in steps:
+        if kind in ("path", "junction"):
+            start = first if kind == "path" else junctions[first]
+            if second is None:
+                encoder.newPath(start, "FIXED")
+            else:
+                encoder.newPath(start, "FIXED", second)
+        elif kind == "point":
+            junctions[first] = encoder.addPoint(*second)
+        elif kind == "tech_via":
+            junctions[first] = encoder.addTechVia(second)
+        elif kind == "via":
+            junctions[first] = encoder.addVia(second)
+        elif kind == "rect":
+            encoder.addRect(*second)
+        elif kind == "iterm":
+            encoder.addITerm(second)
+        elif kind == "bterm":
+            encoder.addBTerm(second)
+    encoder.end()
+
+
+count = 0
+for net in block.getNets():
+    rule = net.getNonDefaultRule()
+    if rule is None or rule.getName() != TRUNK_RULE or net.getWire() is None:
+        continue
+    old = net.getWire()
+    steps = decode(old)
+    before = shapes_of(old)
+    odb.dbWire.destroy(old)
+    wire = odb.dbWire.create(net)
+    encode(wire, steps)
+    if shapes_of(wire) != before:
+        raise SystemExit(f"trunk_wiring: {net.getName()} changed in the rewrite")
+    count += 1
+
+if not count:
+    raise SystemExit(f"trunk_wiring: no routed net carries the {TRUNK_RULE} rule")
+print(f"trunk_wiring: {count} trunk nets rewritten as FIXED")
+design.writeDb(os.environ["OUTPUT"])
