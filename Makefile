@@ -184,7 +184,7 @@ $(call stage,$(1),grt,$(BUILD)/$(1)/grt.odb,\
   $(OPENROAD) flow/global_route.tcl)
 
 $(call stage,$(1),drt,$(BUILD)/$(1)/route.odb,\
-  $(BUILD)/$(1)/grt.odb flow/detail_route.tcl flow/route.mk,\
+  $(BUILD)/$(1)/grt.odb flow/detail_route.tcl flow/trunk_route.tcl flow/trunk_wiring.py flow/route.mk,\
   $(call session,$(1),slow) INPUT=$(BUILD)/$(1)/grt.odb OUTPUT=$(BUILD)/$(1)/route.odb \
   REPORT_DIR=$(BUILD)/$(1) $(OPENROAD) flow/detail_route.tcl)
 

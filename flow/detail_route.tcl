@@ -11,82 +11,9 @@ set trunk_drc_file $report_dir/route_trunk_drc.rpt
 # ----------------------------------------------------------------------------
 # Clock trunks alone
 # ----------------------------------------------------------------------------
-
-# The trunk nets are routed first and alone, on the clock layers only, so
-# that each Metal1 pin is reached by a stacked via. With Metal2 and Metal3
-# open, the router joins a pin to the trunk's nearest Metal4 track by a jog
-# on Metal3 or Metal2, which costs two vias fewer than one on Metal5 (run
-# R5, and the same with the trunks routed alone on Metal2 to Metal5).
-#
-# The pass runs in a session of its own. A second detailed_route in one
-# session stopped on DRT-0218 for the nets held back, and the same pass run
-# after global routing in its session still left 87 segments off the
-# clock layers.
-if {[info exists ::env(TRUNK_PASS)]} {
-  read_db $::env(INPUT)
-  set block [ord::get_db_block]
-  set guide_file $report_dir/route_guides.txt
-  write_guides $guide_file
-
-  set clock_layers {}
-  lassign [split $::env(ROUTE_CLOCK_LAYERS) -] lowest highest
-  set lowest_level [[[ord::get_db_tech] findLayer $lowest] getRoutingLevel]
-  set highest_level [[[ord::get_db_tech] findLayer $highest] getRoutingLevel]
-  foreach layer [[ord::get_db_tech] getLayers] {
-    set level [$layer getRoutingLevel]
-    if {$level >= $lowest_level && $level <= $highest_level} {
-      lappend clock_layers [$layer getName]
-    }
-  }
-
-  # A special net is skipped by the router. Its guides must go as well,
-  # because the router stops on guides that reach no pin (DRT-0218).
-  set held {}
-  set trunks {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
-      lappend trunks $net
-      foreach guide [$net getGuides] {
-        if {[[$guide getLayer] getName] ni $clock_layers} {
-          odb::dbGuide_destroy $guide
-        }
-      }
-      continue
-    }
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
-    $net setSpecial
-    lappend held $net
-  }
-  puts "trunk pass: [llength $trunks] trunk nets on $clock_layers, [llength $held] nets held back"
-
-  # Pin access comes from global routing, because the router's own pass
-  # crashes on the pins of held nets when it stores their access points
-  set_routing_layers -signal $::env(ROUTE_CLOCK_LAYERS)
-  detailed_route -output_drc $trunk_drc_file -droute_end_iter $::env(ROUTE_END_ITERATION) \
-    -no_pin_access -verbose 1
-
-  foreach net $held {
-    $net clearSpecial
-  }
-  foreach net $trunks {
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
-  }
-  read_guides $guide_file
-  write_db $::env(TRUNK_PASS)
-  exit
-}
-
 set trunk_db $report_dir/route_trunks.odb
-file delete -force $trunk_drc_file
-exec env TRUNK_PASS=$trunk_db openroad -no_init -no_splash -exit flow/detail_route.tcl >@ stdout 2>@ stderr
+exec env INPUT=$::env(INPUT) OUTPUT=$trunk_db TRUNK_DRC=$trunk_drc_file \
+  openroad -no_init -no_splash -exit flow/trunk_route.tcl >@ stdout 2>@ stderr
 
 # The router tears up routed trunks in its repair iterations and routes the
 # pieces again on Metal2 and Metal3, off their guides (151 segments, 1,494
