@@ -196,7 +196,7 @@ $(call stage,$(1),eco,$(BUILD)/$(1)/eco.odb,\
 
 $(call stage,$(1),final,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.spef \
   $(BUILD)/$(1)/final_slow.spef $(BUILD)/$(1)/final_fast.spef,\
-  $(BUILD)/$(1)/$($(1)_CLOSED).odb $($(1)_SDC) flow/final.tcl flow/extract.tcl flow/corners.tcl flow/final.mk,\
+  $(BUILD)/$(1)/$($(1)_CLOSED).odb $($(1)_SDC) flow/final.tcl flow/check_open.py flow/extract.tcl flow/corners.tcl flow/final.mk,\
   $(call corners,$(1)) INPUT=$(BUILD)/$(1)/$($(1)_CLOSED).odb OUTPUT=$(BUILD)/$(1)/final.odb \
   REPORT_DIR=$(BUILD)/$(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl)
 

@@ -29,11 +29,13 @@ set antenna_nets [check_antennas -report_file $report_dir/final_antennas.txt]
 # Database and DEF
 # ----------------------------------------------------------------------------
 
-# Both are written ahead of extraction, which drops the router's patches
+# Both are written ahead of extraction, which drops the router's patches.
+# The database takes its name only once the open check has passed, so that
+# a failed stage runs again.
 set output $::env(OUTPUT)
 write_def [file rootname $output].def.tmp
 file rename -force [file rootname $output].def.tmp [file rootname $output].def
-write_stage_db $output
+write_db $output.unchecked
 
 # ----------------------------------------------------------------------------
 # Extraction
@@ -41,6 +43,15 @@ write_stage_db $output
 
 source flow/extract.tcl
 extract_corners [file rootname $output].spef
+
+# ----------------------------------------------------------------------------
+# Open nets
+# ----------------------------------------------------------------------------
+set opens_report $report_dir/final_opens.txt
+file delete -force $opens_report
+exec env INPUT=$output.unchecked SPEF=[file rootname $output].spef REPORT=$opens_report \
+  openroad -python -no_splash -exit flow/check_open.py >@ stdout 2>@ stderr
+file rename -force $output.unchecked $output
 
 # ----------------------------------------------------------------------------
 # Reports
