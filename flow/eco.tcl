@@ -2,13 +2,15 @@
 # eco.tcl : repair on the routed layout at sign-off parasitics
 # ============================================================================
 
+# The touched nets are routed by trunk_route.tcl and eco_route.tcl, each in
+# a session of its own
+
 source flow/common.tcl
 source flow/corners.tcl
 read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_constraints
 
-set report_dir $::env(REPORT_DIR)
 set block [ord::get_db_block]
 set report $::env(ECO_REPORT)
 
@@ -34,7 +36,6 @@ proc eco_summary {title} {
   close $channel
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::report
 }
-close [open $report w]
 eco_summary "routed"
 report_checks -path_delay min -scenes [sta::find_scene fast] -group_path_count 5 -format end -digits 3 >> $report
 
@@ -48,7 +49,6 @@ if {!$misses} {
   set channel [open $report a]
   puts $channel "nothing to repair: the routed layout is kept"
   close $channel
-  write_stage_db $::env(OUTPUT)
   exit
 }
 
@@ -106,21 +106,28 @@ foreach entry $locked {
 }
 
 # ----------------------------------------------------------------------------
-# Routing of the touched nets
+# Wires of the touched nets
 # ----------------------------------------------------------------------------
-# The trunk nets are routed afresh from their guides too, because the
-# router rewrote their old wires into opens (run R3)
+
+# A trunk net keeps its FIXED wiring while its pins stay as they were. One
+# whose pins changed loses its wires and is routed again by the trunk-only
+# pass, because the general route joins tree pins by Metal2 and Metal3 legs
+# (199 segments in run K1, where every trunk was rerouted here).
 set after [net_signatures]
 set touched 0
+set trunks 0
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[$net getNonDefaultRule] eq "NULL" && [dict exists $before $name] &&
-      [dict get $before $name] eq [dict get $after $name]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
     continue
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+  }
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+    incr trunks
   }
   incr touched
 }
@@ -128,49 +135,8 @@ global_route -end_incremental
 global_connect
 check_placement -verbose
 
-set ::drc_file $report_dir/eco_drc.rpt
-file delete -force $::drc_file
-proc route_all {} {
-  detailed_route -output_drc $::drc_file -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-}
-route_all
-
-# Rerouted nets can break the antenna rule again
-set round 0
-while {[check_antennas] && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
-  incr round
-  repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
-    -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-  global_connect
-  route_all
-}
-set markers 0
-if {[file exists $::drc_file]} {
-  set channel [open $::drc_file]
-  set markers [regexp -all -line {^violation type} [read $channel]]
-  close $channel
-}
-set antenna_nets [check_antennas]
-
-# ----------------------------------------------------------------------------
-# Timing after repair
-# ----------------------------------------------------------------------------
-# Extraction would reorder the new wires, so the result is timed at
-# global-route parasitics here and extracted in the final stage
-estimate_parasitics -global_routing
-read_constraints
-eco_summary "after (groute)"
 set channel [open $report a]
 puts $channel "nets rerouted             $touched"
-puts $channel "antenna rounds            $round"
-puts $channel "router DRC markers        $markers"
-puts $channel "nets with antenna misses  $antenna_nets"
+puts $channel "trunk nets rerouted       $trunks"
 close $channel
-report_checks -path_delay max -scenes [sta::find_scene slow] -group_path_count 5 -format end -digits 3 >> $report
-report_checks -path_delay min -scenes [sta::find_scene fast] -group_path_count 5 -format end -digits 3 >> $report
-
-if {$markers} {
-  write_db $::env(OUTPUT).failed
-  error "routing after repair left $markers DRC markers, see $::drc_file"
-}
 write_stage_db $::env(OUTPUT)

@@ -5,19 +5,43 @@
 
 # Each round extracts in a session of its own, because extraction reorders
 # the wires of the database it runs in, and stops once nothing is left to
-# repair
+# repair. Every extraction is checked for open nets, because a detailed
+# route can leave a net open without a marker (run R3).
 set -eo pipefail
 
+openroad_python="openroad -python -no_splash -exit"
+
 input=$INPUT
+repaired=
 for round in $(seq 1 "$ECO_ROUNDS"); do
   spef=$REPORT_DIR/eco_$round.spef
+  report=$REPORT_DIR/eco_$round.txt
+  : > "$report"
   INPUT=$input SPEF=$spef $OPENROAD flow/rcx.tcl
-  INPUT=$input SPEF=$spef OUTPUT=$REPORT_DIR/eco_$round.odb ECO_REPORT=$REPORT_DIR/eco_$round.txt \
+  INPUT=$input SPEF=$spef REPORT=$report $openroad_python flow/check_open.py
+
+  # Repair, then the touched trunk nets alone, then every other touched net
+  INPUT=$input SPEF=$spef OUTPUT=$REPORT_DIR/eco_${round}_repair.odb ECO_REPORT=$report \
     $OPENROAD flow/eco.tcl
-  input=$REPORT_DIR/eco_$round.odb
-  if grep -q '^nothing to repair' "$REPORT_DIR/eco_$round.txt"; then
+  if grep -q '^nothing to repair' "$report"; then
+    repaired=
     break
   fi
+  INPUT=$REPORT_DIR/eco_${round}_repair.odb OUTPUT=$REPORT_DIR/eco_${round}_trunks.odb \
+    TRUNK_DRC=$REPORT_DIR/eco_${round}_trunk_drc.rpt $OPENROAD flow/trunk_route.tcl
+  INPUT=$REPORT_DIR/eco_${round}_trunks.odb OUTPUT=$REPORT_DIR/eco_${round}_trunks.odb \
+    $openroad_python flow/trunk_wiring.py
+  INPUT=$REPORT_DIR/eco_${round}_trunks.odb OUTPUT=$REPORT_DIR/eco_$round.odb ECO_REPORT=$report \
+    $OPENROAD flow/eco_route.tcl
+  input=$REPORT_DIR/eco_$round.odb
+  repaired=$round
 done
+
+# The last round's routing is checked as well
+if [ -n "$repaired" ]; then
+  spef=$REPORT_DIR/eco_last.spef
+  INPUT=$input SPEF=$spef $OPENROAD flow/rcx.tcl
+  INPUT=$input SPEF=$spef REPORT=$REPORT_DIR/eco_$repaired.txt $openroad_python flow/check_open.py
+fi
 cp "$input" "$OUTPUT.tmp"
 mv "$OUTPUT.tmp" "$OUTPUT"

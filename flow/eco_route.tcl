@@ -1,0 +1,67 @@
+# ============================================================================
+# eco_route.tcl : routing of the nets touched by repair
+# ============================================================================
+
+source flow/common.tcl
+source flow/corners.tcl
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_constraints
+
+set report $::env(ECO_REPORT)
+set drc_file $::env(REPORT_DIR)/eco_drc.rpt
+file delete -force $drc_file
+set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+proc route_all {} {
+  detailed_route -output_drc $::drc_file -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+}
+route_all
+
+# Rerouted nets can break the antenna rule again
+set round 0
+while {[check_antennas] && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
+  incr round
+  repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
+    -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+  global_connect
+  route_all
+}
+set markers 0
+if {[file exists $drc_file]} {
+  set channel [open $drc_file]
+  set markers [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+}
+set antenna_nets [check_antennas]
+
+# ----------------------------------------------------------------------------
+# Timing after repair
+# ----------------------------------------------------------------------------
+
+# Extraction would reorder the new wires, so the result is timed at the
+# global route's parasitics here and extracted by the next round or the
+# final stage
+estimate_parasitics -global_routing
+foreach name $::env(FREE_PORTS) {
+  unset_case_analysis [get_ports $name]
+}
+set channel [open $report a]
+puts $channel [format "%-14s setup slow %7.3f  fast %7.3f   hold slow %7.3f  fast %7.3f" "after (groute)" \
+  [corner_slack slow max] [corner_slack fast max] [corner_slack slow min] [corner_slack fast min]]
+puts $channel "antenna rounds            $round"
+puts $channel "router DRC markers        $markers"
+puts $channel "nets with antenna misses  $antenna_nets"
+close $channel
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -scenes [sta::find_scene slow] -group_path_count 5 -format end -digits 3 >> $report
+report_checks -path_delay min -scenes [sta::find_scene fast] -group_path_count 5 -format end -digits 3 >> $report
+
+if {$markers} {
+  write_db $::env(OUTPUT).failed
+  error "routing after repair left $markers DRC markers, see $drc_file"
+}
+write_stage_db $::env(OUTPUT)
