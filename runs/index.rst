@@ -36,7 +36,9 @@ C2     both        both PASS, own FAIL       +0.048     0.000      +0.061    0  
 D1     correlator  placement drop estimate   --         --         --        --         --     4.64 mV of 12
 A1     both        hand-off, abstract check  --         --         --        --         --     31 files
 R7     correlator  sign-off (PASS)           +0.096     0.000      +0.069    0          0      51.3%
+R8     correlator  sign-off (PASS)           +0.096     0.000      +0.069    0          0      51.3%
 K1     correlator  detailed route (trials)   +0.081     --         -0.020    0          0      51%
+K2     correlator  sign-off (PASS)           +0.081     0.000      +0.068    0          0      51%
 T11    tracker     sign-off (FAIL, stopped)  +0.130     0.000      --        0          0      79% with macros
 T12    tracker     sign-off                  +0.089     0.000      +0.068    0          0      79% with macros
 =====  ==========  ========================  =========  =========  ========  =========  =====  ==============
@@ -62,9 +64,11 @@ T12    tracker     sign-off                  +0.089     0.000      +0.068    0  
 * ``handoff_views.rst``: the hand-off set and the partition's views against flat timing (A1).
 * ``clock_balance.rst``: the result port's ready path, the clock balance at the tree stage and the
   late gated branches in the mend stage (T11, T12).
-* ``trunk_routing.rst``: the classes and cause of trunk segments off Metal4/Metal5, and the
-  trunk-only route (K1).
+* ``trunk_routing.rst``: the classes and cause of trunk segments off Metal4/Metal5, the
+  trunk-only route (K1), and the partition kept on the trunk layers through the repair stage
+  (K2).
 
-R7 is a sign-off run of R5's partition layout against the limits with the ``die_area_um2``
-goals.
+R7 and R8 are sign-off runs of R5's partition layout against the limits with the
+``die_area_um2`` goals, R7 on the RTL before the result buffer's change and R8 on the RTL after
+it, which the top's ``levels`` check asks for.
 * ``signoff.csv``: the figures that ``signoff run --record`` wrote.

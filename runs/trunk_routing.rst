@@ -1,6 +1,6 @@
-=============================================
-Run K1: clock trunks off Metal4 and Metal5
-=============================================
+===================================================
+Runs K1 and K2: clock trunks off Metal4 and Metal5
+===================================================
 
 1. Classes
 ==========
@@ -61,16 +61,57 @@ The trunk pass has to run in an OpenROAD session of its own, because a second
 ``detailed_route`` in the same session stopped with DRT-0218. Without FIXED wiring the routing
 of every net tore up the trunks and routed parts of them again off their guides. With it the
 routed partition had no trunk segment off Metal4/Metal5. The repair stage (``flow/eco.tcl``)
-destroys and reroutes every trunk net in each round, so the legs come back (199 segments). The
-trunk pass and the FIXED wiring are kept on branch ``work-h13`` (``flow/detail_route.tcl``,
-``flow/trunk_wiring.py``) and are not in the flow: the repair stage needs the same treatment, or
-has to keep the trunks' wiring, before a final layout can pass, and the top's flow needs it too.
+destroyed and rerouted every trunk net in each round, so the legs came back (199 segments),
+which run K2 mends.
 
-4. Not run
+4. Run K2: the trunks kept through the repair stage
+===================================================
+
+K2 rebuilt the partition from detailed routing to GDS with the trunk pass in the flow. The pass
+is now ``flow/trunk_route.tcl``, run in a session of its own by the detailed-routing stage, and
+``flow/trunk_wiring.py`` then fixes the trunk wiring. The repair stage keeps a trunk net's fixed
+wiring while its pins (instance, master, location) are unchanged, and a trunk net whose pins
+changed is routed again by the same pass before the general route, which runs in a session of
+its own (``flow/eco_route.tcl``). ``flow/check_open.py`` reads each round's extraction and the
+final one, and fails on a net whose resistor network does not join all its pins, or on a net that
+was not extracted. It stops the stage, as the opens of T11 and R3 should have done. It passed on
+R5's routed layout (28,699 nets) and failed when one resistor or one whole net was removed from
+that SPEF.
+
+The repair rounds of K2 are given below (ns, flow's extraction).
+
+=======================  ==========  =========  =========  ==============  ===================
+Round                    Setup slow  Hold slow  Hold fast  Nets rerouted   Trunk nets rerouted
+=======================  ==========  =========  =========  ==============  ===================
+1, routed layout         +0.081      +0.144     -0.020     16              0
+2, after round 1         +0.081      +0.164     +0.029     nothing to repair
+=======================  ==========  =========  =========  ==============  ===================
+
+The final layout's clock check and sign-off read:
+
+::
+
+   PASS trunk   1354 segments of 158 trunk nets, 36033 um, all on Metal4/Metal5 at double width
+   PASS skew    func  slow core_clk 0.380 ns (limit 0.70), earliest sink 1.422 ns
+   figures: ... power_mw=39.921 ... setup_slack_ns=0.080804 hold_slack_ns=0.068491 ...
+   SIGNOFF PASS correlator: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+DRC, LVS, antennas and routing passed. Setup moved from +0.096 to +0.081 ns against R5, and the
+repair stage took 365 s against R5's 1,037 s, since it now reroutes 16 nets instead of 172. The
+run was made in a second checkout without the locked limits beside it, so ``lock`` was not
+applicable there.
+
+The top was not built with this flow. It needs three more steps: the mend stage split like the
+repair stage, since ``flow/mend_gates.tcl`` moves gates onto trunk nets; the partition's clock pin
+on Metal4, because the partition's abstract obstructs every layer above its Metal2 pin and the
+feeds then reach it on Metal2 (28 segments, 349 um in T12); and the trunk pass at the top, whose
+386 trunk nets include the balance buffers' nets.
+
+5. Not run
 ==========
 
-No trial reached the final stage, the clock check or sign-off, so DRC is judged only by the
-router's markers. Nothing was run at the top. The router options for pin access
+No trial of K1 reached the final stage, the clock check or sign-off; K2 did. Nothing was run at
+the top. The router options for pin access
 (``-via_in_pin_*``, ``-via_access_layer``), guide edits, a post-route replacement of legs and a
 Metal4 clock pin were not tried, since the trunk-only route showed where the cause lies. The
 87 segments left by the pass in the global-route session were not traced.
