@@ -14,17 +14,17 @@ In T9's sign-off report ``res_ready`` to ``res_data[34]`` held +0.048 ns, the to
 and T10 broke it (-0.227 ns) when the port budget's reference register moved 0.2 ns later. The
 report shows where the path spends its time.
 
-==========================================================  =========
-Part of the path (T9, slow corner)                          Delay (ns)
-==========================================================  =========
-reference register's clock, plus the 3.7 ns budget          6.361
-port wire across the spine (``input12973``, 277 fF)         0.197
-accept and load logic (``result_accepted``, ``load_result``) 0.668
-fan-out to the 64 data selects of the head entry            0.660
-select and the last wire (``place11153``, 292 fF, 0.53 ns)  0.628
-setup at a 0.53 ns slew                                     0.489
-capture clock earlier than the reference                    0.353
-==========================================================  =========
+============================================================  ==========
+Part of the path (T9, slow corner)                            Delay (ns)
+============================================================  ==========
+reference register's clock, plus the 3.7 ns budget            6.361
+port wire across the spine (``input12973``, 277 fF)           0.197
+accept and load logic (``result_accepted``, ``load_result``)  0.668
+fan-out to the 64 data selects of the head entry              0.660
+select and the last wire (``place11153``, 292 fF, 0.53 ns)    0.628
+setup at a 0.53 ns slew                                       0.489
+capture clock earlier than the reference                      0.353
+============================================================  ==========
 
 The 64 selects and the wire behind them are the cause. Whenever an entry's clock gate is open,
 the next entry's valid flag equals the inverse of ``load_result``, because the valid flags stay

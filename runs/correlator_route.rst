@@ -143,7 +143,7 @@ grt                    -0.447      -0.033      --            0 overflow
 drt                    +0.093      -0.021      all           0
 repair round 1         +0.096      +0.023      172           0
 repair round 2         +0.096      +0.023      163           0
-repair round 3         nothing to repair, layout kept
+repair round 3         kept        kept        none          --
 =====================  ==========  ==========  ============  ==========
 
 The first whole sign-off run on this layout (``signoff run signoff/correlator.toml --record --out

@@ -175,17 +175,17 @@ shift  fast    +17.895         +0.061
 
 The flat clock check gave the following figures in both modes.
 
-========  ================================  ========================================  ========
-Clock     Figure                            Measured                                  Verdict
-========  ================================  ========================================  ========
-all       slew on 21,938 clock pins         0.397 ns slow, 0.318 ns fast, at          PASS
+========  ================================  ===========================================  ========
+Clock     Figure                            Measured                                     Verdict
+========  ================================  ===========================================  ========
+all       slew on 21,938 clock pins         0.397 ns slow, 0.318 ns fast, at             PASS
                                             ``clkbuf_leaf_105_clock_tap13949_regs/A``
-core_clk  insertion over 14,669 sinks       3.156 ns                                  PASS
-core_clk  skew                              1.369 ns, earliest 1.787 ns at the score  FAIL
+core_clk  insertion over 14,669 sinks       3.156 ns                                     PASS
+core_clk  skew                              1.369 ns, earliest 1.787 ns at the score     FAIL
                                             memory's ``A_CLK``
-ring_clk  insertion over 152 sinks          0.691 ns                                  PASS
-ring_clk  skew                              0.042 ns                                  PASS
-========  ================================  ========================================  ========
+ring_clk  insertion over 152 sinks          0.691 ns                                     PASS
+ring_clk  skew                              0.042 ns                                     PASS
+========  ================================  ===========================================  ========
 
 The summed drop was 1.68 mV on VDD (0.140%) and 1.88 mV on VSS (0.156%), and the channels 39.84 um.
 ``make scan-flush`` on the placed levels of the same runs flushed 32 of 32 chains.

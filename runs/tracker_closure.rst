@@ -31,14 +31,14 @@ On an OpenROAD database of the new netlist, ``signoff run --only rtl`` proved al
 and all 68 outputs, and ``points.txt`` listed only the four unused ``captured[62]`` and
 ``captured[63]`` bits as removed. The synthesis figures moved as follows.
 
-=====================================  ============  ============
-Synthesis of the top                   T6            T7, T8
-=====================================  ============  ============
-cells                                  23,377        23,098
-logic cells (buffers and macros apart) 22,084        21,844
-flops                                  3,861         3,882
-area with macros (um2)                 909,914       908,579
-=====================================  ============  ============
+======================================  ============  ============
+Synthesis of the top                    T6            T7, T8
+======================================  ============  ============
+cells                                   23,377        23,098
+logic cells (buffers and macros apart)  22,084        21,844
+flops                                   3,861         3,882
+area with macros (um2)                  909,914       908,579
+======================================  ============  ============
 
 2. Last slew and load misses
 ============================

@@ -78,13 +78,14 @@ was not extracted. It stops the stage, as the opens of T11 and R3 should have do
 R5's routed layout (28,699 nets) and failed when one resistor or one whole net was removed from
 that SPEF.
 
-The repair rounds of K2 are given below (ns, flow's extraction).
+The repair rounds of K2 are given below (ns, flow's extraction). Round 2 found nothing to
+repair and kept the layout.
 
 =======================  ==========  =========  =========  ==============  ===================
 Round                    Setup slow  Hold slow  Hold fast  Nets rerouted   Trunk nets rerouted
 =======================  ==========  =========  =========  ==============  ===================
 1, routed layout         +0.081      +0.144     -0.020     16              0
-2, after round 1         +0.081      +0.164     +0.029     nothing to repair
+2, after round 1         +0.081      +0.164     +0.029     none            none
 =======================  ==========  =========  =========  ==============  ===================
 
 The final layout's clock check and sign-off read:
