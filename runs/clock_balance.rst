@@ -209,3 +209,20 @@ register at 2.901 ns in the top's own sign-off, where the path holds +0.089 ns. 
 was hung about 0.4 ns higher up the tree by the balancing, and the ready input still crosses the
 spine and four gates (1.78 ns) to reach it. Placing the result stage by the east-edge ports, or
 keeping the gate on its leaf, is the next step. The item stands in ``signoff/pending``.
+
+8. T12 sign-off again
+=====================
+
+After R8, the top's sign-off was run again on the same layout, in the main checkout with the
+locked limits beside it:
+
+::
+
+   PASS  levels       1 of 1 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS tracker: 31 passed; not applicable: frozen, rebuilt, faults
+
+Setup +0.089 ns at the slow corner, hold +0.068 ns at the fast one and 176.9 mW, as in the first
+run. The summed static drop of both levels is 0.156% on VSS and 0.140% on VDD, and the channel
+check passed (39.84 um). The own check ``abstract`` fails on T12 as on T9 (worst +0.432 ns in
+func at the slow corner, +1.622 ns on ``core_rst_n`` in shift).

@@ -40,7 +40,7 @@ R8     correlator  sign-off (PASS)           +0.096     0.000      +0.069    0  
 K1     correlator  detailed route (trials)   +0.081     --         -0.020    0          0      51%
 K2     correlator  sign-off (PASS)           +0.081     0.000      +0.068    0          0      51%
 T11    tracker     sign-off (FAIL, stopped)  +0.130     0.000      --        0          0      79% with macros
-T12    tracker     sign-off                  +0.089     0.000      +0.068    0          0      79% with macros
+T12    tracker     sign-off (PASS)           +0.089     0.000      +0.068    0          0      79% with macros
 =====  ==========  ========================  =========  =========  ========  =========  =====  ==============
 
 2. Records
