@@ -41,4 +41,10 @@ export PIN_PITCH             := 0.96
 export PIN_LENGTH            := 1.0
 export PIN_END_OFFSET        := 20
 export CLOCK_PORTS           := core_clk
+
+# The partition's clock pin is on Metal4, so that the top's trunk lands on it
+# from the trunk layers. The abstract obstructs every layer above a pin, and
+# the top reached the Metal2 pin of run T12 by 28 segments on Metal2 and
+# Metal3 (349 um).
+export PIN_CLOCK_LAYER       := Metal4
 export CORE_CLOCK_PORT       := core_clk

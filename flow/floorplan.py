@@ -220,7 +220,16 @@ def partition():
     others = sorted((name for name in names if name not in clocks), key=bus_order)
     east = snap_down(core.xMax() / dbu - float(env["PIN_END_OFFSET"]), 2 * site_width)
     pitch = float(env["PIN_PITCH"])
-    west = place_pin_row(clocks + others, "south", east, -1, env["PIN_LAYERS_VERTICAL"].split(), pitch)
+    vertical = env["PIN_LAYERS_VERTICAL"].split()
+    clock_layer = env["PIN_CLOCK_LAYER"]
+    if clock_layer not in vertical:
+        raise SystemExit(f"floorplan: clock pin layer {clock_layer} is not one of {' '.join(vertical)}")
+
+    # The signal pins start on the other layer, so that neighbours on the
+    # clock's layer stay two pitches apart
+    signal_layers = sorted(vertical, key=lambda layer: layer == clock_layer)
+    start = place_pin_row(clocks, "south", east, -2, [clock_layer], pitch)
+    west = place_pin_row(others, "south", start + pitch, -1, signal_layers, pitch)
     report(f"pins {len(names)} on the south edge from x = {west + pitch:.2f} to {east:.2f}")
 
 
