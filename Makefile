@@ -232,8 +232,14 @@ $(eval $(call stage,tracker,mend,$(BUILD)/tracker/mend.odb,\
   $(call corners,tracker) INPUT=$(BUILD)/tracker/eco.odb SPEF=$(BUILD)/tracker/mend/mend.spef \
   $(OPENROAD) flow/rcx.tcl && \
   $(call corners,tracker) INPUT=$(BUILD)/tracker/eco.odb SPEF=$(BUILD)/tracker/mend/mend.spef \
-  OUTPUT=$(BUILD)/tracker/mend/mend.odb REPORT_DIR=$(BUILD)/tracker/mend MEND_REPORT=$(BUILD)/tracker/mend/mend.txt \
+  OUTPUT=$(BUILD)/tracker/mend/mend_repair.odb REPORT_DIR=$(BUILD)/tracker/mend MEND_REPORT=$(BUILD)/tracker/mend/mend.txt \
   $(OPENROAD) flow/mend.tcl && \
+  $(call corners,tracker) INPUT=$(BUILD)/tracker/mend/mend_repair.odb OUTPUT=$(BUILD)/tracker/mend/mend_trunks.odb \
+  REPORT_DIR=$(BUILD)/tracker/mend TRUNK_DRC=$(BUILD)/tracker/mend/mend_trunk_drc.rpt $(OPENROAD) flow/trunk_route.tcl && \
+  INPUT=$(BUILD)/tracker/mend/mend_trunks.odb OUTPUT=$(BUILD)/tracker/mend/mend_trunks.odb \
+  $(OPENROAD_PYTHON) flow/trunk_wiring.py && \
+  $(call corners,tracker) INPUT=$(BUILD)/tracker/mend/mend_trunks.odb OUTPUT=$(BUILD)/tracker/mend/mend.odb \
+  REPORT_DIR=$(BUILD)/tracker/mend ECO_REPORT=$(BUILD)/tracker/mend/mend.txt $(OPENROAD) flow/eco_route.tcl && \
   $(call corners,tracker) INPUT=$(BUILD)/tracker/mend/mend.odb OUTPUT=$(BUILD)/tracker/mend.odb \
   REPORT_DIR=$(BUILD)/tracker/mend MAX_UTILIZATION=$(tracker_MAX_UTILIZATION) ECO_ROUNDS=$(MEND_ROUNDS) \
   OPENROAD="$(OPENROAD)" bash flow/eco_rounds.sh))

@@ -55,7 +55,14 @@ set_load 0.100 [get_ports {res_valid res_data[*] ring_dout ring_fout scan_out[*]
 set core_arrival [at_mean_arrival core_clk]
 set rf_budget    2.96
 
-set_input_delay  {*}$core_arrival -max $rf_budget [get_ports {rf_valid rf_data[*]}]
+# The flow's repair stages set an input margin for the flat design's later
+# mean arrival. Sign-off leaves it unset.
+if {![info exists ::FLOW_INPUT_MARGIN]} {
+  set ::FLOW_INPUT_MARGIN 0.0
+}
+set input_margin $::FLOW_INPUT_MARGIN
+
+set_input_delay  {*}$core_arrival -max [expr {$rf_budget + $input_margin}] [get_ports {rf_valid rf_data[*]}]
 set_input_delay  {*}$core_arrival -min 0.0        [get_ports {rf_valid rf_data[*]}]
 
 # rf_ready paces rf_data and goes back into the same abutting block, which
@@ -73,7 +80,7 @@ set_output_delay {*}$core_arrival -min 0.0            [get_ports {res_valid res_
 
 # res_ready paces the results and comes back from the DMA block across the
 # same die, so it keeps their 3.7 ns.
-set_input_delay  {*}$core_arrival -max $result_budget [get_ports res_ready]
+set_input_delay  {*}$core_arrival -max [expr {$result_budget + $input_margin}] [get_ports res_ready]
 set_input_delay  {*}$core_arrival -min 0.0            [get_ports res_ready]
 
 # ----------------------------------------------------------------------------

@@ -22,11 +22,13 @@ foreach lib $::env(LIBERTY) {
 
 # The SDC sees the same mode and corner variables as sign-off. Warnings of
 # objects not found are captured and fail the stage, because a constraint
-# that matches nothing is silently dropped by the timer.
-proc read_constraints {} {
+# that matches nothing is silently dropped by the timer. A repair stage may
+# pass a margin that the top's SDC takes off its core_clk input budgets.
+proc read_constraints {{input_margin 0.0}} {
   set ::SIGNOFF_MODE   $::env(SIGNOFF_MODE)
   set ::SIGNOFF_CORNER $::env(SIGNOFF_CORNER)
   set ::SIGNOFF_ROLE   $::env(SIGNOFF_ROLE)
+  set ::FLOW_INPUT_MARGIN $input_margin
 
   sta::redirect_string_begin
   set failed [catch {read_sdc $::env(SDC_FILE)} message]

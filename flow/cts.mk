@@ -26,6 +26,12 @@ export CTS_DONT_USE     := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_an
 export HOLD_MARGIN      := 0.08
 export CTS_SETUP_MARGIN := 0.0
 
+# The flat design's mean clock arrival takes in the partitions' registers and
+# lay 0.102 ns after the top's own in run T12 (3.003 against 2.901 ns), so a
+# top input met at sign-off missed flat timing by 0.012 ns. The top's repair
+# stages time its core_clk inputs against budgets this much tighter.
+export FLOW_INPUT_MARGIN := 0.12
+
 # ----------------------------------------------------------------------------
 # Both corners at every stage from the tree on
 # ----------------------------------------------------------------------------

@@ -49,7 +49,7 @@ detailed_placement
 # Port budgets against the built tree
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1
-read_constraints
+read_constraints $::env(FLOW_INPUT_MARGIN)
 estimate_parasitics -placement
 
 # The scan enable and test mode are freed so that shift paths get hold repair

@@ -9,7 +9,7 @@ source flow/common.tcl
 source flow/corners.tcl
 read_db $::env(INPUT)
 set ::clock_tree_built 1
-read_constraints
+read_constraints $::env(FLOW_INPUT_MARGIN)
 
 set block [ord::get_db_block]
 set report $::env(ECO_REPORT)

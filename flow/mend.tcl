@@ -295,34 +295,10 @@ global_route -end_incremental
 global_connect
 check_placement -verbose
 
-set drc_file $::env(REPORT_DIR)/mend_drc.rpt
-file delete -force $drc_file
-detailed_route -output_drc $drc_file -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-
-set round 0
-while {[check_antennas] && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
-  incr round
-  repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
-    -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-  global_connect
-  detailed_route -output_drc $drc_file -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-}
-set markers 0
-if {[file exists $drc_file]} {
-  set channel [open $drc_file]
-  set markers [regexp -all -line {^violation type} [read $channel]]
-  close $channel
-}
-
+# The touched trunk nets are routed alone by trunk_route.tcl, and every other
+# touched net by eco_route.tcl, each in a session of its own, as in the
+# repair rounds
 set close [open $report a]
 puts $close "nets rerouted             [llength $mended]"
-puts $close "antenna rounds            $round"
-puts $close "router DRC markers        $markers"
-puts $close "nets with antenna misses  [check_antennas]"
 close $close
-
-if {$markers} {
-  write_db $::env(OUTPUT).failed
-  error "routing after the mend left $markers DRC markers, see $drc_file"
-}
 write_stage_db $::env(OUTPUT)

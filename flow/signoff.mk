@@ -191,8 +191,10 @@ signoff:
 	@mkdir -p $(SIGNOFF_OUT)/logs
 	@rm -f $(SIGNOFF_OUT)/summary.txt
 	@$(call signoff_step,layout-correlator,$(MAKE) --no-print-directory correlator correlator-gds)
-	@$(call signoff_step,layout-tracker,$(MAKE) --no-print-directory tracker tracker-gds)
-	@$(call signoff_step,signoff-correlator,$(call signoff_run,correlator))
+	@# The partition is signed off beside the top's layout, which reads only its views
+	@{ $(call signoff_step,signoff-correlator,$(call signoff_run,correlator)); } & \
+	  $(call signoff_step,layout-tracker,$(MAKE) --no-print-directory tracker tracker-gds); \
+	  wait
 	@$(call signoff_step,signoff-tracker,$(call signoff_run,tracker))
 	@$(call signoff_step,clock-correlator,$(MAKE) --no-print-directory correlator-check-clock)
 	@$(call signoff_step,clock-tracker,$(MAKE) --no-print-directory tracker-check-clock)
