@@ -15,6 +15,12 @@
 source flow/common.tcl
 read_db $::env(INPUT)
 set block [ord::get_db_block]
+
+# Cells added after global routing (the top's long-net buffers, repair and
+# mend buffers) have no access points, and the router, started without its
+# own pin access, then stopped on a vector index in frPinAccess (mend stage
+# of the top). Access is computed here while every net is still ordinary.
+pin_access
 set report_dir $::env(REPORT_DIR)
 set guide_file $report_dir/[file rootname [file tail $::env(OUTPUT)]]_guides.txt
 set drc_file $::env(TRUNK_DRC)
