@@ -135,6 +135,12 @@ global_route -end_incremental
 global_connect
 check_placement -verbose
 
+# The trunk pass reads its access points from this database. Without them
+# its router stopped on the new cells' pins (mend stage of the top, run K3).
+if {$trunks} {
+  pin_access
+}
+
 set channel [open $report a]
 puts $channel "nets rerouted             $touched"
 puts $channel "trunk nets rerouted       $trunks"

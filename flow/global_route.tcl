@@ -79,4 +79,8 @@ if {$overflow} {
   write_db $::env(OUTPUT).failed
   error "global routing left $overflow overflow markers, see $congestion_file"
 }
+
+# The trunk pass reads its access points from this database, and the long-net
+# buffers and diodes came after the first pin access
+pin_access
 write_stage_db $::env(OUTPUT)

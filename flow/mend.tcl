@@ -295,10 +295,24 @@ global_route -end_incremental
 global_connect
 check_placement -verbose
 
+# The trunk pass reads its access points from this database. Without them
+# its router stopped on the new cells' pins (run K3).
+set trunks 0
+foreach net $mended {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+    incr trunks
+  }
+}
+if {$trunks} {
+  pin_access
+}
+
 # The touched trunk nets are routed alone by trunk_route.tcl, and every other
 # touched net by eco_route.tcl, each in a session of its own, as in the
 # repair rounds
 set close [open $report a]
 puts $close "nets rerouted             [llength $mended]"
+puts $close "trunk nets rerouted       $trunks"
 close $close
 write_stage_db $::env(OUTPUT)

@@ -15,12 +15,6 @@
 source flow/common.tcl
 read_db $::env(INPUT)
 set block [ord::get_db_block]
-
-# Cells added after global routing (the top's long-net buffers, repair and
-# mend buffers) have no access points, and the router, started without its
-# own pin access, then stopped on a vector index in frPinAccess (mend stage
-# of the top). Access is computed here while every net is still ordinary.
-pin_access
 set report_dir $::env(REPORT_DIR)
 set guide_file $report_dir/[file rootname [file tail $::env(OUTPUT)]]_guides.txt
 set drc_file $::env(TRUNK_DRC)
@@ -84,8 +78,11 @@ puts "trunk pass: [llength $trunks] trunk nets on $clock_layers, $kept routed ne
 # Routing
 # ----------------------------------------------------------------------------
 
-# Pin access comes from global routing, because the router's own pass
-# crashes on the pins of held nets when it stores their access points
+# Pin access comes from the session that wrote the input, because the
+# router's own pass crashes on the pins of held nets when it stores their
+# access points. Computed in this session instead, it gave 87 segments off
+# the clock layers on the partition, and a gate joined to its buffer on
+# Metal2 in a repair round (run K3).
 if {[llength $trunks]} {
   set_routing_layers -signal $::env(ROUTE_CLOCK_LAYERS)
   detailed_route -output_drc $drc_file -droute_end_iter $::env(ROUTE_END_ITERATION) \
