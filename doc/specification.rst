@@ -465,7 +465,8 @@ measured again on the routed partition at RTL freeze.
 The tiles sit side by side along the outer (north) edge in orientation R0, pins facing south,
 with 20 um halos. The window sits below them, the lanes run as LANES columns across the width and
 the unload chain runs along the south edge. Every signal pin and the clock pin is on the south
-edge at the inner (east) end, on Metal2 and Metal4. Away from the tiles the cell density is
+edge at the inner (east) end, on Metal2 and Metal4. The clock pin is on Metal4, at the east end,
+so that the top's clock trunk reaches it on a trunk layer. Away from the tiles the cell density is
 369,700 / (988,000 - 2 x 636.48 x 158.78) = 47%.
 
 7.2 Die

@@ -41,6 +41,7 @@ K1     correlator  detailed route (trials)   +0.081     --         -0.020    0  
 K2     correlator  sign-off (PASS)           +0.081     0.000      +0.068    0          0      51%
 T11    tracker     sign-off (FAIL, stopped)  +0.130     0.000      --        0          0      79% with macros
 T12    tracker     sign-off (PASS)           +0.089     0.000      +0.068    0          0      79% with macros
+K3     correlator  trunk pass (trials)       --         --         --        0          --     51%
 =====  ==========  ========================  =========  =========  ========  =========  =====  ==============
 
 2. Records
@@ -65,8 +66,8 @@ T12    tracker     sign-off (PASS)           +0.089     0.000      +0.068    0  
 * ``clock_balance.rst``: the result port's ready path, the clock balance at the tree stage and the
   late gated branches in the mend stage (T11, T12).
 * ``trunk_routing.rst``: the classes and cause of trunk segments off Metal4/Metal5, the
-  trunk-only route (K1), and the partition kept on the trunk layers through the repair stage
-  (K2).
+  trunk-only route (K1), the partition kept on the trunk layers through the repair stage
+  (K2), and the trunk pass in the repair and mend stages (K3).
 
 R7 and R8 are sign-off runs of R5's partition layout against the limits with the
 ``die_area_um2`` goals, R7 on the RTL before the result buffer's change and R8 on the RTL after

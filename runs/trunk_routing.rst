@@ -108,7 +108,38 @@ on Metal4, because the partition's abstract obstructs every layer above its Meta
 feeds then reach it on Metal2 (28 segments, 349 um in T12); and the trunk pass at the top, whose
 386 trunk nets include the balance buffers' nets.
 
-5. Not run
+5. Run K3: the trunk pass in the repair and mend stages
+=======================================================
+
+The top's mend stage moves a late gated branch up the tree (``flow/mend_gates.tcl``), so it now
+ends after global routing like a repair round, and the trunk pass, ``flow/trunk_wiring.py`` and
+the general route follow in sessions of their own. Tried on T12's mend database, the trunk pass
+stopped with signal 6 on a vector index in ``frPinAccess``, before its first iteration. The mend
+buffers and the moved gate had no access points, since the pass runs with ``-no_pin_access``.
+
+Computing access in the trunk pass's own session stopped the crash but spoiled the routes. The
+partition's trials below started from K2's databases (``grt.odb`` for the detailed-routing case,
+``eco.odb`` with three trunk nets' wires removed and globally routed again for the repair case)
+and were read with ``check_trunk.py``.
+
+==========================================================  =====================  =================
+Pin access                                                  Detailed-routing case  Repair case
+==========================================================  =====================  =================
+from global routing (K2)                                    0 of 1,354             router stopped
+in the trunk pass's session                                 87 of 1,351, 136 um    6 of 1,356, 8 um
+in the session before the pass, after the routing layers    0 of 1,354             0 of 1,352
+==========================================================  =====================  =================
+
+In the repair case the net ``u_window.u_window_gate.gated_clk`` went from the gate's output to
+its first buffer on Metal2, 6 um, where K2 had it on Metal4 with two via stacks. Clearing the
+other nets' wires out of the trunk's gcells did not change it, so the cause is the access points
+and not the room. The global-route stage now ends with ``pin_access`` (after its long-net
+buffers and diodes), and the repair and mend stages run it whenever they leave trunk nets to
+reroute. On T12's mend database the pass then ran without stopping. It is no test of the
+routes there, because T12's trunks were routed by the general router, and the pass reads 313
+spacing markers on their Metal5 wiring that sign-off's DRC does not report.
+
+6. Not run
 ==========
 
 No trial of K1 reached the final stage, the clock check or sign-off; K2 did. Nothing was run at
