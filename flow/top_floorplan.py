@@ -138,6 +138,28 @@ place_east(r"ring_.*", channel_centres[0])
 
 
 # ----------------------------------------------------------------------------
+# Clock pins on the trunk layers
+# ----------------------------------------------------------------------------
+
+# The trunk pass routes on Metal4 and Metal5 only and found no way into
+# ring_clk's Metal3 pin at the die edge (DRT-0255, run C3). Each clock pin
+# moves, in place, to the trunk layer that runs across its edge.
+trunk_layers = [tech.getDB().getTech().findLayer(name) for name in env["ROUTE_CLOCK_LAYERS"].split("-")]
+for name in env["TOP_CLOCK_PORTS"].split():
+    bterm = block.findBTerm(name)
+    box = bterm.getBPins()[0].getBoxes()[0]
+    side_edge = box.xMin() <= die.xMin() or box.xMax() >= die.xMax()
+    direction = "HORIZONTAL" if side_edge else "VERTICAL"
+    layer = next(layer for layer in trunk_layers if layer.getDirection() == direction)
+    width = layer.getWidth() / dbu
+    x = (box.xMin() + box.xMax()) / 2 / dbu
+    y = (box.yMin() + box.yMax()) / 2 / dbu
+    tcl(f"place_pin -pin_name {{{name}}} -layer {layer.getName()} -location {{{x:.3f} {y:.3f}}} "
+        f"-pin_size {{{width} {env['PIN_LENGTH']}}} -force_to_die_boundary -placed_status")
+    report(f"pin {name} moved to {layer.getName()} at ({x:.2f} {y:.2f})")
+
+
+# ----------------------------------------------------------------------------
 # Rows and tracks again
 # ----------------------------------------------------------------------------
 
