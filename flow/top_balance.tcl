@@ -184,7 +184,7 @@ proc delay_partition_feeds {} {
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
       [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     set inst [insert_buffer -buffer_cell $::clock_root_buffer -net $name -load_pins $loads \
-      -location $location -buffer_name clock_feed -net_name clock_feed]
+      -location $location -buffer_name clock_feed -net_name clock_feed_net]
     [$block findInst [get_full_name $inst]] setSourceType NETLIST
     lappend feeds [get_full_name [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]]
     incr ::balance_buffers
@@ -208,8 +208,11 @@ proc delay_buffers {net loads} {
   if {$master ni $::clock_buffers} {
     set master [lindex $::clock_buffers end]
   }
+  # Buffers and nets take different prefixes, because insert_buffer numbers
+  # each from its own counter, and run C3 got a buffer and a net of one name,
+  # which the netlist reader refused and the extraction left unannotated
   set options [list -buffer_cell $master -net [get_full_name [get_nets -of_objects [iterm_pin $anchor]]] \
-    -location $location -buffer_name clock_balance -net_name clock_balance]
+    -location $location -buffer_name clock_balance -net_name clock_balance_net]
   if {[llength $loads]} {
     lappend options -load_pins $loads
   }
