@@ -119,12 +119,15 @@ run by make outside it.
 | R12   | res_ready to res_data[34] is the top's worst | medium   | The head entry selects by the next entry's   | T12 sign-off setup +0.089 ns.  |
 |       | path (+0.048 ns in T9, -0.227 ns in T10),    |          | valid flag, so res_ready reaches only the    | Flat timing misses by 0.012 ns |
 |       | through the 64 data selects of the head      |          | clock gates and the valid flags. Proved      | (open). result_select proof,   |
-|       | result entry.                                |          | against the frozen buffer.                   | bench workload (71 cycles).    |
+|       | result entry.                                |          | against the frozen buffer. The top's repair  | bench workload (71 cycles).    |
+|       |                                              |          | works to a 0.12 ns tighter input budget.     |                                |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | R13   | Clock trunks leave Metal4 and Metal5 at tree | high     | Trunk nets routed alone on Metal4 and Metal5 | Trunk-compliance report of     |
-|       | cell pins and detours: 218 of 1,471 segments |          | and fixed before the other nets. Open: the   | both levels. Run K1: 0         |
-|       | in the partition and 1,083 of 3,354 at the   |          | repair stage still reroutes them.            | segments on the partition's    |
-|       | top.                                         |          |                                              | routed layout.                 |
+|       | cell pins and detours: 218 of 1,471 segments |          | in every routing stage and fixed before the  | both levels. C3: partition 0   |
+|       | in the partition and 1,083 of 3,354 at the   |          | other nets; clock pins of both levels on     | of 1,354, top 29 of 3,015      |
+|       | top.                                         |          | the trunk layers. Open: gate-to-buffer nets  | (open).                        |
+|       |                                              |          | inside one routing cell, feeds at the        |                                |
+|       |                                              |          | minimum-width partition pins.                |                                |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | R14   | The drop estimate at placement read 25.2 mV  | medium   | The estimate solved the grid with the        | place_ir own check, failed by  |
 |       | on VSS where sign-off reads 0.6 mV at the    |          | platform's signal-wire resistances. It now   | a grid with 17 of 21 VSS       |

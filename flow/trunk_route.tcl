@@ -47,6 +47,7 @@ foreach layer [$tech getLayers] {
 set held {}
 set trunks {}
 set kept 0
+set guided 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -58,10 +59,28 @@ foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
     lappend trunks $net
+    set boxes {}
+    set kept_guides 0
     foreach guide [$net getGuides] {
       if {[[$guide getLayer] getName] ni $clock_layers} {
+        set box [$guide getBox]
+        dict set boxes "[$box xMin] [$box yMin] [$box xMax] [$box yMax]" $box
         odb::dbGuide_destroy $guide
+      } else {
+        incr kept_guides
       }
+    }
+
+    # A gate and its first buffer inside one routing cell get guides on
+    # Metal1 and Metal2 only, and the pass then skipped the net, which the
+    # general route joined on Metal2 (seven nets of the top in run C3). Such
+    # a net is guided on the lowest clock layer over the same cells.
+    if {!$kept_guides} {
+      set layer [$tech findLayer [lindex $clock_layers 0]]
+      dict for {key box} $boxes {
+        odb::dbGuide_create $net $layer $layer $box 0
+      }
+      incr guided
     }
     continue
   }
@@ -71,7 +90,7 @@ foreach net [$block getNets] {
   $net setSpecial
   lappend held $net
 }
-puts "trunk pass: [llength $trunks] trunk nets on $clock_layers, $kept routed nets kept,\
+puts "trunk pass: [llength $trunks] trunk nets on $clock_layers ($guided guided anew), $kept routed nets kept,\
   [llength $held] nets held back"
 
 # ----------------------------------------------------------------------------

@@ -117,3 +117,98 @@ not applicable. The top's run failed on two checks that later commits mend:
   b7f04e3, so the check counts as open.
 * ``clocks``: two register clock pins at 355 ps at the typical corner (at most 150 ps), which the
   mend stage of commit 877495d gives a leaf buffer each.
+
+
+7. Run C3
+=========
+
+Commit 40a625f was cloned into an empty folder beside the main checkout, with no ``build/`` link,
+and ``make signoff`` was started there at 02:19 UTC. It is the first clean run with the trunk
+pass at the top, the partition's clock pin on Metal4 (run K3), the mend stage split like the
+repair rounds, and the partition's sign-off beside the top's layout. The partition was built
+from the RTL to GDS in 42 minutes. The top's detailed-routing stage then stopped in its trunk
+pass:
+
+::
+
+   [ERROR DRT-0255] Maze Route cannot find path of net ring_clk in worker of routeBox ( 3276000 907200 ) ( 3300000 957600 ).
+   Error: trunk_route.tcl, 90 DRT-0255
+
+The pass routes on Metal4 and Metal5 only, and ``ring_clk``'s pin was on Metal3 at the east edge
+of the die. Commit 4423791 moves the top's two clock pins, in place, onto the trunk layer that
+runs across their edge (``core_clk`` to Metal4, ``ring_clk`` to Metal5), in the top-only
+floorplan script. The checkout was brought to that commit and ``make signoff`` was started again
+in the same folder at 03:41 UTC, as in C1. Every partition stage found its inputs unchanged and
+was kept. The partition was signed off again, and the top was rebuilt from its floorplan.
+
+==========  =====  =====  =====  =====  ======  ======  ======  =====  =====
+Level       synth  place  cts    grt    drt     eco     mend    final  gds
+==========  =====  =====  =====  =====  ======  ======  ======  =====  =====
+correlator  35 s   45 s   129 s  417 s  1142 s  491 s   --      51 s   10 s
+tracker     48 s   89 s   323 s  608 s  2039 s  1915 s  1249 s  81 s   19 s
+==========  =====  =====  =====  =====  ======  ======  ======  =====  =====
+
+The top's layout took 113 minutes, while the partition's sign-off ran beside it.
+
+8. C3 verdicts
+==============
+
+The partition passes: ``SIGNOFF PASS correlator: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record``, with setup +0.062 ns at the slow corner, hold +0.067 ns and 39.92 mW.
+Its clock check passes, trunks included:
+
+::
+
+   PASS insertion func  slow core_clk 1.798 ns (limit 5.10) over 2733 sinks
+   PASS skew    func  slow core_clk 0.380 ns (limit 0.70), earliest sink 1.418 ns
+   PASS trunk   1354 segments of 158 trunk nets, 36033 um, all on Metal4/Metal5 at double width
+
+The top's layout routed with no router marker in any stage, no open net in any repair round, and
+the flow's final timing at +0.149 ns setup (slow) and +0.024 ns hold (fast). Its trunks went from
+1,216 segments off Metal4/Metal5 in T12 to the following.
+
+::
+
+   FAIL trunk   29 of 3015 segments of 396 trunk nets off Metal4/Metal5 or under double width
+        39 of 68404 um off the trunk layers, longest segment 4.52 um
+
+``flow/trunk_classes.py`` puts the 25 segments off the trunk layers in one class, ``pin_pin``, on
+seven nets that join a clock gate to its first tree buffer inside one routing cell
+(``u_fit_engine.u_peak_fitter.u_beam_divider.gated_clk`` and six more). Global routing gives such
+a net guides on Metal1 and Metal2 only. The trunk pass deletes every guide off the clock layers,
+so it skips the net, and the general route then joins the two pins on Metal2. The other four
+segments are 0.20 um wide on Metal4, where two partition feeds enter the partitions'
+minimum-width Metal4 clock pins.
+
+The top's sign-off run failed. Its netlist held a buffer and a net of one name
+(``clock_balance14024``), because ``flow/top_balance.tcl`` gave both the same prefix and
+``insert_buffer`` numbers each from its own counter. The reader refused the netlist:
+
+::
+
+   ERROR rtl          0 of 1 items passed, 14 s
+           error run: yosys exited with 1: .../final.v:94611: ERROR: Cannot add cell `\clock_balance14024' because a signal with the same name was already created at .../final.v:31670.7-31670.25!
+   FAIL  parasitics   0 of 3 items passed, 274 s
+           fail slow_1p08V_125C: 23 of 33816 loaded nets have no or partial parasitics (unrouted or open?): clock_balance14024, ...
+
+``rtl``, ``structure``, ``equiv``, ``crossings``, ``power`` and ``ir`` stopped on the same error,
+and ``parasitics`` failed on the 23 nets. ``electrical``, ``slack``, ``clocks``, ``sdc``,
+``constrained``, ``exceptions``, ``placement``, ``grid`` and ``antenna`` passed. Commit 7734006
+gives the nets a prefix of their own. It has not been through a run.
+
+The top's own clock check also fails on clock-pin slew at the slow corner: 0.423 ns at
+``clkbuf_leaf_1_clock_tap13939/A`` (3 of 6,291 pins over 0.4 ns, T12 0.393 ns). The net above
+it, ``clknet_1_0_2_clock_tap13939``, is driven by one ``sg13g2_buf_16`` and spans about 1.4 mm
+to 8 loads, with 0.40 pF of wire. Insertion (3.308 ns) and skew (0.384 ns) pass, and over both
+levels the flat check reads 3.448 ns and 0.524 ns.
+
+The own checks were run in the same folder while the top's sign-off ran. Flat timing reported
+positive slack, but on parasitics that 23 drivers read only in part, through the same name
+clash, so it is no result. ``tests/flat/flat_timing.tcl`` now fails on any driver with partial
+parasitics, and it fails on C3's hand-off set. The abstract comparison fails as in A1 (worst
++0.391 ns at ``u_corr1/bc_address[6]``, func slow, and +1.624 ns on ``core_rst_n`` in shift).
+The scan flush passes (32 of 32 chains), as do the placement drop estimate and the channels.
+The summed static drop was not read, because the top's sign-off wrote no drop report.
+
+The signed-off layouts therefore stay the partition of C3 (or R5) and the top of T12, and no
+``make signoff`` has ended with exit status 0.

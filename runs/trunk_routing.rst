@@ -139,7 +139,29 @@ reroute. On T12's mend database the pass then ran without stopping. It is no tes
 routes there, because T12's trunks were routed by the general router, and the pass reads 313
 spacing markers on their Metal5 wiring that sign-off's DRC does not report.
 
-6. Not run
+6. Trial K4: trunk nets without a clock-layer guide
+===================================================
+
+In C3's top, the 25 trunk segments off Metal4/Metal5 lay on seven nets from a clock gate to its
+first tree buffer inside one routing cell. Global routing gives such a net guides on Metal1 and
+Metal2 only, the trunk pass deleted them all and skipped the net, and the general route joined
+the two pins on Metal2. ``flow/trunk_route.tcl`` now puts a guide on the lowest clock layer over
+each routing cell of a trunk net left without one. The pass alone, run on C3's global route
+(``grt.odb``), gave:
+
+::
+
+   trunk pass: 396 trunk nets on Metal4 Metal5 (7 guided anew), 0 routed nets kept, 33404 nets held back
+   FAIL trunk   4 of 2997 segments of 396 trunk nets off Metal4/Metal5 or under double width
+        0 of 68413 um off the trunk layers, longest segment 0.00 um
+
+against 11 of 2,997 on the same input before (7 nets unrouted by the pass, 4 narrow pieces). The
+four pieces left are 0.20 um wide on Metal4, where the feeds ``clock_feed13948`` and
+``clock_feed13949`` enter the partitions' minimum-width Metal4 clock pins. Whether a clock pin of
+twice the minimum width, or a Metal5 landing above the pin, removes them was not tried. The top has not been built through the later stages
+with this change.
+
+7. Not run
 ==========
 
 No trial of K1 reached the final stage, the clock check or sign-off; K2 did. Nothing was run at

@@ -103,6 +103,18 @@ sta::redirect_string_begin
 report_parasitic_annotation
 set annotation [sta::redirect_string_end]
 
+# A driver whose net is only partly annotated is timed on a wrong load. Run
+# C3 had 23, from a buffer and a net of one name in the top's netlist, and
+# still read positive slack. The four wholly unannotated drivers of T12 and
+# C3 are listed in the report.
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "no parasitic annotation summary in mode $mode at $corner"
+}
+set negative {}
+if {$partial} {
+  lappend negative "$partial drivers with partial parasitics"
+}
+
 set channel [open $report.txt w]
 puts $channel "flat $::env(DESIGN_NAME) with $instances, mode $mode, corner $corner, propagated clocks"
 puts $channel "top        $::env(TOP_NETLIST) $::env(TOP_SPEF)"
@@ -110,7 +122,6 @@ puts $channel "partition  $::env(PARTITION_NETLIST) $::env(PARTITION_SPEF)"
 puts $channel [string trim $annotation]
 puts $channel ""
 puts $channel [format "%-6s %10s %10s %10s" check "WNS (ns)" "TNS (ns)" endpoints]
-set negative {}
 foreach {check side} {setup max hold min} {
   set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]

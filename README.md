@@ -16,46 +16,46 @@ record (`doc/design_review.rst`). The run records are in `runs/`.
 
 ## Status
 
-The signed-off layouts are the partition of run R5 and the top of run T12. The partition was
-signed off again on this RTL and against the specification's present limits, `die_area_um2`
-goal included (run R8: `SIGNOFF PASS correlator: 30 passed`). T12 was built by the flow of
-commit 5e00d01 on R5's partition views, with the changed result buffer. Its first sign-off run
-failed only `levels`, because R7 predated the RTL change, and the run made again on the same
-layout after R8 ended `SIGNOFF PASS tracker: 31 passed`. No `make signoff` from a clean
-checkout has run since commit 5fc5551 (run C2, `runs/clean_run.rst`, both levels SIGNOFF PASS
-with the top of T9).
+The signed-off pair is the partition of run R5 (signed off again as R8) and the top of run T12,
+which was built on R5's views. The partition of run C3, with its clock pin on Metal4, is signed
+off too, but no top built on it is. The design is not signed off as a whole: no `make signoff`
+has yet ended with exit status 0.
 
-This commit adds the trunk-only routing of run K2 to the detailed-routing and repair stages of
-both levels, and a check for open nets after each repair round and in the final stage. K2
-rebuilt the partition with it to a trunk-compliant layout (`SIGNOFF PASS correlator: 29
-passed`). The top has not been built with this flow yet, so the next `make signoff` from a
-clean checkout is the run that joins K2's partition and the top.
+C3 (`runs/clean_run.rst`) is the last `make signoff` from a clean checkout, at commit 4423791. It
+built the partition with its clock pin on Metal4 and its trunks routed alone on Metal4/Metal5,
+and signed it off (`SIGNOFF PASS correlator: 29 passed`, setup +0.062 ns, hold +0.067 ns). It
+then built the top with the trunk pass in every routing stage. The top routed clean, with 29 of
+3,015 trunk segments off the trunk layers or under double width (T12: 1,216 of 3,680), but its
+sign-off run failed: the netlist held a buffer and a net of one name, which the netlist reader
+refused, and 23 nets went unannotated. Commit 7734006 gives those nets a prefix of their own,
+and no run has been made with it. T12 (`SIGNOFF PASS tracker: 31 passed`, built by the flow of
+commit 5e00d01 on R5's partition views) therefore stays the signed-off top.
 
-Closed since C2:
+Closed:
 
-* `core_clk` skew over both levels' registers and SRAM clocks: 0.569 ns flat against 0.7 ns (T9
-  1.369 ns). The tree stage now balances the top's sinks into the window of the partitions'
-  registers, SRAM clocks included, and the mend stage hangs late gated branches higher up the
-  tree at sign-off parasitics (`runs/clock_balance.rst`).
-* The drop estimate at placement: 4.64 mV on the partition's VSS (was 25.2 mV), within a factor
-  of 4 of sign-off, after the estimate took the kit's grid resistances (`runs/drop_estimate.rst`).
-* The result port's ready path no longer fans out to the 64 data selects: sign-off setup
-  +0.089 ns on T12 (T9 +0.048 ns), with the change proved against the frozen RTL.
-* Trunk compliance of the partition: 0 of 1,354 segments off Metal4/Metal5 in K2
+* `core_clk` skew over both levels' registers and SRAM clocks: 0.569 ns flat on T12 (0.524 ns on
+  C3) against 0.7 ns. The tree stage balances the top's sinks into the window of the partitions'
+  registers, SRAM clocks included (`runs/clock_balance.rst`).
+* The drop estimate at placement: 4.64 mV on the partition's VSS, within a factor of 4 of
+  sign-off (`runs/drop_estimate.rst`).
+* Trunk compliance of the partition: 0 of 1,354 segments off Metal4/Metal5 in K2 and C3
   (`runs/trunk_routing.rst`).
 
-Still open, each with its figure and cause in `signoff/pending`, so `make signoff` would end with
-a failure:
+Still open, each with its figure and cause in `signoff/pending`:
 
-* Trunk compliance of the top: 1,216 of 3,680 segments off Metal4/Metal5 in T12, legs from the
-  tree cells' Metal1 pins and the feeds to the partitions' Metal2 clock pins. The mend stage
-  still routes moved trunk nets like any net, and the partition's clock pin has to move to
-  Metal4.
-* Flat timing over both levels: -0.012 ns on `res_ready` to the head result entry's clock gate,
-  whose port budget is taken from a later reference register in the flat design.
+* Trunk compliance of the top: 29 segments in C3, on seven nets from a clock gate to its first
+  buffer inside one routing cell, which the trunk pass skipped for want of a Metal4 guide, and on
+  two partition feeds at the partitions' minimum-width clock pins. The pass now guides those
+  nets on Metal4, which left only the four feed pieces on C3's global route (trial K4).
+* Clock-pin slew of the top in C3: 0.423 ns at one leaf buffer input (limit 0.4 ns), behind a
+  tree net of 1.4 mm. T12 reads 0.393 ns.
+* Flat timing over both levels: T12 misses by 0.012 ns on `res_ready` to the head result entry's
+  clock gate. The top's repair now works to a 0.12 ns tighter input budget, but C3's flat result
+  rests on partial parasitics and does not count.
 * The partition's timing views read up to 0.43 ns more setup slack at the partition inputs than
   flat timing (own check `abstract`, `runs/handoff_views.rst`). Flat timing stands as the
   boundary's timing.
+* The top's sign-off on a layout built with commit 7734006 or later.
 
 The RTL was frozen (`runs/rtl_freeze.rst`), with the measured outlines: the partition at
 1,609.92 x 714.42 um and the die at 3,300.00 x 2,199.96 um (3:2). After the freeze the top's
@@ -64,8 +64,10 @@ selects by the next entry's valid flag (`runs/clock_balance.rst`), each for a re
 Line and branch coverage run in CI.
 
 The figures below come from the runs named beside them (`runs/index.rst`). R5 ran commit
-29f9751, and R8 signed its layout off at commit 5e00d01. T12 ran the flow of commit 5e00d01 and
-K2 that of this commit. D1, A1 and K1 ran beside them.
+29f9751, and R8 signed its layout off at commit 5e00d01. T12 ran the flow of commit 5e00d01. C3
+ran commit 40a625f for the partition and 4423791 for the top, which differ from this commit in
+the top's balance-net names, the flat check's annotation test and the documents. D1, A1, K1, K2
+and K3 ran beside them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -73,15 +75,15 @@ K2 that of this commit. D1, A1 and K1 ran beside them.
 | Last correlation product to result | 96 cycles | 71 | bench `workload`, T12 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | partition 29, 16; top 27, 16 | signoff `mutants`, R8, T12 |
 | Line and branch coverage | 90% | 100%, 100% | signoff `coverage` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (R5 layout); 29 checks (K2 layout) | R8, K2 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (R5 layout); 29 checks (K2 and C3 layouts) | R8, K2, C3 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | T12 |
 | Partition die area (goal) | 1,150,200 um2 | 1,150,159 um2 | R8 `goals` |
 | Top die area (goal) | 7,260,000 um2 | 7,259,868 um2 | T12 floorplan |
-| Setup, slow corner with end-of-life derates, partition | 0 ns | +0.096 ns (K2 +0.081 ns) | R8, K2 |
-| Hold, every corner, partition | 0 ns | +0.069 ns (K2 +0.068 ns) | R8, K2 |
+| Setup, slow corner with end-of-life derates, partition | 0 ns | +0.096 ns (K2 +0.081 ns, C3 +0.062 ns) | R8, K2, C3 |
+| Hold, every corner, partition | 0 ns | +0.069 ns (K2 +0.068 ns, C3 +0.067 ns) | R8, K2, C3 |
 | Partition insertion delay, skew (own check) | 5.1 ns, 0.7 ns | 1.80 ns, 0.38 ns | R5 `correlator-check-clock` |
 | Clock-pin slew, every corner and mode (own check) | 0.4 ns | 0.169 ns worst, slow | R5 `correlator-check-clock` |
-| Clock trunks on Metal4/Metal5 at double width (own check) | every segment | partition: 0 of 1,354 segments off (R5: 218 of 1,471) | K2 `correlator-check-clock` |
+| Clock trunks on Metal4/Metal5 at double width (own check) | every segment | partition: 0 of 1,354 segments off (R5: 218 of 1,471) | K2, C3 `correlator-check-clock` |
 | Partition utilization | 52% | 51.3% | R8 |
 | Partition DRC, LVS | clean | 0, pass | R8, K2 |
 | Partition static drop | 1% | 0.10% | R8 |
@@ -89,10 +91,10 @@ K2 that of this commit. D1, A1 and K1 ran beside them.
 | Setup, hold at the top, every corner and mode | 0 ns | +0.089 ns (slow), +0.068 ns (fast) | T12 sign-off |
 | Flat setup, hold over both levels (own check) | 0 ns | -0.012 ns (slow, open), +0.064 ns (fast) | T12 `own-checks` |
 | Insertion delay over both levels (own check) | 5.1 ns | 3.232 ns (core_clk), 0.707 ns (ring_clk) | T12 `own-checks` |
-| Skew over both levels' registers, core_clk (own check) | 0.7 ns | 0.569 ns (ring_clk 0.045 ns) | T12 `own-checks` |
-| Clock-pin slew over both levels (own check) | 0.4 ns | 0.393 ns worst, slow | T12 `own-checks` |
+| Skew over both levels' registers, core_clk (own check) | 0.7 ns | 0.569 ns (ring_clk 0.045 ns); C3 0.524 ns | T12, C3 `own-checks` |
+| Clock-pin slew over both levels (own check) | 0.4 ns | 0.393 ns worst, slow (C3: 0.423 ns, open) | T12, C3 `own-checks` |
 | Top's own insertion delay and skew (own check) | 5.1 ns, 0.7 ns | 3.133 ns, 0.470 ns | T12 `tracker-check-clock` |
-| Clock trunks at the top (own check) | every segment | 1,216 of 3,680 segments off (3,727 um of 66,925) | T12 `tracker-check-clock` |
+| Clock trunks at the top (own check) | every segment | 29 of 3,015 segments off or narrow (39 um of 68,404); T12: 1,216 of 3,680 | C3, T12 `tracker-check-clock` |
 | Top routing | no overflow, no DRC | 0 overflow, 0 router markers, DRC, LVS and routing pass | T12 |
 | Drop estimate at placement (own check) | 1% per rail | partition 4.64 mV, top 2.66 mV of 12 mV | D1, T12 `ir` stage |
 | Static IR drop, both levels added (own check) | 2% per rail | 0.156% (VSS), 0.140% (VDD) | T12 `own-checks` |
