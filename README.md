@@ -66,7 +66,8 @@ Line and branch coverage run in CI.
 The figures below come from the runs named beside them (`runs/index.rst`). R5 ran commit
 29f9751, and R8 signed its layout off at commit 5e00d01. T12 ran the flow of commit 5e00d01. C3
 ran commit 40a625f for the partition and 4423791 for the top, which differ from this commit in
-the top's balance-net names, the flat check's annotation test and the documents. D1, A1, K1, K2
+the top's balance-net names, the trunk pass's guides for gate-to-buffer nets (trial K4), the flat
+check's annotation test and the documents. D1, A1, K1, K2
 and K3 ran beside them.
 
 | Target | Limit | Measured | Run |
