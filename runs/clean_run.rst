@@ -148,7 +148,11 @@ correlator  35 s   45 s   129 s  417 s  1142 s  491 s   --      51 s   10 s
 tracker     48 s   89 s   323 s  608 s  2039 s  1915 s  1249 s  81 s   19 s
 ==========  =====  =====  =====  =====  ======  ======  ======  =====  =====
 
-The top's layout took 113 minutes, while the partition's sign-off ran beside it.
+The top's layout took 113 minutes, while the partition's sign-off ran beside it. The routed top
+below is the final stage's picture (``build/tracker/final.png``), reduced to 900 pixels wide.
+
+.. image:: ../doc/images/tracker_c3_routed.png
+   :alt: Routed top of run C3
 
 8. C3 verdicts
 ==============
