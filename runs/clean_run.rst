@@ -197,8 +197,14 @@ The top's sign-off run failed. Its netlist held a buffer and a net of one name
 
 ``rtl``, ``structure``, ``equiv``, ``crossings``, ``power`` and ``ir`` stopped on the same error,
 and ``parasitics`` failed on the 23 nets. ``electrical``, ``slack``, ``clocks``, ``sdc``,
-``constrained``, ``exceptions``, ``placement``, ``grid`` and ``antenna`` passed. Commit 7734006
-gives the nets a prefix of their own. It has not been through a run.
+``constrained``, ``exceptions``, ``placement``, ``grid``, ``antenna``, ``macros`` and ``lvs``
+passed. ``routing`` failed on 13 spacing markers on Metal4 and Metal5 at seven places, each
+between a clock net's wiring and another net (for example
+``clknet_0_u_search_engine.u_tile_loader.input_clk`` and
+``u_search_engine.kernel_write_data[20]``), which no router stage of the flow had reported.
+Sign-off notes that it holds nets with a non-default rule to the LEF's spacing. The cause was not
+traced. Commit 7734006 gives the balance nets a prefix of their own. It has not been through a
+run.
 
 The top's own clock check also fails on clock-pin slew at the slow corner: 0.423 ns at
 ``clkbuf_leaf_1_clock_tap13939/A`` (3 of 6,291 pins over 0.4 ns, T12 0.393 ns). The net above

@@ -55,7 +55,9 @@ Still open, each with its figure and cause in `signoff/pending`:
 * The partition's timing views read up to 0.43 ns more setup slack at the partition inputs than
   flat timing (own check `abstract`, `runs/handoff_views.rst`). Flat timing stands as the
   boundary's timing.
-* The top's sign-off on a layout built with commit 7734006 or later.
+* The top's sign-off on a layout built with commit 7734006 or later. C3's top sign-off also
+  failed `routing` on 13 spacing markers between clock wiring and other nets, at seven places,
+  which the flow's routers had not reported (`runs/clean_run.rst`).
 
 The RTL was frozen (`runs/rtl_freeze.rst`), with the measured outlines: the partition at
 1,609.92 x 714.42 um and the die at 3,300.00 x 2,199.96 um (3:2). After the freeze the top's
