@@ -24,10 +24,10 @@ has yet ended with exit status 0.
 C3 (`runs/clean_run.rst`) is the last `make signoff` from a clean checkout, at commit 4423791. It
 built the partition with its clock pin on Metal4 and its trunks routed alone on Metal4/Metal5,
 and signed it off (`SIGNOFF PASS correlator: 29 passed`, setup +0.062 ns, hold +0.067 ns). It
-then built the top with the trunk pass in every routing stage. The top routed clean, with 29 of
-3,015 trunk segments off the trunk layers or under double width (T12: 1,216 of 3,680), but its
-sign-off run failed: the netlist held a buffer and a net of one name, which the netlist reader
-refused, and 23 nets went unannotated. Commit 7734006 gives those nets a prefix of their own,
+then built the top with the trunk pass in every routing stage. The flow's routers left no
+marker at the top, and 29 of 3,015 trunk segments were off the trunk layers or under double
+width (T12: 1,216 of 3,680). The top's sign-off run failed. Its netlist held a buffer and a net
+of one name, which the netlist reader refused, and 23 nets went unannotated. Commit 7734006 gives those nets a prefix of their own,
 and no run has been made with it. T12 (`SIGNOFF PASS tracker: 31 passed`, built by the flow of
 commit 5e00d01 on R5's partition views) therefore stays the signed-off top.
 
@@ -69,8 +69,7 @@ The figures below come from the runs named beside them (`runs/index.rst`). R5 ra
 29f9751, and R8 signed its layout off at commit 5e00d01. T12 ran the flow of commit 5e00d01. C3
 ran commit 40a625f for the partition and 4423791 for the top, which differ from this commit in
 the top's balance-net names, the trunk pass's guides for gate-to-buffer nets (trial K4), the flat
-check's annotation test and the documents. D1, A1, K1, K2
-and K3 ran beside them.
+check's annotation test and the documents. D1, A1 and K1 to K4 ran beside them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
