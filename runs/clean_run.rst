@@ -202,8 +202,10 @@ passed. ``routing`` failed on 13 spacing markers on Metal4 and Metal5 at seven p
 between a clock net's wiring and another net (for example
 ``clknet_0_u_search_engine.u_tile_loader.input_clk`` and
 ``u_search_engine.kernel_write_data[20]``), which no router stage of the flow had reported.
-Sign-off notes that it holds nets with a non-default rule to the LEF's spacing. The cause was not
-traced. Commit 7734006 gives the balance nets a prefix of their own. It has not been through a
+Sign-off notes that it holds nets with a non-default rule to the LEF's spacing. The wiring of
+the clock nets and of three of the other nets there is the same in the detailed-routing stage's
+database as in the final one, so the markers come from the general route around the fixed
+trunks, not from the repair or mend stages. The cause inside the router was not traced. Commit 7734006 gives the balance nets a prefix of their own. It has not been through a
 run.
 
 The top's own clock check also fails on clock-pin slew at the slow corner: 0.423 ns at
