@@ -222,5 +222,10 @@ parasitics, and it fails on C3's hand-off set. The abstract comparison fails as 
 The scan flush passes (32 of 32 chains), as do the placement drop estimate and the channels.
 The summed static drop was not read, because the top's sign-off wrote no drop report.
 
-The signed-off layouts therefore stay the partition of C3 (or R5) and the top of T12, and no
-``make signoff`` has ended with exit status 0.
+The top's ``drc`` step had not ended after 60 minutes when this record was written, so the
+``make signoff`` of C3 did not reach its own clock, scan, own-check and hand-off steps. The
+figures of those steps above come from the same targets run by hand in the same folder while the
+sign-off ran.
+
+The signed-off pair therefore stays the partition of R5 and the top of T12, with C3's partition
+signed off on its own, and no ``make signoff`` has ended with exit status 0.
