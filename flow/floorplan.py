@@ -106,7 +106,7 @@ pin_width = {name: layer_width(name) for name in ("Metal2", "Metal3", "Metal4", 
 
 # Pins of one group go along one edge from a start point and alternate
 # between two layers, so that neighbours on one layer are two pitches apart.
-def place_pin_row(names, edge, start, step, layers, pitch):
+def place_pin_row(names, edge, start, step, layers, pitch, width_factor=1):
     die = block.getDieArea()
     position = start
     for index, name in enumerate(names):
@@ -118,7 +118,7 @@ def place_pin_row(names, edge, start, step, layers, pitch):
         else:
             x, y = die.xMax() / dbu, position
         tcl(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} "
-            f"-pin_size {{{pin_width[layer]} {pin_length}}} -force_to_die_boundary -placed_status")
+            f"-pin_size {{{width_factor * pin_width[layer]} {pin_length}}} -force_to_die_boundary -placed_status")
         position += step * pitch
     return position
 
@@ -228,7 +228,11 @@ def partition():
     # The signal pins start on the other layer, so that neighbours on the
     # clock's layer stay two pitches apart
     signal_layers = sorted(vertical, key=lambda layer: layer == clock_layer)
-    start = place_pin_row(clocks, "south", east, -2, [clock_layer], pitch)
+    # The clock pin has the trunk rule's double width. The router narrows a
+    # rule's wire to the minimum width within three pitches of a cell's pin,
+    # and the top's trunk then entered the minimum-width pin by four pieces
+    # 0.20 um wide (run C3), which the trunk pass now widens over the pin.
+    start = place_pin_row(clocks, "south", east, -2, [clock_layer], pitch, 2)
     west = place_pin_row(others, "south", start + pitch, -1, signal_layers, pitch)
     report(f"pins {len(names)} on the south edge from x = {west + pitch:.2f} to {east:.2f}")
 

@@ -29,12 +29,13 @@ foreach corner {slow fast} {
 # sees no need to buffer them. They are listed at sign-off parasitics with
 # a tightened limit, which leaves room for the rerouted wires.
 set_max_transition $::env(MEND_SLEW_LIMIT) [current_design]
+set_max_transition -clock_path $::env(MEND_TREE_SLEW) [all_clocks]
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set text [sta::redirect_string_end]
 
 set close [open $report w]
-puts $close "Pins at or over [format %.2f $::env(MEND_SLEW_LIMIT)] ns or their load limit, sign-off parasitics"
+puts $close "Pins at or over [format %.2f $::env(MEND_SLEW_LIMIT)] ns (clock pins [format %.2f $::env(MEND_TREE_SLEW)] ns) or their load limit, sign-off parasitics"
 puts $close $text
 close $close
 
@@ -45,6 +46,7 @@ foreach line [split $text \n] {
   }
 }
 read_constraints
+set trunk_rule [$block findNonDefaultRule clock_trunk]
 
 # ----------------------------------------------------------------------------
 # Geometry
@@ -193,14 +195,21 @@ dict for {net_name name} $worst {
   set buffer mend_buffer_$count
   set wire mend_net_$count
 
+  # A trunk net between tree buffers gets a tree buffer, and its new half
+  # keeps the trunk rule, so that the trunk pass routes it on the clock
+  # layers (run C3: 0.423 ns at a leaf buffer behind 1.4 mm of tree net)
+  set rule [[sta::sta_to_db_net $net] getNonDefaultRule]
+  set trunk [expr {$rule ne "NULL" && [$rule getName] eq "clock_trunk"}]
+  set master [expr {$trunk ? $::env(MEND_TREE_BUFFER) : $::env(MEND_BUFFER)}]
+
   if {$load_macro} {
     set location [to_microns [centre_of [iterm_of $name]]]
-    set inserted [insert_buffer -buffer_cell $::env(MEND_BUFFER) -net $net_name -load_pins [list $name] \
+    set inserted [insert_buffer -buffer_cell $master -net $net_name -load_pins [list $name] \
       -location $location -buffer_name $buffer -net_name $wire]
     set kind "at the macro input"
   } elseif {$driver_macro || $driver_slew >= 0.75 * $pin_slew} {
     set location [to_microns [centre_of $driver_iterm]]
-    set inserted [insert_buffer -buffer_cell $::env(MEND_BUFFER) -net $net_name \
+    set inserted [insert_buffer -buffer_cell $master -net $net_name \
       -location $location -buffer_name $buffer -net_name $wire]
     set kind "at the driver"
   } else {
@@ -218,11 +227,16 @@ dict for {net_name name} $worst {
       }
     }
     set location [to_microns $midpoint]
-    set inserted [insert_buffer -buffer_cell $::env(MEND_BUFFER) -net $net_name -load_pins $far \
+    set inserted [insert_buffer -buffer_cell $master -net $net_name -load_pins $far \
       -location $location -buffer_name $buffer -net_name $wire]
     set kind "half-way, for [llength $far] far loads"
   }
   set buffer [get_full_name $inserted]
+  set new_net [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $inserted -filter "direction==output"]]]
+  if {$trunk} {
+    $new_net setNonDefaultRule $trunk_rule
+    set kind "$kind, $master on the trunk rule"
+  }
   lappend mended [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $inserted -filter "direction==output"]]]
   puts $close [format "%-20s %-64s slew %.3f (driver %.3f), %s at (%.1f %.1f)" $buffer $name $pin_slew \
     $driver_slew $kind {*}$location]

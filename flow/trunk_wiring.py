@@ -7,6 +7,7 @@ import odb
 from openroad import Design, Tech
 
 TRUNK_RULE = "clock_trunk"
+TRUNK_LAYERS = ("Metal4", "Metal5")
 
 tech = Tech()
 design = Design(tech)
@@ -97,7 +98,53 @@ def encode(wire, steps):
     encoder.end()
 
 
+# ----------------------------------------------------------------------------
+# Tapered pieces widened
+# ----------------------------------------------------------------------------
+
+# The router narrows a rule's wire to the minimum width within three pitches
+# of a cell's pin, and writes each such piece as a path of its own without
+# the rule. On the trunk layers that left four pieces 0.20 um wide where the
+# top's partition feeds enter the partitions' clock pins (run C3). A path on
+# a trunk layer that holds only a straight piece gets the trunk rule again.
+# The partition's clock pin has the rule's width, so the widened piece stays
+# within the pin's metal there.
+def widen(steps, rule):
+    widened = 0
+    for index, step in enumerate(steps):
+        if step[0] != "path" or step[2] is not None or step[1].getName() not in TRUNK_LAYERS:
+            continue
+        following = []
+        for later in steps[index + 1:]:
+            if later[0] in ("path", "junction"):
+                break
+            following.append(later[0])
+        if len(following) >= 2 and set(following) == {"point"}:
+            layer_rule = rule.getLayerRule(step[1])
+            if layer_rule is None:
+                raise SystemExit(f"trunk_wiring: the {TRUNK_RULE} rule has no width on {step[1].getName()}")
+            step[2] = layer_rule
+            widened += 1
+    return widened
+
+
+# The opcodes, layers, points and vias of a wire, without its rules
+def outline(steps):
+    found = []
+    for kind, first, second in steps:
+        if kind == "path":
+            found.append((kind, first.getName()))
+        elif kind in ("point", "rect"):
+            found.append((kind, second))
+        elif kind in ("tech_via", "via"):
+            found.append((kind, second.getName()))
+        else:
+            found.append((kind, first))
+    return found
+
+
 count = 0
+widened = 0
 for net in block.getNets():
     rule = net.getNonDefaultRule()
     if rule is None or rule.getName() != TRUNK_RULE or net.getWire() is None:
@@ -105,14 +152,20 @@ for net in block.getNets():
     old = net.getWire()
     steps = decode(old)
     before = shapes_of(old)
+    pieces = widen(steps, rule)
     odb.dbWire.destroy(old)
     wire = odb.dbWire.create(net)
     encode(wire, steps)
-    if shapes_of(wire) != before:
+    if not pieces and shapes_of(wire) != before:
         raise SystemExit(f"trunk_wiring: {net.getName()} changed in the rewrite")
+    if pieces and (outline(decode(wire)) != outline(steps) or len(shapes_of(wire)) != len(before)):
+        raise SystemExit(f"trunk_wiring: {net.getName()} changed beyond its widened pieces")
+    if pieces:
+        print(f"trunk_wiring: {net.getName()}: {pieces} narrowed pieces widened")
+    widened += pieces
     count += 1
 
 if not count:
     raise SystemExit(f"trunk_wiring: no routed net carries the {TRUNK_RULE} rule")
-print(f"trunk_wiring: {count} trunk nets rewritten as FIXED")
+print(f"trunk_wiring: {count} trunk nets rewritten as FIXED, {widened} narrowed pieces widened")
 design.writeDb(os.environ["OUTPUT"])
