@@ -184,13 +184,13 @@ $(call stage,$(1),grt,$(BUILD)/$(1)/grt.odb,\
   $(OPENROAD) flow/global_route.tcl)
 
 $(call stage,$(1),drt,$(BUILD)/$(1)/route.odb,\
-  $(BUILD)/$(1)/grt.odb flow/detail_route.tcl flow/trunk_route.tcl flow/trunk_wiring.py flow/route.mk,\
+  $(BUILD)/$(1)/grt.odb flow/detail_route.tcl flow/trunk_keepout.tcl flow/trunk_route.tcl flow/trunk_wiring.py flow/route.mk,\
   $(call session,$(1),slow) INPUT=$(BUILD)/$(1)/grt.odb OUTPUT=$(BUILD)/$(1)/route.odb \
   REPORT_DIR=$(BUILD)/$(1) $(OPENROAD) flow/detail_route.tcl)
 
 $(call stage,$(1),eco,$(BUILD)/$(1)/eco.odb,\
   $(BUILD)/$(1)/route.odb $($(1)_SDC) $(filter $(BUILD)/%,$($(1)_LIBERTY_fast)) \
-  flow/eco_rounds.sh flow/eco.tcl flow/eco_route.tcl flow/trunk_route.tcl flow/trunk_wiring.py flow/check_open.py \
+  flow/eco_rounds.sh flow/eco.tcl flow/eco_route.tcl flow/trunk_keepout.tcl flow/trunk_route.tcl flow/trunk_wiring.py flow/check_open.py \
   flow/rcx.tcl flow/extract.tcl flow/corners.tcl flow/route.mk flow/cts.mk flow/final.mk flow/eco.mk,\
   $(call corners,$(1)) INPUT=$(BUILD)/$(1)/route.odb OUTPUT=$(BUILD)/$(1)/eco.odb \
   REPORT_DIR=$(BUILD)/$(1) MAX_UTILIZATION=$($(1)_MAX_UTILIZATION) OPENROAD="$(OPENROAD)" bash flow/eco_rounds.sh)
@@ -225,7 +225,7 @@ $(foreach name,correlator tracker,$(eval $(call routed,$(name))))
 # Buffers for the top's last slew and load misses, then repair rounds again
 $(eval $(call stage,tracker,mend,$(BUILD)/tracker/mend.odb,\
   $(BUILD)/tracker/eco.odb $(tracker_SDC) $(filter $(BUILD)/%,$(tracker_LIBERTY_fast)) \
-  flow/mend.tcl flow/mend_gates.tcl flow/mend.mk flow/eco_rounds.sh flow/eco.tcl flow/eco_route.tcl flow/trunk_route.tcl \
+  flow/mend.tcl flow/mend_gates.tcl flow/mend.mk flow/eco_rounds.sh flow/eco.tcl flow/eco_route.tcl flow/trunk_keepout.tcl flow/trunk_route.tcl \
   flow/trunk_wiring.py flow/check_open.py flow/rcx.tcl flow/extract.tcl flow/corners.tcl \
   flow/route.mk flow/cts.mk flow/final.mk flow/eco.mk,\
   mkdir -p $(BUILD)/tracker/mend && \

@@ -21,6 +21,8 @@ exec env INPUT=$::env(INPUT) OUTPUT=$trunk_db TRUNK_DRC=$trunk_drc_file \
 # type FIXED is kept.
 exec env INPUT=$trunk_db OUTPUT=$trunk_db openroad -python -no_splash -exit flow/trunk_wiring.py >@ stdout 2>@ stderr
 read_db $trunk_db
+source flow/trunk_keepout.tcl
+add_trunk_keepouts
 set trunk_markers 0
 if {[file exists $trunk_drc_file]} {
   set channel [open $trunk_drc_file]
@@ -62,6 +64,7 @@ if {[file exists $drc_file]} {
   close $channel
 }
 set antenna_nets [check_antennas -report_file $report_dir/route_antennas.txt]
+remove_trunk_keepouts
 
 set channel [open $report_dir/route_report.txt w]
 puts $channel "[[ord::get_db_block] getName] after detailed routing"

@@ -16,6 +16,11 @@ set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
+
+# The trunks' real width and the rule's spacing are held by obstructions,
+# and the router moves any wire that breaks them
+source flow/trunk_keepout.tcl
+add_trunk_keepouts
 proc route_all {} {
   detailed_route -output_drc $::drc_file -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 }
@@ -37,6 +42,7 @@ if {[file exists $drc_file]} {
   close $channel
 }
 set antenna_nets [check_antennas]
+remove_trunk_keepouts
 
 # ----------------------------------------------------------------------------
 # Timing after repair
