@@ -53,7 +53,7 @@ for net in block.getNets():
 
 # Every trunk segment on a trunk layer keeps the rule's spacing (twice the
 # layer's minimum) from the wires, vias and supply wiring of every other net
-# on that layer. The router narrows a trunk at its pin's via stack, so the
+# on that layer, other trunk nets included. The router narrows a trunk at its pin's via stack, so the
 # trunk's own via pads are held to the technology LEF, which the sign-off
 # routing check judges, and not to the rule.
 def boxes_of(net):
@@ -116,8 +116,8 @@ for net in block.getNets():
             for gx in range(x0 // GRID, x1 // GRID + 1):
                 for gy in range(y0 // GRID, y1 // GRID + 1):
                     buckets[layer].setdefault((gx, gy), []).append(entry)
-        else:
-            others.append(entry)
+        # every shape, trunk segments of other trunk nets included
+        others.append(entry)
 
 close_pairs = set()
 closest = None

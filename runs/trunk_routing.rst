@@ -161,7 +161,62 @@ four pieces left are 0.20 um wide on Metal4, where the feeds ``clock_feed13948``
 twice the minimum width, or a Metal5 landing above the pin, removes them was not tried. The top has not been built through the later stages
 with this change.
 
-7. Not run
+7. Run K5: narrowed pieces and the trunks' spacing
+=================================================
+
+Two faults remained after K4, and both were traced on run C5 (commit 57a40fc), whose routed
+databases were read by hand.
+
+**Narrowed pieces.** The detailed router narrows a wire of a non-default rule to the minimum width
+within three pitches of each instance pin that the wire reaches, and writes each such piece as a
+path of its own without the rule. At the top, the partitions' clock pins are instance pins, and
+the four 0.20 um pieces of K4 are these. Commit 57a40fc gives the partition's clock pin the trunk
+rule's width (0.40 x 1.00 um on Metal4), and ``flow/trunk_wiring.py`` gives the rule back to any
+straight piece on Metal4/Metal5 of a trunk net that the router wrote without it, so that the
+widened piece lies within the pin's metal. C5's trunk pass at the top widened six pieces on the
+two partition feeds, and its trunk-only database read:
+
+::
+
+   trunk_wiring: 396 trunk nets rewritten as FIXED, 6 narrowed pieces widened
+   PASS trunk   2996 segments of 396 trunk nets, 68412 um, all on Metal4/Metal5 at double width
+
+**Spacing.** The 13 spacing markers of C3's top sign-off lie where a signal wire runs on the track
+next to a trunk. On C5's routed top (``route.odb``), a signal wire on Metal5 lies 0.12 um from a
+0.40 um trunk (``clknet_0_u_search_engine.u_tile_loader.input_clk`` and
+``u_search_engine.kernel_write_data[20]``, the pair that C3's sign-off named), and on Metal4
+0.18 um from one, where the technology LEF asks 0.21 um (0.24 um beside a wire 0.39 um wide or
+more, over 1 um of run) and the trunk rule 0.42 um. The router's own checker
+(``drt::check_drc``) run on the same database reports none of them, with the trunk wiring of
+type FIXED or ROUTED. The router's database reader takes each existing wire segment at its
+layer's minimum width and skips the path's rule (``io::Parser::updateNetRouting`` in the
+installed release), so that in every session after the trunk pass the trunks count as 0.20 um
+wires, and the general route used the next track.
+
+Commit 1ba5ba7 (``flow/trunk_keepout.tcl``) covers each trunk segment on Metal4/Metal5 by an
+obstruction for the length of each general-route session (detailed routing, repair and mend
+rounds), grown by the rule's spacing less the layer's minimum (0.21 um), since the router keeps
+the minimum spacing from an obstruction. The router does not check an obstruction against the
+trunk's own fixed wiring. One routing session with the keep-outs on C5's routed top found 41
+markers and left none after five iterations, in 270 s on six threads. ``flow/check_trunk.py``
+(commit abccf3f) now also fails where another net comes within the rule's spacing of a trunk
+segment on a trunk layer:
+
+::
+
+   C5 top, route.odb:        FAIL trunk   26 places ... closest 0.120 um
+   C5 top, after keep-outs:  PASS trunk   every trunk segment on Metal4/Metal5 keeps the clock_trunk rule's spacing from other nets
+   C5 partition, route.odb:  FAIL trunk   2 places ... closest 0.280 um
+
+The partition's two places meet the technology LEF (0.280 and 0.418 um) but not the rule, which
+is why its sign-off passed. The trunks' own via pads at the pin stacks are narrowed by the router
+and are held to the technology LEF by the sign-off routing check, not to the rule; after the
+keep-outs they lie 0.275 um or more from other nets. Trunk nets routed again in a repair round are
+routed while the other trunks count as 0.20 um wires, so that two trunks may there come within
+0.32 um of each other; the check compares trunk segments of different trunk nets too and would
+report that. The three databases above have no such place.
+
+8. Not run
 ==========
 
 No trial of K1 reached the final stage, the clock check or sign-off; K2 did. Nothing was run at
