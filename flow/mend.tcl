@@ -29,13 +29,12 @@ foreach corner {slow fast} {
 # sees no need to buffer them. They are listed at sign-off parasitics with
 # a tightened limit, which leaves room for the rerouted wires.
 set_max_transition $::env(MEND_SLEW_LIMIT) [current_design]
-set_max_transition -clock_path $::env(MEND_TREE_SLEW) [all_clocks]
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set text [sta::redirect_string_end]
 
 set close [open $report w]
-puts $close "Pins at or over [format %.2f $::env(MEND_SLEW_LIMIT)] ns (clock pins [format %.2f $::env(MEND_TREE_SLEW)] ns) or their load limit, sign-off parasitics"
+puts $close "Pins at or over [format %.2f $::env(MEND_SLEW_LIMIT)] ns or their load limit, sign-off parasitics"
 puts $close $text
 close $close
 
@@ -45,6 +44,51 @@ foreach line [split $text \n] {
     lappend pins $name
   }
 }
+
+# The timer holds no clock-path limit at the tree's inner pins: run C5 read
+# 0.423 ns at clkbuf_leaf_1_clock_tap13939/A, which the report above left
+# out under a clock-path limit of 0.36 ns. The inputs of tree buffers and
+# clock gates on every net that a clock pin drives are therefore read pin
+# by pin, and those over the limit join the list, the worst first.
+set tree_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set driver_pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  if {$driver_pin eq "" || ![sta::is_clock $driver_pin]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]
+        || (![string match *_buf_* [[$inst getMaster] getName]] && [$inst findITerm GCLK] eq "NULL")} {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      error "mend: no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $::env(MEND_TREE_SLEW)} {
+      lappend tree_pins [list [get_full_name $pin] $slew]
+    }
+  }
+}
+set close [open $report a]
+puts $close "Tree buffer and clock gate inputs over [format %.2f $::env(MEND_TREE_SLEW)] ns: [llength $tree_pins]"
+foreach entry [lsort -real -decreasing -index 1 $tree_pins] {
+  lassign $entry name slew
+  puts $close [format "  %-64s %.3f" $name $slew]
+  if {$name ni $pins} {
+    lappend pins $name
+  }
+}
+close $close
 read_constraints
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 
@@ -195,12 +239,12 @@ dict for {net_name name} $worst {
   set buffer mend_buffer_$count
   set wire mend_net_$count
 
-  # A trunk net between tree buffers gets a tree buffer, and its new half
-  # keeps the trunk rule, so that the trunk pass routes it on the clock
-  # layers (run C3: 0.423 ns at a leaf buffer behind 1.4 mm of tree net)
+  # A clock net gets a tree buffer, and the new half of a trunk net keeps
+  # the trunk rule, so that the trunk pass routes it on the clock layers
+  # (runs C3 and C5: 0.423 ns at a leaf buffer behind 1.4 mm of tree net)
   set rule [[sta::sta_to_db_net $net] getNonDefaultRule]
   set trunk [expr {$rule ne "NULL" && [$rule getName] eq "clock_trunk"}]
-  set master [expr {$trunk ? $::env(MEND_TREE_BUFFER) : $::env(MEND_BUFFER)}]
+  set master [expr {[sta::is_clock $driver] ? $::env(MEND_TREE_BUFFER) : $::env(MEND_BUFFER)}]
 
   if {$load_macro} {
     set location [to_microns [centre_of [iterm_of $name]]]
@@ -235,11 +279,11 @@ dict for {net_name name} $worst {
   set new_net [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $inserted -filter "direction==output"]]]
   if {$trunk} {
     $new_net setNonDefaultRule $trunk_rule
-    set kind "$kind, $master on the trunk rule"
+    set kind "$kind on the trunk rule"
   }
   lappend mended [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $inserted -filter "direction==output"]]]
-  puts $close [format "%-20s %-64s slew %.3f (driver %.3f), %s at (%.1f %.1f)" $buffer $name $pin_slew \
-    $driver_slew $kind {*}$location]
+  puts $close [format "%-20s %-64s slew %.3f (driver %.3f), %s %s at (%.1f %.1f)" $buffer $name $pin_slew \
+    $driver_slew $master $kind {*}$location]
 }
 puts $close "buffers inserted $count"
 
