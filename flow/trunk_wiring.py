@@ -107,10 +107,30 @@ def encode(wire, steps):
 # the rule. On the trunk layers that left four pieces 0.20 um wide where the
 # top's partition feeds enter the partitions' clock pins (run C3). A path on
 # a trunk layer that holds only a straight piece gets the trunk rule again.
-# The partition's clock pin has the rule's width, so the widened piece stays
-# within the pin's metal there.
+# A piece is left narrow where its widened metal would reach into a hardened
+# block or come within the layer's minimum spacing of its outline: in run C5
+# the router's access point lay 0.095 um off the centre of the partition's
+# double-width clock pin, and the widened piece there overlapped the
+# partition's obstruction beside the pin (five shorts at sign-off).
+blocks = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+
+
+def clear_of_blocks(points, half_width, spacing):
+    xs = [point[0] for point in points]
+    ys = [point[1] for point in points]
+    x0, y0 = min(xs) - half_width, min(ys) - half_width
+    x1, y1 = max(xs) + half_width, max(ys) + half_width
+    for box in blocks:
+        dx = max(box.xMin() - x1, x0 - box.xMax())
+        dy = max(box.yMin() - y1, y0 - box.yMax())
+        if max(dx, dy) < spacing:
+            return False
+    return True
+
+
 def widen(steps, rule):
     widened = 0
+    kept = 0
     for index, step in enumerate(steps):
         if step[0] != "path" or step[2] is not None or step[1].getName() not in TRUNK_LAYERS:
             continue
@@ -118,14 +138,18 @@ def widen(steps, rule):
         for later in steps[index + 1:]:
             if later[0] in ("path", "junction"):
                 break
-            following.append(later[0])
-        if len(following) >= 2 and set(following) == {"point"}:
+            following.append(later)
+        if len(following) >= 2 and {later[0] for later in following} == {"point"}:
             layer_rule = rule.getLayerRule(step[1])
             if layer_rule is None:
                 raise SystemExit(f"trunk_wiring: the {TRUNK_RULE} rule has no width on {step[1].getName()}")
-            step[2] = layer_rule
-            widened += 1
-    return widened
+            if clear_of_blocks([later[2][:2] for later in following], layer_rule.getWidth() // 2,
+                               step[1].getSpacing()):
+                step[2] = layer_rule
+                widened += 1
+            else:
+                kept += 1
+    return widened, kept
 
 
 # The opcodes, layers, points and vias of a wire, without its rules
@@ -145,6 +169,7 @@ def outline(steps):
 
 count = 0
 widened = 0
+kept_narrow = 0
 for net in block.getNets():
     rule = net.getNonDefaultRule()
     if rule is None or rule.getName() != TRUNK_RULE or net.getWire() is None:
@@ -152,7 +177,8 @@ for net in block.getNets():
     old = net.getWire()
     steps = decode(old)
     before = shapes_of(old)
-    pieces = widen(steps, rule)
+    pieces, narrow = widen(steps, rule)
+    kept_narrow += narrow
     odb.dbWire.destroy(old)
     wire = odb.dbWire.create(net)
     encode(wire, steps)
@@ -167,5 +193,6 @@ for net in block.getNets():
 
 if not count:
     raise SystemExit(f"trunk_wiring: no routed net carries the {TRUNK_RULE} rule")
-print(f"trunk_wiring: {count} trunk nets rewritten as FIXED, {widened} narrowed pieces widened")
+print(f"trunk_wiring: {count} trunk nets rewritten as FIXED, {widened} narrowed pieces widened, "
+      f"{kept_narrow} left narrow at a hardened block")
 design.writeDb(os.environ["OUTPUT"])
