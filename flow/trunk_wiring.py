@@ -108,14 +108,16 @@ def encode(wire, steps):
 # top's partition feeds enter the partitions' clock pins (run C3). A path on
 # a trunk layer that holds only a straight piece gets the trunk rule again.
 # A piece is left narrow where its widened metal would reach into a hardened
-# block or come within the layer's minimum spacing of its outline: in run C5
-# the router's access point lay 0.095 um off the centre of the partition's
-# double-width clock pin, and the widened piece there overlapped the
-# partition's obstruction beside the pin (five shorts at sign-off).
+# block or come closer to its outline than the layer's spacing table asks
+# for that run length: in run C5 the router's access point lay 0.095 um off
+# the centre of the partition's double-width clock pin, and the widened
+# piece there overlapped the partition's obstruction beside the pin (five
+# shorts at sign-off); in run C8 a widened piece ran 1.26 um along a
+# partition's edge at 0.22 um, where the table asks 0.24 um.
 blocks = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
 
 
-def clear_of_blocks(points, half_width, spacing):
+def clear_of_blocks(points, half_width, layer):
     xs = [point[0] for point in points]
     ys = [point[1] for point in points]
     x0, y0 = min(xs) - half_width, min(ys) - half_width
@@ -123,7 +125,16 @@ def clear_of_blocks(points, half_width, spacing):
     for box in blocks:
         dx = max(box.xMin() - x1, x0 - box.xMax())
         dy = max(box.yMin() - y1, y0 - box.yMax())
-        if max(dx, dy) < spacing:
+        if dx < 0 and dy < 0:
+            return False
+        width = max(2 * half_width, min(box.getDX(), box.getDY()))
+        if dx >= 0 and dy >= 0:
+            distance, run = (dx * dx + dy * dy) ** 0.5, 0
+        elif dx >= 0:
+            distance, run = dx, min(y1, box.yMax()) - max(y0, box.yMin())
+        else:
+            distance, run = dy, min(x1, box.xMax()) - max(x0, box.xMin())
+        if distance < layer.findV55Spacing(width, run):
             return False
     return True
 
@@ -143,8 +154,7 @@ def widen(steps, rule):
             layer_rule = rule.getLayerRule(step[1])
             if layer_rule is None:
                 raise SystemExit(f"trunk_wiring: the {TRUNK_RULE} rule has no width on {step[1].getName()}")
-            if clear_of_blocks([later[2][:2] for later in following], layer_rule.getWidth() // 2,
-                               step[1].getSpacing()):
+            if clear_of_blocks([later[2][:2] for later in following], layer_rule.getWidth() // 2, step[1]):
                 step[2] = layer_rule
                 widened += 1
             else:
