@@ -229,3 +229,130 @@ sign-off ran.
 
 The signed-off pair therefore stays the partition of R5 and the top of T12, with C3's partition
 signed off on its own, and no ``make signoff`` has ended with exit status 0.
+
+
+9. Runs C4 to C7
+================
+
+The build folders of the earlier sessions did not survive on this machine, so every figure below
+comes from a run in this session. Each run was a ``make signoff`` in a fresh clone beside the main
+checkout, with no ``build/`` link; all but C5 were stopped once a fault of their commit was known.
+
+* C4 (commit ee63db0, the flow of C3 with the balance-net prefix and K4's guides) was stopped in
+  the partition's placement, before anything was judged, to make room for C5.
+* C5 (commit 57a40fc: the partition's clock pin at double width, narrowed trunk pieces widened,
+  and tree pins over 0.36 ns listed in the mend stage) ran to its end on both levels. Its routed
+  databases are where K5 (``runs/trunk_routing.rst``) found the cause of C3's spacing markers.
+* C6 (commit 1ba5ba7, the trunk keep-outs) was stopped in the top's global route once C5's
+  databases showed that the mend stage's list never held the tree pins.
+* C7 (commit 288392a, the mend stage reading tree pins one by one) was stopped in the partition's
+  detailed route once C5's top sign-off showed the shorts of the widened pieces.
+
+C5's stage times on this machine, in seconds:
+
+==========  =====  =====  =====  =====  ======  ======  ======  =====  =====
+Level       synth  place  cts    grt    drt     eco     mend    final  gds
+==========  =====  =====  =====  =====  ======  ======  ======  =====  =====
+correlator  19     22     58     174    568     243     --      27     5
+tracker     30     47     176    275    1066    980     463     43     8
+==========  =====  =====  =====  =====  ======  ======  ======  =====  =====
+
+C5's verdicts, from ``build/so/summary.txt`` and the logs beside it:
+
+::
+
+   PASS  signoff-correlator SIGNOFF PASS correlator: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   FAIL  signoff-tracker    SIGNOFF FAIL tracker (not signed off): 28 passed; failed: routing, drc; not applicable: frozen, rebuilt, faults, record
+   PASS  clock-correlator   PASS trunk   1354 segments of 158 trunk nets, 36033 um, all on Metal4/Metal5 at double width
+   FAIL  clock-tracker      slew 0.423 ns at clkbuf_leaf_1_clock_tap13939/A (3 of 6291 pins over 0.40 ns)
+
+The top's sign-off passed every other check, the netlist reader, parasitics, LVS, antennas,
+electrical and slack among them (setup +0.148 ns, hold +0.077 ns, 177.63 mW). Its ``routing``
+check failed on 15 Metal4/Metal5 spacing places beside trunks and on five Metal4 shorts between
+the partition feeds and the partitions' obstructions, and its ``drc`` check on the same spacing
+places (M4.b, M5.b, M5.e). The top's own clock check passed insertion (3.307 ns) and skew
+(0.381 ns), and its trunks for the first time: ``PASS trunk 2996 segments of 396 trunk nets,
+68412 um, all on Metal4/Metal5 at double width``. The widened pieces that gave that pass are the
+ones that made the shorts: the router's access point lay 0.095 um off the centre of the
+double-width clock pin, and the widened piece overhung the pin into the partition. The slew miss
+is the one of C3, at the same pin: the timer applies no clock-path limit at a tree buffer's
+input, so the mend stage's list never held it.
+
+Commits 1ba5ba7 (keep-outs), 288392a (tree pins read one by one in the mend stage) and 4e1fd91
+(no widening within the minimum spacing of a hardened block) answer these three faults. A mend
+session of 288392a on C5's repaired top listed the leaf buffer (0.423 ns) and the two clock
+gates on its net (0.413 and 0.412 ns) and put one ``sg13g2_buf_16`` half-way along the net for
+its five far loads. The trunk pass of 4e1fd91 on C5's global route widened two pieces and left
+four 0.20 um pieces, one at each partition clock pin.
+
+
+10. Run C8
+==========
+
+Commit 4e1fd91 was cloned into an empty folder and ``make signoff`` was started at 08:32 UTC. It
+carries everything of C5 together with the trunk keep-outs, the mend stage's pin-by-pin reading
+of the tree and the widening held clear of the partitions. Its stage times, in seconds:
+
+==========  =====  =====  =====  =====  ======  ======  ======  =====  =====
+Level       synth  place  cts    grt    drt     eco     mend    final  gds
+==========  =====  =====  =====  =====  ======  ======  ======  =====  =====
+correlator  15     21     47     145    472     196     --      23     4
+tracker     19     39     114    245    646     1446    701     33     7
+==========  =====  =====  =====  =====  ======  ======  ======  =====  =====
+
+The partition's keep-outs changed its routing and so its views, and the top's tree came out with
+346 trunk nets (C5: 396). The partition passes (``SIGNOFF PASS correlator: 29 passed``, setup
++0.055 ns, hold +0.067 ns, 39.91 mW), and its trunk report passes on width, layers and the rule's
+spacing:
+
+::
+
+   PASS trunk   1354 segments of 158 trunk nets, 36033 um, all on Metal4/Metal5 at double width
+   PASS trunk   every trunk segment on Metal4/Metal5 keeps the clock_trunk rule's spacing from other nets
+
+The top's mend stage listed one tree pin over 0.36 ns, ``clkbuf_0_u_search_engine.u_unload_collector.port_clk/A``
+at 0.423 ns behind the unload collector's port gate, and put an ``sg13g2_buf_16`` at the gate's
+output. The top's clock check then passed slew, insertion and skew (per-level, by hand in the
+same folder while the sign-off ran, and again by ``make signoff``):
+
+::
+
+   PASS slew    func  slow worst 0.300 ns (limit 0.40) at u_search_engine.u_tile_loader.g_partition[2].u_write_gate.u_cell/CLK, 0 of 6181 pins over
+   PASS insertion func  slow core_clk 2.972 ns (limit 5.10) over 3737 sinks
+   PASS skew    func  slow core_clk 0.526 ns (limit 0.70), earliest sink 2.446 ns
+   FAIL trunk   4 of 2867 segments of 346 trunk nets off Metal4/Metal5 or under double width
+   PASS trunk   every trunk segment on Metal4/Metal5 keeps the clock_trunk rule's spacing from other nets
+
+The four trunk pieces are those of K5, one at each partition clock pin. The top's sign-off
+failed only ``routing``, on one marker:
+
+::
+
+   SIGNOFF FAIL tracker (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, faults, record
+   Metal Spacing/Metal4: clock_feed_net13932 and inst:u_corr0 at 1620.528 1481.650 um
+
+A widened piece of the feed ran 1.26 um along the partition's edge at 0.22 um, where the
+technology LEF's table asks 0.24 um for a wire 0.39 um wide or more over a run of 1 um or more;
+the widening guard of 4e1fd91 had asked only the minimum spacing. DRC, LVS, antennas, electrical,
+slack (setup +0.169 ns, hold +0.060 ns) and power (176.69 mW) passed. Commit 63caa18 asks the
+layer's spacing table for the piece's run length, and the trunk pass on C5's global route then
+widened one piece and left five narrow. C8 was left to finish its own checks and hand-off while
+C9 ran. They ended as follows (``build/own/summary.txt``, abridged):
+
+::
+
+   PASS  flat_timing  setup and hold met in both modes at both corners
+   FAIL  abstract     4 of 4 sessions beyond the tolerance, worst +1.657 ns at u_corr1/core_rst_n setup, shift slow_1p08V_125C
+   PASS  flat_clock   slew 0.300 ns, insertion 3.098 ns, core_clk skew 0.652 ns (limit 0.70), both modes
+   PASS  ir_sum       worst rail 0.156% of 1.2 V (at most 2%)
+   PASS  place_ir     static drop at placement within 1.0% on both rails
+   PASS  channels     check_floorplan: tracker passed
+   PASS  scan-flush   SCAN PASS: 32 of 32 chains flush
+   PASS  handoff
+
+Flat timing over both levels reads setup +0.055 ns at the slow corner and hold +0.060 ns at the
+fast corner in mode func, with no partially annotated driver (C5: +0.062 ns and +0.063 ns; T12
+missed setup by 0.012 ns). The flat core_clk skew rose from 0.522 ns in C5 to 0.652 ns. Its
+earliest sinks are the unload collector's port registers (2.446 ns, C5: 2.927 ns), behind the port
+gate where the mend stage put the new buffer; C8's tree differs from C5's throughout, and the rise
+was not traced further.

@@ -181,6 +181,25 @@ two partition feeds, and its trunk-only database read:
    trunk_wiring: 396 trunk nets rewritten as FIXED, 6 narrowed pieces widened
    PASS trunk   2996 segments of 396 trunk nets, 68412 um, all on Metal4/Metal5 at double width
 
+C5's top sign-off then found five Metal4 shorts between the feeds and the partitions. The
+router's access point on each partition clock pin lay 0.095 um off the pin's centre (the wire at
+x = 1619.995 to 1620.195 um in a pin from 1619.80 to 1620.20 um), so that the widened piece
+overhung the pin by 0.095 um into the partition's obstruction. Commit 4e1fd91 widens a piece only
+where its widened metal stays the layer's minimum spacing clear of every hardened block. The
+trunk pass on C5's global route then read:
+
+::
+
+   trunk_wiring: 396 trunk nets rewritten as FIXED, 2 narrowed pieces widened, 4 left narrow at a hardened block
+   FAIL trunk   4 of 2996 segments of 396 trunk nets off Metal4/Metal5 or under double width
+
+The four pieces are 0.20 um wide, one at each partition clock pin, about 0.9 um long from the
+widened approach into the pin. Three attempts have now met them: the Metal4 guides of K4 (which
+removed the seven gate-to-buffer nets but not these), the double-width pin with the pieces
+widened (the shorts above), and the widening held clear of the partitions (these four). An
+access point at the pin's centre, or a pin wide enough for a widened piece at the router's access
+point, was not tried.
+
 **Spacing.** The 13 spacing markers of C3's top sign-off lie where a signal wire runs on the track
 next to a trunk. On C5's routed top (``route.odb``), a signal wire on Metal5 lies 0.12 um from a
 0.40 um trunk (``clknet_0_u_search_engine.u_tile_loader.input_clk`` and
