@@ -110,24 +110,28 @@ run by make outside it.
 |       | model and the RTL could disagree.            |          |                                              |                                |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | R11   | Skew held by early SRAM clocks and           | high     | Balance at the tree stage against the window | Flat clock check: 0.569 ns on  |
-|       | unbalanced gated branches: T9 put the top's  |          | of the partitions' registers (their views'   | T12. Sink arrival table before |
-|       | SRAM clocks at 1.79 to 1.94 ns and the       |          | clock tree paths), SRAM clocks inside it     | and after (clock_balance.rst). |
-|       | unload collector's port registers at 3.16    |          | with their input hold met by hold buffers,   |                                |
-|       | ns, 1.369 ns of flat core_clk skew against   |          | and late gated branches hung higher up the   |                                |
-|       | 0.7 ns.                                      |          | tree at sign-off parasitics.                 |                                |
+|       | unbalanced gated branches: T9 put the top's  |          | of the partitions' registers (their views'   | T12, 0.652 ns on C9; slew      |
+|       | SRAM clocks at 1.79 to 1.94 ns and the       |          | clock tree paths), SRAM clocks inside it     | 0.300 ns on C9 (C5: 0.423 ns,  |
+|       | unload collector's port registers at 3.16    |          | with their input hold met by hold buffers,   | open then). Sink arrival table |
+|       | ns, 1.369 ns of flat core_clk skew against   |          | and late gated branches hung higher up the   | (clock_balance.rst).           |
+|       | 0.7 ns.                                      |          | tree at sign-off parasitics. The mend stage  |                                |
+|       |                                              |          | reads every tree buffer and clock gate input |                                |
+|       |                                              |          | and buffers those over 0.36 ns.              |                                |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| R12   | res_ready to res_data[34] is the top's worst | medium   | The head entry selects by the next entry's   | T12 sign-off setup +0.089 ns.  |
-|       | path (+0.048 ns in T9, -0.227 ns in T10),    |          | valid flag, so res_ready reaches only the    | Flat timing misses by 0.012 ns |
-|       | through the 64 data selects of the head      |          | clock gates and the valid flags. Proved      | (open). result_select proof,   |
-|       | result entry.                                |          | against the frozen buffer. The top's repair  | bench workload (71 cycles).    |
-|       |                                              |          | works to a 0.12 ns tighter input budget.     |                                |
+| R12   | res_ready to res_data[34] is the top's worst | medium   | The head entry selects by the next entry's   | Flat timing setup +0.062 ns    |
+|       | path (+0.048 ns in T9, -0.227 ns in T10),    |          | valid flag, so res_ready reaches only the    | (C5) and +0.055 ns (C9), was   |
+|       | through the 64 data selects of the head      |          | clock gates and the valid flags. Proved      | -0.012 ns on T12.              |
+|       | result entry.                                |          | against the frozen buffer. The top's repair  | result_select proof, bench     |
+|       |                                              |          | works to a 0.12 ns tighter input budget.     | workload (71 cycles).          |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| R13   | Clock trunks leave Metal4 and Metal5 at tree | high     | Trunk nets routed alone on Metal4 and Metal5 | Trunk-compliance report of     |
-|       | cell pins and detours: 218 of 1,471 segments |          | in every routing stage and fixed before the  | both levels. C3: partition 0   |
-|       | in the partition and 1,083 of 3,354 at the   |          | other nets; clock pins of both levels on     | of 1,354, top 29 of 3,015      |
-|       | top.                                         |          | the trunk layers. Open: gate-to-buffer nets  | (open).                        |
-|       |                                              |          | inside one routing cell, feeds at the        |                                |
-|       |                                              |          | minimum-width partition pins.                |                                |
+| R13   | Clock trunks leave Metal4 and Metal5 at tree | high     | Trunk nets routed alone on Metal4 and Metal5 | Trunk-compliance report with   |
+|       | cell pins and detours: 218 of 1,471 segments |          | in every routing stage and fixed before the  | spacing, both levels. C9:      |
+|       | in the partition and 1,083 of 3,354 at the   |          | other nets, held at the rule's spacing by    | partition passes in full; top  |
+|       | top.                                         |          | keep-outs in every later route; clock pins   | 5 of 2,867 segments narrow     |
+|       |                                              |          | of both levels on the trunk layers; the      | (open). K5, C5, C8, C9.        |
+|       |                                              |          | partition's clock pin at double width. Open: |                                |
+|       |                                              |          | one 0.20 um piece at each partition clock    |                                |
+|       |                                              |          | pin, where the router narrows the feed.      |                                |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | R14   | The drop estimate at placement read 25.2 mV  | medium   | The estimate solved the grid with the        | place_ir own check, failed by  |
 |       | on VSS where sign-off reads 0.6 mV at the    |          | platform's signal-wire resistances. It now   | a grid with 17 of 21 VSS       |
@@ -135,9 +139,8 @@ run by make outside it.
 |       |                                              |          | sign-off within a factor of 4.               |                                |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | R15   | The sizes are above the requirements'        | low      | The measured sizes are reported from the     | make sizes on the final        |
-|       | estimates of about 86,000 placed cells.      |          | final layouts, nothing padded or cut: 28,544 | layouts (README).              |
-|       |                                              |          | placed cells a partition and 33,717 at the   |                                |
-|       |                                              |          | top, 147,893 in all.                         |                                |
+|       | estimates of about 86,000 placed cells.      |          | final layouts, nothing padded or cut         | layouts (README).              |
+|       |                                              |          | (README, make sizes).                        |                                |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 
 2. Budgets rechecked

@@ -356,3 +356,58 @@ missed setup by 0.012 ns). The flat core_clk skew rose from 0.522 ns in C5 to 0.
 earliest sinks are the unload collector's port registers (2.446 ns, C5: 2.927 ns), behind the port
 gate where the mend stage put the new buffer; C8's tree differs from C5's throughout, and the rise
 was not traced further.
+
+
+11. Run C9
+==========
+
+Commit 63caa18 was cloned into an empty folder beside the main checkout, with no ``build/`` link,
+and one ``make signoff`` was run there to its end, from 09:56 to about 12:00 UTC, beside the end
+of C8's own checks. Its stage times, in seconds:
+
+==========  =====  =====  =====  =====  ======  ======  ======  =====  =====
+Level       synth  place  cts    grt    drt     eco     mend    final  gds
+==========  =====  =====  =====  =====  ======  ======  ======  =====  =====
+correlator  17     23     49     135    423     187     --      22     5
+tracker     25     39     128    275    702     1534    792     39     9
+==========  =====  =====  =====  =====  ======  ======  ======  =====  =====
+
+The partition's sign-off figures equal C8's, whose partition flow differs only in the widening
+guard, which widened nothing there. The step summary (``build/so/summary.txt``), with the clock
+and own-check lines abridged from ``build/NAME/check_clock.txt`` and ``build/own/summary.txt``:
+
+::
+
+   PASS  layout-correlator  == correlator gds
+   PASS  signoff-correlator SIGNOFF PASS correlator: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  layout-tracker     == tracker gds
+   PASS  signoff-tracker    SIGNOFF PASS tracker: 30 passed; not applicable: frozen, rebuilt, faults, record
+   PASS  clock-correlator   slew 0.162 ns, insertion 1.797 ns, skew 0.382 ns; trunk 1354 segments compliant, spacing held
+   FAIL  clock-tracker      slew 0.300 ns, insertion 2.972 ns, skew 0.526 ns pass; trunk 5 of 2867 segments under double width
+   PASS  scan-flush         SCAN PASS: 32 of 32 chains flush
+   FAIL  own-checks         abstract (worst +1.657 ns, shift, u_corr1/core_rst_n); flat_timing, flat_clock,
+                            ir_sum, place_ir and channels passed
+   HANDOFF_LINE
+
+Both levels are signed off: the partition at setup +0.055 ns (slow), hold +0.067 ns (fast) and
+39.91 mW, the top at setup +0.169 ns, hold +0.060 ns, 176.69 mW, with DRC, LVS, antennas and the
+routing check clean at both. Flat timing over both levels passes (setup +0.055 ns at slow, hold
++0.060 ns at fast, no partly annotated driver), as do the flat clock checks (core_clk skew
+0.652 ns, insertion 3.098 ns, slew 0.300 ns), the summed static drop (0.156% on VSS) and the
+placement drop estimate (4.64 mV and 2.32 mV of 12 mV).
+
+``make signoff`` ended with a non-zero status on the two failed lines, both in
+``signoff/pending``. The top's trunk report reads:
+
+::
+
+   FAIL trunk   5 of 2867 segments of 346 trunk nets off Metal4/Metal5 or under double width
+        0 of 67631 um off the trunk layers, longest segment 0.00 um
+   PASS trunk   every trunk segment on Metal4/Metal5 keeps the clock_trunk rule's spacing from other nets
+
+The five pieces are 0.20 um wide on Metal4, on the two partition feeds where they enter the four
+partition clock pins (K5). The abstract check fails as in A1 and C3.
+
+The routed top is ``doc/images/tracker_c9_routed.png`` and the routed partition
+``doc/images/correlator_c9_routed.png``, each the final stage's ``final.png`` reduced to 900
+pixels wide.

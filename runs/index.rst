@@ -44,6 +44,10 @@ T12    tracker     sign-off (PASS)           +0.089     0.000      +0.068    0  
 K3     correlator  trunk pass (trials)       --         --         --        0          --     51%
 C3     both        top sign-off FAIL         +0.149     0.000      +0.024    0          0      79% with macros
 K4     tracker     trunk pass (trial)        --         --         --        0          0      79% with macros
+C5     both        top sign-off FAIL         +0.148     0.000      +0.077    0          9      79% with macros
+K5     tracker     keep-out route (trial)    --         --         --        0          0      79% with macros
+C8     both        top sign-off FAIL         +0.169     0.000      +0.060    0          0      79% with macros
+C9     both        both PASS, own FAIL       +0.169     0.000      +0.060    0          0      79% with macros
 =====  ==========  ========================  =========  =========  ========  =========  =====  ==============
 
 2. Records
@@ -61,7 +65,7 @@ K4     tracker     trunk pass (trial)        --         --         --        0  
 * ``tracker_closure.rst``: the top's RTL match, the mend stage for the last slews and clock pins,
   the clock balancing, the per-clock and flat clock checks, and the skew trims on the routed top
   (T7 to T10).
-* ``clean_run.rst``: ``make signoff`` from a clean checkout (C1, C2, C3).
+* ``clean_run.rst``: ``make signoff`` from a clean checkout (C1, C2, C3, C4 to C9).
 * ``drop_estimate.rst``: why the drop estimate at placement read twenty times sign-off's drop,
   and its fix (D1).
 * ``handoff_views.rst``: the hand-off set and the partition's views against flat timing (A1).
@@ -69,12 +73,15 @@ K4     tracker     trunk pass (trial)        --         --         --        0  
   late gated branches in the mend stage (T11, T12).
 * ``trunk_routing.rst``: the classes and cause of trunk segments off Metal4/Metal5, the
   trunk-only route (K1), the partition kept on the trunk layers through the repair stage
-  (K2), the trunk pass in the repair and mend stages (K3), and trunk nets without a clock-layer
-  guide (K4).
+  (K2), the trunk pass in the repair and mend stages (K3), trunk nets without a clock-layer
+  guide (K4), and the router's narrowed pieces and the trunks' spacing (K5).
 
 R7 and R8 are sign-off runs of R5's partition layout against the limits with the
 ``die_area_um2`` goals, R7 on the RTL before the result buffer's change and R8 on the RTL after
 it, which the top's ``levels`` check asks for. C3's row gives the top's figures from the flow's
 final extraction, because its sign-off could not read the netlist. Its partition signed off at
-+0.062 ns setup and +0.067 ns hold.
++0.062 ns setup and +0.067 ns hold. The rows C5, C8 and C9 give the top's sign-off figures; C5's
+DRC column counts the kit deck's markers (M4.b 3, M5.b 5, M5.e 1), all at trunk spacing places. Their partitions signed off at +0.062 ns
+(C5) and +0.055 ns (C8, C9) setup and +0.067 ns hold. C4, C6 and C7 were stopped early and have
+no row (``clean_run.rst``, section 9).
 * ``signoff.csv``: the figures that ``signoff run --record`` wrote.
