@@ -362,8 +362,8 @@ was not traced further.
 ==========
 
 Commit 63caa18 was cloned into an empty folder beside the main checkout, with no ``build/`` link,
-and one ``make signoff`` was run there to its end, from 09:56 to about 12:00 UTC, beside the end
-of C8's own checks. Its stage times, in seconds:
+and one ``make signoff`` was run there to its end, from 09:56 to 11:55 UTC, beside the end of C8's
+own checks. Its stage times, in seconds:
 
 ==========  =====  =====  =====  =====  ======  ======  ======  =====  =====
 Level       synth  place  cts    grt    drt     eco     mend    final  gds
@@ -387,7 +387,7 @@ and own-check lines abridged from ``build/NAME/check_clock.txt`` and ``build/own
    PASS  scan-flush         SCAN PASS: 32 of 32 chains flush
    FAIL  own-checks         abstract (worst +1.657 ns, shift, u_corr1/core_rst_n); flat_timing, flat_clock,
                             ir_sum, place_ir and channels passed
-   HANDOFF_LINE
+   PASS  handoff            == tracker handoff constraints shift fast
 
 Both levels are signed off: the partition at setup +0.055 ns (slow), hold +0.067 ns (fast) and
 39.91 mW, the top at setup +0.169 ns, hold +0.060 ns, 176.69 mW, with DRC, LVS, antennas and the
@@ -410,4 +410,9 @@ partition clock pins (K5). The abstract check fails as in A1 and C3.
 
 The routed top is ``doc/images/tracker_c9_routed.png`` and the routed partition
 ``doc/images/correlator_c9_routed.png``, each the final stage's ``final.png`` reduced to 900
-pixels wide.
+pixels wide. ``doc/timing.rst`` (``make doc-timing RUN=C9``) and ``doc/handoff.rst``
+(``make handoff-manifest``) were written in C9's folder from its sign-off runs and hand-off set,
+which holds 31 files.
+
+.. image:: ../doc/images/tracker_c9_routed.png
+   :alt: Routed top of run C9
