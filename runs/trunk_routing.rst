@@ -235,6 +235,13 @@ routed while the other trunks count as 0.20 um wires, so that two trunks may the
 0.32 um of each other; the check compares trunk segments of different trunk nets too and would
 report that. The three databases above have no such place.
 
+On the full runs C8 and C9 (``runs/clean_run.rst``), built with the keep-outs from the first
+routing session on, the partition's report passes on width, layers and spacing, the top's passes
+on layers and spacing, and the top's width fails only at the partition clock pins (C8: 4 of 2,867
+segments; C9: 5 of 2,867, after the widening guard of 63caa18 left one more piece narrow). Both
+top sign-off runs' routing and DRC checks found no spacing marker beside a trunk; C8's one
+marker lay between a widened feed piece and a partition's edge, and C9 has none.
+
 8. Not run
 ==========
 
