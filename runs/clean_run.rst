@@ -234,8 +234,8 @@ signed off on its own, and no ``make signoff`` has ended with exit status 0.
 9. Runs C4 to C7
 ================
 
-The build folders of the earlier sessions did not survive on this machine, so every figure below
-comes from a run in this session. Each run was a ``make signoff`` in a fresh clone beside the main
+The build folders of the earlier runs were not kept, so every figure below comes from the runs of
+this section. Each run was a ``make signoff`` in a fresh clone beside the main
 checkout, with no ``build/`` link; all but C5 were stopped once a fault of their commit was known.
 
 * C4 (commit ee63db0, the flow of C3 with the balance-net prefix and K4's guides) was stopped in
