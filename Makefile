@@ -262,16 +262,34 @@ SPEF_slow := final_slow.spef
 SPEF_typ  := final.spef
 SPEF_fast := final_fast.spef
 
-# $(1) corner
+# The grid spans the grade change's transition limits, 0.8 ns on data and
+# 0.4 ns on clock pins. The func views serve the top's flow and sign-off,
+# the shift views the hand-off and the abstract check's shift mode.
+VIEW_DATA_SLEWS  := 0.05 0.2 0.4 0.8
+VIEW_CLOCK_SLEWS := 0.05 0.2 0.4
+view_name_func   = $(1)
+view_name_shift  = shift_$(1)
+
+# $(1) corner, $(2) mode
 abstract = $(call session,$(PARTITION),$(1)) TIMING_VIEW=1 CORNER=$(1) \
+  SDC_FILE=constraints/$(PARTITION)_$(2).sdc SIGNOFF_MODE=$(2) VIEW_NAME=$(call view_name_$(2),$(1)) \
+  CLOCK_PORT=core_clk DATA_SLEWS="$(VIEW_DATA_SLEWS)" CLOCK_SLEWS="$(VIEW_CLOCK_SLEWS)" \
+  WRITE_LEF=$(if $(filter slow-func,$(1)-$(2)),1,0) \
   INPUT=$(BUILD)/$(PARTITION)/final.odb SPEF=$(BUILD)/$(PARTITION)/$(SPEF_$(1)) VIEWS=$(VIEWS) \
-  $(OPENROAD) flow/views.tcl
+  $(OPENROAD) flow/views.tcl && \
+  python3 flow/liberty_grid.py $(VIEWS)/$(PARTITION)_$(call view_name_$(2),$(1)) core_clk \
+    $(VIEWS)/$(PARTITION)_$(call view_name_$(2),$(1)).lib && \
+  rm -f $(VIEWS)/$(PARTITION)_$(call view_name_$(2),$(1)).point*.lib
+
+VIEW_LIBS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(VIEWS)/$(PARTITION)_$(call view_name_$(mode),$(corner)).lib))
 
 $(eval $(call stage,$(PARTITION),abstract,\
-  $(VIEWS)/$(PARTITION).lef $(foreach corner,slow typ fast,$(VIEWS)/$(PARTITION)_$(corner).lib),\
+  $(VIEWS)/$(PARTITION).lef $(VIEW_LIBS),\
   $(BUILD)/$(PARTITION)/final.odb $(foreach corner,slow typ fast,$(BUILD)/$(PARTITION)/$(SPEF_$(corner))) \
-  $($(PARTITION)_SDC) flow/views.tcl,\
-  mkdir -p $(VIEWS) && $(call abstract,slow) && $(call abstract,typ) && $(call abstract,fast)))
+  constraints/$(PARTITION)_func.sdc constraints/$(PARTITION)_shift.sdc constraints/grade_change.tcl \
+  flow/views.tcl flow/liberty_grid.py flow/clock_pin_notch.py,\
+  mkdir -p $(VIEWS) && $(foreach mode,func shift,$(foreach corner,slow typ fast,$(call abstract,$(corner),$(mode)) && )) \
+  INPUT=$(BUILD)/$(PARTITION)/final.odb LEF=$(VIEWS)/$(PARTITION).lef $(OPENROAD_PYTHON) flow/clock_pin_notch.py))
 
 # ----------------------------------------------------------------------------
 # Levels

@@ -15,8 +15,13 @@ file rename -force $output.v.tmp $output.v
 write_verilog -include_pwr_gnd -remove_cells $::env(FILL_CELLS) $output.pg.v.tmp
 file rename -force $output.pg.v.tmp $output.pg.v
 
-write_abstract_lef -bloat_occupied_layers $output.lef.tmp
-file rename -force $output.lef.tmp $output.lef
+# A partition goes out with the abstract that the top was built on
+if {[info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF) ne ""} {
+  file copy -force $::env(ABSTRACT_LEF) $output.lef
+} else {
+  write_abstract_lef -bloat_occupied_layers $output.lef.tmp
+  file rename -force $output.lef.tmp $output.lef
+}
 
 # ----------------------------------------------------------------------------
 # Parasitics

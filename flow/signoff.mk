@@ -40,12 +40,12 @@ level_liberty = $(CELL_LIB_$(2)) $(SRAM_LIB_$(2)) \
 define handoff_level
 $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).pg.v $(HANDOFF)/$(1)/$(1).lef \
   $(foreach corner,slow typ fast,$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: \
-    $(call final_of,$(1)).odb flow/handoff.tcl flow/extract.tcl
+    $(call final_of,$(1)).odb flow/handoff.tcl flow/extract.tcl $(if $(filter partition,$($(1)_KIND)),$(abspath $(VIEWS))/$(PARTITION).lef)
 	@mkdir -p $(HANDOFF)/$(1)/logs
 	@echo "== $(1) handoff netlists, abstract, parasitics"
 	@INPUT=$(call final_of,$(1)).odb OUTPUT_DIR=$(HANDOFF)/$(1) PARASITICS=$($(1)_PARASITICS) \
 	  RCX_RULES=$(RCX_RULES) RC_SETTINGS=$(RC_SETTINGS) LIBERTY="$(call level_liberty,$(1),slow)" \
-	  FILL_CELLS="$(FILL_CELLS)" \
+	  FILL_CELLS="$(FILL_CELLS)" ABSTRACT_LEF=$(if $(filter partition,$($(1)_KIND)),$(abspath $(VIEWS))/$(PARTITION).lef) \
 	  $(OPENROAD) flow/handoff.tcl > $(HANDOFF)/$(1)/logs/handoff.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/$(1)/logs/handoff.log; exit 1; }
 
@@ -89,7 +89,8 @@ $(HANDOFF)/$(PARTITION)/$(PARTITION)_%.lib: $(abspath $(VIEWS))/$(PARTITION)_%.l
 	@mkdir -p $(@D)
 	cp $< $@
 
-handoff-$(PARTITION): $(foreach corner,slow typ fast,$(HANDOFF)/$(PARTITION)/$(PARTITION)_$(corner).lib)
+handoff-$(PARTITION): $(foreach corner,slow typ fast,$(HANDOFF)/$(PARTITION)/$(PARTITION)_$(corner).lib \
+  $(HANDOFF)/$(PARTITION)/$(PARTITION)_shift_$(corner).lib)
 
 .PHONY: handoff
 handoff: handoff-correlator handoff-tracker
@@ -109,7 +110,7 @@ ABSTRACT_MODEL_slow ?=
 ABSTRACT_MODEL_fast ?=
 
 abstract_compare = $(MAKE) --no-print-directory \
-    $(foreach corner,slow fast,$(HANDOFF)/$(PARTITION)/$(PARTITION)_$(corner).lib) && \
+    $(foreach corner,slow fast,$(HANDOFF)/$(PARTITION)/$(PARTITION)_$(corner).lib $(HANDOFF)/$(PARTITION)/$(PARTITION)_shift_$(corner).lib) && \
   LIBERTY_slow="$(CELL_LIB_slow) $(SRAM_LIB_slow)" LIBERTY_fast="$(CELL_LIB_fast) $(SRAM_LIB_fast)" \
   CORNER_slow=$(CORNER_slow) CORNER_fast=$(CORNER_fast) PARTITION_INSTANCES="$(PARTITION_INSTANCES)" \
   MODEL_slow=$(ABSTRACT_MODEL_slow) MODEL_fast=$(ABSTRACT_MODEL_fast) \

@@ -107,27 +107,52 @@ def encode(wire, steps):
 # the rule. On the trunk layers that left four pieces 0.20 um wide where the
 # top's partition feeds enter the partitions' clock pins (run C3). A path on
 # a trunk layer that holds only a straight piece gets the trunk rule again.
-# A piece is left narrow where its widened metal would reach into a hardened
-# block or come closer to its outline than the layer's spacing table asks
-# for that run length: in run C5 the router's access point lay 0.095 um off
-# the centre of the partition's double-width clock pin, and the widened
-# piece there overlapped the partition's obstruction beside the pin (five
-# shorts at sign-off); in run C8 a widened piece ran 1.26 um along a
-# partition's edge at 0.22 um, where the table asks 0.24 um.
-blocks = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+# A piece is left narrow where its widened metal would overlap a hardened
+# block's obstruction or another net's pin there, or come closer to one than
+# the layer's spacing table asks for that run length: in run C5 the router's
+# access point lay 0.095 um off the centre of the partition's double-width
+# clock pin, and the widened piece there overlapped the partition's
+# obstruction beside the pin (five shorts at sign-off); in run C8 a widened
+# piece ran 1.26 um along a partition's edge at 0.22 um, where the table asks
+# 0.24 um. The partition's abstract now leaves the trunk rule's spacing open
+# beside its clock pin.
+def block_shapes(layer_name):
+    found = []
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        transform = inst.getTransform()
+        shapes = [(None, obstruction) for obstruction in inst.getMaster().getObstructions()]
+        for iterm in inst.getITerms():
+            for mpin in iterm.getMTerm().getMPins():
+                shapes += [(iterm.getNet(), geometry) for geometry in mpin.getGeometry()]
+        for net, shape in shapes:
+            if shape.getTechLayer() is None or shape.getTechLayer().getName() != layer_name:
+                continue
+            low = odb.Point(shape.xMin(), shape.yMin())
+            high = odb.Point(shape.xMax(), shape.yMax())
+            transform.apply(low)
+            transform.apply(high)
+            found.append((net, odb.Rect(low, high)))
+    return found
 
 
-def clear_of_blocks(points, half_width, layer):
+blocks = {name: block_shapes(name) for name in TRUNK_LAYERS}
+
+
+def clear_of_blocks(points, half_width, layer, net):
     xs = [point[0] for point in points]
     ys = [point[1] for point in points]
     x0, y0 = min(xs) - half_width, min(ys) - half_width
     x1, y1 = max(xs) + half_width, max(ys) + half_width
-    for box in blocks:
+    for owner, box in blocks[layer.getName()]:
+        if owner is not None and owner.getName() == net.getName():
+            continue
         dx = max(box.xMin() - x1, x0 - box.xMax())
         dy = max(box.yMin() - y1, y0 - box.yMax())
         if dx < 0 and dy < 0:
             return False
-        width = max(2 * half_width, min(box.getDX(), box.getDY()))
+        width = max(2 * half_width, min(box.dx(), box.dy()))
         if dx >= 0 and dy >= 0:
             distance, run = (dx * dx + dy * dy) ** 0.5, 0
         elif dx >= 0:
@@ -139,7 +164,7 @@ def clear_of_blocks(points, half_width, layer):
     return True
 
 
-def widen(steps, rule):
+def widen(steps, rule, net):
     widened = 0
     kept = 0
     for index, step in enumerate(steps):
@@ -154,7 +179,7 @@ def widen(steps, rule):
             layer_rule = rule.getLayerRule(step[1])
             if layer_rule is None:
                 raise SystemExit(f"trunk_wiring: the {TRUNK_RULE} rule has no width on {step[1].getName()}")
-            if clear_of_blocks([later[2][:2] for later in following], layer_rule.getWidth() // 2, step[1]):
+            if clear_of_blocks([later[2][:2] for later in following], layer_rule.getWidth() // 2, step[1], net):
                 step[2] = layer_rule
                 widened += 1
             else:
@@ -187,7 +212,7 @@ for net in block.getNets():
     old = net.getWire()
     steps = decode(old)
     before = shapes_of(old)
-    pieces, narrow = widen(steps, rule)
+    pieces, narrow = widen(steps, rule, net)
     kept_narrow += narrow
     odb.dbWire.destroy(old)
     wire = odb.dbWire.create(net)

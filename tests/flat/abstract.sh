@@ -3,8 +3,9 @@
 # abstract.sh : partition models against flat timing at the ports
 # ============================================================================
 # Usage: tests/flat/abstract.sh OUT TOP_STEM MODEL_STEM FLAT_DIR
-# The models are MODEL_STEM_slow.lib and MODEL_STEM_fast.lib unless
-# MODEL_slow or MODEL_fast names another file.
+# The models are MODEL_STEM_slow.lib and MODEL_STEM_fast.lib in func mode
+# and MODEL_STEM_shift_slow.lib and MODEL_STEM_shift_fast.lib in shift mode,
+# unless MODEL_slow or MODEL_fast names another file for both.
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -28,7 +29,9 @@ for mode in func shift; do
     override=MODEL_$corner
     report=$out/${mode}_${!name}_compare.txt
     rm -f "$report" "$out/${mode}_${!name}_ports.txt"
-    LIBERTY="${!liberty}" MODEL="${!override:-${model}_$corner.lib}" \
+    view=$corner
+    [ $mode = shift ] && view=shift_$corner
+    LIBERTY="${!liberty}" MODEL="${!override:-${model}_$view.lib}" \
       SIGNOFF_MODE=$mode SIGNOFF_CORNER="${!name}" SIGNOFF_ROLE=$corner \
       TOP_NETLIST=$top.v TOP_SPEF=${top}_$corner.spef FLAT_PORTS="$flat/${mode}_${!name}_ports.txt" \
       DESIGN_NAME=$(basename "$top") SDC_FILE=constraints/$(basename "$top")_$mode.sdc REPORT_DIR="$out" \
