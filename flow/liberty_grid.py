@@ -135,9 +135,10 @@ while index < len(lines):
                     raise SystemExit(f"liberty_grid: {pin} {group} changes with the data transition")
         rows = [row(numbers(texts[grid[(data_slews[0], clock_slew)]][at])) for clock_slew in clock_slews]
         if template == "scalar":
-            result.append(f"{indent}{group}(clock_grid) {{")
-            result.append(f'{indent}  index_1("{row(clock_slews)}");')
-            result.append(f'{indent}  values("{", ".join(rows)}");')
+            # The clock pin's tree paths stay scalar, at the sharpest clock
+            # transition, as the top's tree stage reads them
+            result.append(f"{indent}{group}(scalar) {{")
+            result.append(f'{indent}  values("{rows[0]}");')
         else:
             loads = numbers(lines[index + 1])
             if loads != templates.get(template):
@@ -164,10 +165,6 @@ added = [
     "    variable_2 : related_pin_transition;",
     f'    index_1("{row(data_slews)}");',
     f'    index_2("{row(clock_slews)}");',
-    "  }",
-    "  lu_table_template(clock_grid) {",
-    "    variable_1 : input_net_transition;",
-    f'    index_1("{row(clock_slews)}");',
     "  }",
 ]
 for template, loads in template_lines:

@@ -34,6 +34,7 @@ for mode in func shift; do
     LIBERTY="${!liberty}" MODEL="${!override:-${model}_$view.lib}" \
       SIGNOFF_MODE=$mode SIGNOFF_CORNER="${!name}" SIGNOFF_ROLE=$corner \
       TOP_NETLIST=$top.v TOP_SPEF=${top}_$corner.spef FLAT_PORTS="$flat/${mode}_${!name}_ports.txt" \
+      FLAT_REFERENCE="$flat/${mode}_${!name}_reference.txt" \
       DESIGN_NAME=$(basename "$top") SDC_FILE=constraints/$(basename "$top")_$mode.sdc REPORT_DIR="$out" \
       timeout 900 sta -no_splash -exit tests/flat/abstract_compare.tcl > "$out/${mode}_$corner.log" 2>&1
     status=$?

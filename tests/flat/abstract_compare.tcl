@@ -14,13 +14,13 @@ set instances $::env(PARTITION_INSTANCES)
 # few picoseconds of table interpolation.
 set tolerance 0.025
 
-foreach name {LIBERTY MODEL TOP_NETLIST TOP_SPEF SDC_FILE FLAT_PORTS PARTITION_INSTANCES} {
+foreach name {LIBERTY MODEL TOP_NETLIST TOP_SPEF SDC_FILE FLAT_PORTS FLAT_REFERENCE PARTITION_INSTANCES} {
   if {![llength $::env($name)]} {
     error "$name names no file or instance"
   }
 }
 foreach path [concat $::env(LIBERTY) $::env(MODEL) $::env(TOP_NETLIST) $::env(TOP_SPEF) \
-                $::env(SDC_FILE) $::env(FLAT_PORTS)] {
+                $::env(SDC_FILE) $::env(FLAT_PORTS) $::env(FLAT_REFERENCE)] {
   if {![file readable $path]} {
     error "missing input $path"
   }
@@ -83,6 +83,91 @@ if {$unmatched} {
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] port_slack.tcl]
 port_slack $instances ${report}_ports.txt
+reference_arrivals ${report}_reference.txt
+
+# ----------------------------------------------------------------------------
+# Budgets at the top's ports, read against the flat run's reference
+# ----------------------------------------------------------------------------
+
+# A path between a partition port and a top port takes the top port's budget
+# from the reference register's clock arrival, which the two views choose
+# differently (0.10 ns apart at slow in run C9). Such paths are read again
+# with the flat run's arrival, so that both views judge one budget. An input
+# delay follows the reference's late arrival on a late path and its early
+# arrival on an early one, and an output delay the other way round.
+set flat_reference  [read_reference_arrivals $::env(FLAT_REFERENCE)]
+set model_reference [read_reference_arrivals ${report}_reference.txt]
+
+proc reference_shift {clock side} {
+  set index [expr {$side eq "late" ? 0 : 1}]
+  if {![dict exists $::flat_reference $clock] || ![dict exists $::model_reference $clock]} {
+    error "no reference arrival of $clock in both views"
+  }
+  return [expr {[lindex [dict get $::flat_reference $clock] $index] - [lindex [dict get $::model_reference $clock] $index]}]
+}
+
+proc referenced_slack {pin direction delay} {
+  if {$direction eq "input"} {
+    set paths [find_timing_paths -to $pin -path_delay $delay -group_path_count 200 \
+      -endpoint_path_count 200 -unique_paths_to_endpoint]
+  } else {
+    set paths [find_timing_paths -through $pin -path_delay $delay -group_path_count 200 -endpoint_path_count 1]
+  }
+  set worst {}
+  set shifted 0
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$direction eq "input" && [[get_property $path startpoint] is_top_level_port]} {
+      set clock [get_name [get_property $path startpoint_clock]]
+      set slack [expr {$delay eq "max" ? $slack - [reference_shift $clock late] : $slack + [reference_shift $clock early]}]
+      set shifted 1
+    } elseif {$direction eq "output" && [[get_property $path endpoint] is_top_level_port]} {
+      set clock [get_name [get_property $path endpoint_clock]]
+      set slack [expr {$delay eq "max" ? $slack + [reference_shift $clock early] : $slack - [reference_shift $clock late]}]
+      set shifted 1
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [list $shifted $worst]
+}
+
+set channel [open ${report}_ports.txt]
+set header [gets $channel]
+set rows [split [string trim [read $channel]] \n]
+close $channel
+set referenced 0
+set channel [open ${report}_ports.txt w]
+puts $channel $header
+foreach line $rows {
+  lassign $line instance port direction setup hold
+  set values [list $setup $hold]
+  if {[string is double -strict $setup] || [string is double -strict $hold]} {
+    set pin [get_pins $instance/$port]
+    set loads [expr {$direction eq "input" ? [list $pin] : [port_loads $instance $pin outside]}]
+    foreach index {0 1} delay {max min} {
+      if {![string is double -strict [lindex $values $index]]} {
+        continue
+      }
+      set worst {}
+      set shifted 0
+      foreach load $loads {
+        lassign [referenced_slack $load $direction $delay] moved value
+        set shifted [expr {$shifted || $moved}]
+        if {$value ne "" && ($worst eq "" || $value < $worst)} {
+          set worst $value
+        }
+      }
+      if {$shifted} {
+        lset values $index [slack_text $worst]
+        incr referenced
+      }
+    }
+  }
+  puts $channel [format "%-10s %-20s %-6s %10s %10s" $instance $port $direction {*}$values]
+}
+close $channel
 
 proc read_ports {path} {
   set channel [open $path]
@@ -167,6 +252,7 @@ if {![dict size $groups]} {
 set channel [open ${report}_compare.txt w]
 puts $channel "partition ports, top on $::env(MODEL) against flat timing, mode $mode, corner $corner"
 puts $channel "slack in ns, difference = model - flat (positive: the model is optimistic), tolerance [format %.3f $tolerance] ns"
+puts $channel "$referenced readings through the top's ports taken against the flat run's reference arrival"
 puts $channel ""
 puts $channel [format "%-12s %-6s %6s %9s %9s %9s %9s  %s" group check ports flat model "diff" "worst" "at port"]
 set over 0

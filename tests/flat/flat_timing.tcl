@@ -153,6 +153,7 @@ report_checks -path_delay min -group_path_count 5 -format end -digits 3 >> $repo
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] port_slack.tcl]
 port_slack $instances ${report}_ports.txt
+reference_arrivals ${report}_reference.txt
 
 # ----------------------------------------------------------------------------
 # Clock tree over both levels
