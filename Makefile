@@ -270,10 +270,18 @@ VIEW_CLOCK_SLEWS := 0.05 0.2 0.4
 view_name_func   = $(1)
 view_name_shift  = shift_$(1)
 
+# The top's shift mode bounds the reset from its port to every register by
+# one shift period, with the clock's latency ignored
+view_ignored_func  :=
+view_ignored_shift := core_rst_n
+view_bound_func    := 0
+view_bound_shift   := 40.0
+
 # $(1) corner, $(2) mode
 abstract = $(call session,$(PARTITION),$(1)) TIMING_VIEW=1 CORNER=$(1) \
   SDC_FILE=constraints/$(PARTITION)_$(2).sdc SIGNOFF_MODE=$(2) VIEW_NAME=$(call view_name_$(2),$(1)) \
   CLOCK_PORT=core_clk DATA_SLEWS="$(VIEW_DATA_SLEWS)" CLOCK_SLEWS="$(VIEW_CLOCK_SLEWS)" \
+  LATENCY_IGNORED_INPUTS="$(view_ignored_$(2))" VIEW_BOUND=$(view_bound_$(2)) \
   WRITE_LEF=$(if $(filter slow-func,$(1)-$(2)),1,0) \
   INPUT=$(BUILD)/$(PARTITION)/final.odb SPEF=$(BUILD)/$(PARTITION)/$(SPEF_$(1)) VIEWS=$(VIEWS) \
   $(OPENROAD) flow/views.tcl && \

@@ -61,11 +61,23 @@ SLACK_INDEX = {("setup", "rise"): 0, ("setup", "fall"): 1, ("hold", "rise"): 2, 
 
 def derate_share(point, port, check, edge):
     index = SLACK_INDEX[("hold" if check in ("hold", "removal") else "setup", edge)]
+    if (point, "bound", port) in slack and index < 2:
+        raise SystemExit(f"liberty_grid: {port} is bounded and read through bound_check")
     derated = slack[(point, "derated", port)][index]
     plain = slack[(point, "plain", port)][index]
     if not (math.isfinite(derated) and math.isfinite(plain)):
         raise SystemExit(f"liberty_grid: {port} has a {check} {edge} check in the model and no finite slack")
     return plain - derated
+
+
+# A bounded input's setup check is the bound less its slack, taken on the
+# derated path with the clock's latency ignored
+def bound_check(point, port, edge):
+    bound, rise, fall = slack[(point, "bound", port)][:3]
+    value = rise if edge == "rise" else fall
+    if not math.isfinite(value):
+        raise SystemExit(f"liberty_grid: {port} has no finite {edge} slack under its bound")
+    return bound - value
 
 
 # ----------------------------------------------------------------------------
@@ -119,7 +131,9 @@ while index < len(lines):
             values = []
             for clock_slew in clock_slews:
                 point = grid[(data_slew, clock_slew)]
-                values.append(numbers(texts[point][at])[0] + derate_share(point, pin, check, edge))
+                values.append(bound_check(point, pin, edge) if (point, "bound", pin) in slack and
+                              check in ("setup", "recovery") else
+                              numbers(texts[point][at])[0] + derate_share(point, pin, check, edge))
             rows.append(row(values))
         result.append(f"{indent}{group}(check_grid) {{")
         result.append(f'{indent}  index_1("{row(data_slews)}");')

@@ -58,6 +58,27 @@ foreach data_slew $::env(DATA_SLEWS) {
     incr point
   }
 }
+
+# An input that the top bounds with set_max_delay -ignore_clock_latency (the
+# reset in shift mode) is read the same way here, so that its setup check
+# holds the whole path inside and takes no credit for the clock's latency
+set bound $::env(VIEW_BOUND)
+foreach name $::env(LATENCY_IGNORED_INPUTS) {
+  set_max_delay -ignore_clock_latency -from [get_ports $name] $bound
+}
+set point 0
+foreach data_slew $::env(DATA_SLEWS) {
+  foreach clock_slew $::env(CLOCK_SLEWS) {
+    set_input_transition $data_slew $data_inputs
+    set_input_transition $clock_slew $clock_port
+    foreach name $::env(LATENCY_IGNORED_INPUTS) {
+      set port [get_ports $name]
+      puts $slack_file "$point $data_slew $clock_slew bound $name $bound\
+        [get_property $port slack_max_rise] [get_property $port slack_max_fall] -"
+    }
+    incr point
+  }
+}
 close $slack_file
 file rename -force $stem.slack.tmp $stem.slack
 

@@ -117,12 +117,15 @@ proc referenced_slack {pin direction delay} {
   set shifted 0
   foreach path $paths {
     set slack [get_property $path slack]
-    if {$direction eq "input" && [[get_property $path startpoint] is_top_level_port]} {
-      set clock [get_name [get_property $path startpoint_clock]]
+    # A path bounded by set_max_delay alone has no clock and no reference
+    set start_clock [get_property $path startpoint_clock]
+    set end_clock [get_property $path endpoint_clock]
+    if {$direction eq "input" && $start_clock ne "NULL" && [[get_property $path startpoint] is_top_level_port]} {
+      set clock [get_name $start_clock]
       set slack [expr {$delay eq "max" ? $slack - [reference_shift $clock late] : $slack + [reference_shift $clock early]}]
       set shifted 1
-    } elseif {$direction eq "output" && [[get_property $path endpoint] is_top_level_port]} {
-      set clock [get_name [get_property $path endpoint_clock]]
+    } elseif {$direction eq "output" && $end_clock ne "NULL" && [[get_property $path endpoint] is_top_level_port]} {
+      set clock [get_name $end_clock]
       set slack [expr {$delay eq "max" ? $slack + [reference_shift $clock early] : $slack - [reference_shift $clock late]}]
       set shifted 1
     }
