@@ -60,25 +60,26 @@ foreach net [$block getNets] {
   if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
     lappend trunks $net
     set boxes {}
-    set kept_guides 0
     foreach guide [$net getGuides] {
       if {[[$guide getLayer] getName] ni $clock_layers} {
         set box [$guide getBox]
         dict set boxes "[$box xMin] [$box yMin] [$box xMax] [$box yMax]" $box
         odb::dbGuide_destroy $guide
-      } else {
-        incr kept_guides
       }
     }
 
-    # A gate and its first buffer inside one routing cell get guides on
-    # Metal1 and Metal2 only, and the pass then skipped the net, which the
-    # general route joined on Metal2 (seven nets of the top in run C3). Such
-    # a net is guided on the lowest clock layer over the same cells.
-    if {!$kept_guides} {
-      set layer [$tech findLayer [lindex $clock_layers 0]]
-      dict for {key box} $boxes {
-        odb::dbGuide_create $net $layer $layer $box 0
+    # A guide that global routing put below the clock layers is moved onto
+    # every clock layer over the same cells, so that the net's guides stay
+    # joined. A gate and its first buffer inside one routing cell had guides
+    # on Metal1 and Metal2 only, and the pass skipped the net (seven nets of
+    # the top in run C3). A Metal3 run between pins left a result-buffer
+    # branch in two pieces, and the pass stopped on DRT-0218 (run C10).
+    if {[dict size $boxes]} {
+      foreach name $clock_layers {
+        set layer [$tech findLayer $name]
+        dict for {key box} $boxes {
+          odb::dbGuide_create $net $layer $layer $box 0
+        }
       }
       incr guided
     }
@@ -90,7 +91,7 @@ foreach net [$block getNets] {
   $net setSpecial
   lappend held $net
 }
-puts "trunk pass: [llength $trunks] trunk nets on $clock_layers ($guided guided anew), $kept routed nets kept,\
+puts "trunk pass: [llength $trunks] trunk nets on $clock_layers ($guided with guides moved up), $kept routed nets kept,\
   [llength $held] nets held back"
 
 # ----------------------------------------------------------------------------
