@@ -42,7 +42,8 @@ def expected(level, corners):
         (f"{level}.gds", "", "layout with fill", "flow/gds.py"),
         (f"{level}.v", "", "netlist", "flow/handoff.tcl"),
         (f"{level}.pg.v", "", "netlist with supply pins", "flow/handoff.tcl"),
-        (f"{level}.lef", "", "abstract", "flow/handoff.tcl"),
+        (f"{level}.lef", "", "abstract",
+         "flow/views.tcl, flow/clock_pin_notch.py" if level == PARTITION else "flow/handoff.tcl"),
     ]
     for corner in CORNERS:
         rows.append((f"{level}_{corner}.spef", corners[corner], "parasitics", "flow/handoff.tcl"))
@@ -52,7 +53,11 @@ def expected(level, corners):
                          "flow/handoff_sdc.tcl"))
     if level == PARTITION:
         for corner in CORNERS:
-            rows.append((f"{level}_{corner}.lib", corners[corner], "timing model", "flow/views.tcl"))
+            rows.append((f"{level}_{corner}.lib", f"func, {corners[corner]}", "timing model",
+                         "flow/views.tcl, flow/liberty_grid.py"))
+        for corner in CORNERS:
+            rows.append((f"{level}_shift_{corner}.lib", f"shift, {corners[corner]}", "timing model",
+                         "flow/views.tcl, flow/liberty_grid.py"))
     rows.append((f"{level}_trunk.txt", "", "trunk compliance", "flow/check_trunk.py"))
     return [(name, level, scope, view, generator) for name, scope, view, generator in rows]
 
@@ -94,12 +99,12 @@ def check_views(folder):
                           (r"^\s*OBS\b", "obstruction"), (r"^\s*USE SIGNAL ;", "signal pin")):
         if not re.search(pattern, text, re.M):
             sys.exit(f"handoff_manifest: no {what} in {PARTITION}.lef")
-    for corner in CORNERS:
-        with open(os.path.join(folder, f"{PARTITION}_{corner}.lib")) as source:
+    for view in [corner for corner in CORNERS] + [f"shift_{corner}" for corner in CORNERS]:
+        with open(os.path.join(folder, f"{PARTITION}_{view}.lib")) as source:
             text = source.read()
         for arc in ("min_clock_tree_path", "max_clock_tree_path"):
             if f"timing_type : {arc};" not in text:
-                sys.exit(f"handoff_manifest: no {arc} in {PARTITION}_{corner}.lib")
+                sys.exit(f"handoff_manifest: no {arc} in {PARTITION}_{view}.lib")
 
 
 def trunk_verdict(path):
@@ -178,12 +183,13 @@ def main():
             width=96, break_on_hyphens=False),
         "",
         "The partition's timing models and abstract are the ones the top was built on. The models are",
-        "written from the routed partition with its extracted parasitics, one corner a session,",
-        "without driving cells and without derates, and carry the clock pin's minimum and maximum",
-        "clock tree path. The top's timer applies the grade's derates to their delay arcs. Their setup",
-        "and hold constraints are single values, characterized with ideal input edges, and no derate",
-        "reaches them at the top, so paths into the partition read more slack on the models than in",
-        "flat timing.",
+        "written from the routed partition with its extracted parasitics, one corner and mode a",
+        "session, without driving cells, at twelve pairs of data and clock transitions, which",
+        "``flow/liberty_grid.py`` joins into tables. Their setup and hold checks hold the grade's",
+        "derates for the paths inside the partition. Their clock-to-output arcs carry none and take",
+        "the top's derates, and the clock pin carries its minimum and maximum clock tree path. The",
+        "func models serve the top's flow and sign-off, and the shift models its shift mode. The",
+        "abstract leaves the trunk rule's spacing open on Metal4 beside the clock pin.",
         "",
         "2. Files",
         "========",
