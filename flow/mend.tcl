@@ -294,16 +294,18 @@ puts $close "buffers inserted $count"
 # The tree builder leaves a few registers on a branch net, whose buffer can
 # sit a millimetre from its loads (T7: 355 ps at the typical corner on
 # u_tile_loader.step_first[2], against sign-off's 150 ps). Such a register
-# gets a clock buffer of its own beside it, like a leaf of the tree.
+# also sits one level above its neighbours: two of the unload collector's
+# port registers came 0.13 ns ahead of their branch and set the top's skew
+# at 0.711 ns (run C11). Every register on a branch net therefore gets a
+# clock buffer of its own beside it, like a leaf of the tree, and a slow
+# one on a leaf net is reported.
 set moved 0
 foreach pin [sta::all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
-  if {$slew <= $::env(MEND_CLOCK_SLEW)} {
-    continue
-  }
   set name [get_full_name $pin]
   set iterm [iterm_of $name]
-  if {[[[$iterm getInst] getMaster] isBlock]} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock] || [string match *lgcp* [$master getName]]} {
     continue
   }
   set branch 0
@@ -315,7 +317,9 @@ foreach pin [sta::all_registers -clock_pins] {
     }
   }
   if {!$branch} {
-    puts $close [format "%-64s clock slew %.3f, on a leaf net, left as it is" $name $slew]
+    if {$slew > $::env(MEND_CLOCK_SLEW)} {
+      puts $close [format "%-64s clock slew %.3f, on a leaf net, left as it is" $name $slew]
+    }
     continue
   }
   set net [get_nets -of_objects $pin]
