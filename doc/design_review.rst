@@ -110,13 +110,15 @@ run by make outside it.
 |       | model and the RTL could disagree.            |          |                                              |                                |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | R11   | Skew held by early SRAM clocks and           | high     | Balance at the tree stage against the window | Flat clock check: 0.569 ns on  |
-|       | unbalanced gated branches: T9 put the top's  |          | of the partitions' registers (their views'   | T12, 0.652 ns on C9; slew      |
-|       | SRAM clocks at 1.79 to 1.94 ns and the       |          | clock tree paths), SRAM clocks inside it     | 0.300 ns on C9 (C5: 0.423 ns,  |
-|       | unload collector's port registers at 3.16    |          | with their input hold met by hold buffers,   | open then). Sink arrival table |
-|       | ns, 1.369 ns of flat core_clk skew against   |          | and late gated branches hung higher up the   | (clock_balance.rst).           |
-|       | 0.7 ns.                                      |          | tree at sign-off parasitics. The mend stage  |                                |
-|       |                                              |          | reads every tree buffer and clock gate input |                                |
-|       |                                              |          | and buffers those over 0.36 ns.              |                                |
+|       | unbalanced gated branches: T9 put the top's  |          | of the partitions' registers (their views'   | T12, 0.652 ns on C9, 0.711 ns  |
+|       | SRAM clocks at 1.79 to 1.94 ns and the       |          | clock tree paths), SRAM clocks inside it     | on C11 (two registers on       |
+|       | unload collector's port registers at 3.16    |          | with their input hold met by hold buffers,   | branch nets), 0.581 ns on C12; |
+|       | ns, 1.369 ns of flat core_clk skew against   |          | and late gated branches hung higher up the   | slew 0.327 ns on C12. Sink     |
+|       | 0.7 ns.                                      |          | tree at sign-off parasitics. The mend stage  | arrival table                  |
+|       |                                              |          | reads every tree buffer and clock gate input | (clock_balance.rst).           |
+|       |                                              |          | and buffers those over 0.36 ns, and gives    |                                |
+|       |                                              |          | every register on a branch net a leaf buffer |                                |
+|       |                                              |          | of its own.                                  |                                |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | R12   | res_ready to res_data[34] is the top's worst | medium   | The head entry selects by the next entry's   | Flat timing setup +0.062 ns    |
 |       | path (+0.048 ns in T9, -0.227 ns in T10),    |          | valid flag, so res_ready reaches only the    | (C5) and +0.055 ns (C9), was   |
@@ -125,13 +127,14 @@ run by make outside it.
 |       |                                              |          | works to a 0.12 ns tighter input budget.     | workload (71 cycles).          |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | R13   | Clock trunks leave Metal4 and Metal5 at tree | high     | Trunk nets routed alone on Metal4 and Metal5 | Trunk-compliance report with   |
-|       | cell pins and detours: 218 of 1,471 segments |          | in every routing stage and fixed before the  | spacing, both levels. C9:      |
-|       | in the partition and 1,083 of 3,354 at the   |          | other nets, held at the rule's spacing by    | partition passes in full; top  |
-|       | top.                                         |          | keep-outs in every later route; clock pins   | 5 of 2,867 segments narrow     |
-|       |                                              |          | of both levels on the trunk layers; the      | (open). K5, C5, C8, C9.        |
-|       |                                              |          | partition's clock pin at double width. Open: |                                |
-|       |                                              |          | one 0.20 um piece at each partition clock    |                                |
-|       |                                              |          | pin, where the router narrows the feed.      |                                |
+|       | cell pins and detours: 218 of 1,471 segments |          | in every routing stage, their guides below   | spacing, both levels. C12:     |
+|       | in the partition and 1,083 of 3,354 at the   |          | those layers moved onto them, and fixed      | both pass in full (1,342 and   |
+|       | top.                                         |          | before the other nets, held at the rule's    | 3,052 segments). K5, K6, C9,   |
+|       |                                              |          | spacing by keep-outs in every later route;   | C11, C12.                      |
+|       |                                              |          | clock pins of both levels on the trunk       |                                |
+|       |                                              |          | layers; the partition's clock pin at double  |                                |
+|       |                                              |          | width, with the rule's spacing left open     |                                |
+|       |                                              |          | beside it in its abstract.                   |                                |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | R14   | The drop estimate at placement read 25.2 mV  | medium   | The estimate solved the grid with the        | place_ir own check, failed by  |
 |       | on VSS where sign-off reads 0.6 mV at the    |          | platform's signal-wire resistances. It now   | a grid with 17 of 21 VSS       |

@@ -416,3 +416,110 @@ which holds 31 files.
 
 .. image:: ../doc/images/tracker_c9_routed.png
    :alt: Routed top of run C9
+
+
+12. Runs C10 and C11
+====================
+
+C10 is a ``make signoff`` in a clean clone of commit 909d042, the first with the partition views
+over a transition grid and the opening beside the partition's clock pin (``runs/handoff_views.rst``,
+A2). A clone of 936776d, started before it, was stopped after the partition's route, because its
+views wrote the clock pin's tree paths as tables, which the top's tree stage reads as scalars.
+C10 built the partition and stopped in the top's trunk pass on DRT-0218, on a result-buffer branch
+that global routing had guided along Metal3 (``runs/trunk_routing.rst``, section 8). Commit
+bcb5bec moves such guides onto the clock layers.
+
+C11 is a ``make signoff`` in a clean clone of commit 99c74a4, from 13:16 to 15:19 UTC. Its stage
+times, in seconds:
+
+==========  =====  =====  =====  =====  ======  ======  ======  =====  ========  =====
+Level       synth  place  cts    grt    drt     eco     mend    final  abstract  gds
+==========  =====  =====  =====  =====  ======  ======  ======  =====  ========  =====
+correlator  18     27     54     164    461     217     --      24     255       4
+tracker     21     37     134    244    794     925     939     37     --        10
+==========  =====  =====  =====  =====  ======  ======  ======  =====  ========  =====
+
+The views stage now writes six views of twelve points each and takes 255 s. The step summary
+(``build/so/summary.txt``), with the clock and own-check lines abridged from
+``build/NAME/check_clock.txt`` and ``build/own/summary.txt``:
+
+::
+
+   PASS  layout-correlator  == correlator gds
+   PASS  signoff-correlator SIGNOFF PASS correlator: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  layout-tracker     == tracker gds
+   PASS  signoff-tracker    SIGNOFF PASS tracker: 30 passed; not applicable: frozen, rebuilt, faults, record
+   PASS  clock-correlator   slew 0.162 ns, insertion 1.797 ns, skew 0.381 ns; trunk 1342 segments compliant, spacing held
+   FAIL  clock-tracker      skew core_clk 0.711 ns (limit 0.70); slew 0.327 ns, insertion 3.341 ns,
+                            trunk 3044 segments compliant, spacing held
+   PASS  scan-flush         SCAN PASS: 32 of 32 chains flush
+   FAIL  own-checks         flat_clock (core_clk skew 0.711 ns), abstract (worst -0.065 ns, func slow,
+                            u_corr0/unl_energy[0]); flat_timing, ir_sum, place_ir and channels passed
+   PASS  handoff            == tracker handoff constraints shift fast
+
+Both levels are signed off: the partition at setup +0.051 ns (slow), hold +0.067 ns (fast) and
+39.91 mW, the top at setup +0.256 ns, hold +0.057 ns and 177.39 mW, with DRC, LVS, antennas and
+the routing check clean at both. Both levels' trunk reports pass on layers, width and spacing,
+the top's for the first time: the feeds' pieces at the partition clock pins were widened into
+the opening, and sign-off's DRC found nothing there. Flat timing passes (setup +0.051 ns at slow,
+hold +0.057 ns at fast).
+
+The top's core_clk skew rose to 0.711 ns, 11 ps over the limit (C9: 0.652 ns flat). The latest
+sinks are the peak fitter's ``cand_energy`` registers at 3.341 ns. The earliest are two port
+registers of the unload collector, ``corr_port[61]`` at 2.630 ns and ``energy_port[2]`` at
+2.636 ns, ahead of the rest of their branch, whose next register is at 2.755 ns. Each sits on a
+branch net of the port clock's tree, next to four or five clock buffers, and so one level above
+its neighbours. The mend stage had moved the port gate up the tree by an estimated 0.381 ns,
+and the branch came out about 0.6 ns earlier once routed (its report: branch 3.231 to 3.505 ns
+before the move). Without the two registers the skew would be 0.586 ns. The repaired top of C11
+has eight registers on branch nets. Commit e32285d gives each of them a leaf buffer of its own in
+the mend stage, whatever its slew (section 13).
+
+The abstract check reads every partition input within 0.025 ns and passes both fast sessions;
+at slow it fails at the outputs (-0.065 ns setup, +0.051 ns hold), as in A2.
+
+
+13. Runs C12 and C13
+====================
+
+Commit e32285d gives every register on a clock branch net a leaf buffer of its own in the top's
+mend stage. C12 runs it in a copy of C11's folder, from 15:21 to 16:33 UTC: ``make signoff`` there
+ran again only the stages whose inputs had changed, the top from its mend stage on (1,411 s beside
+C13's early stages), then both sign-off runs, the clock, scan and own checks and the hand-off
+set. The mend report lists the eight registers:
+
+::
+
+   u_fit_engine.result_data[59]$_DFFE_PP_/CLK                       clock slew 0.073, own leaf buffer mend_clock16216
+   u_fit_engine.u_drift_integrator.closure_operand[0]$_DFFE_PP_/CLK clock slew 0.057, own leaf buffer mend_clock16217
+   u_fit_engine.u_drift_integrator.gen_table[0].u_capture_gate.enable$_DFF_PN0_/CLK clock slew 0.145, own leaf buffer mend_clock16218
+   u_fit_engine.u_drift_integrator.running_sum[19]$_DFFE_PP_/CLK    clock slew 0.063, own leaf buffer mend_clock16219
+   u_fit_engine.u_drift_integrator.running_sum[40]$_DFFE_PP_/CLK    clock slew 0.061, own leaf buffer mend_clock16220
+   u_search_engine.u_tile_loader.operand[1]$_DFF_P_/CLK             clock slew 0.079, own leaf buffer mend_clock16221
+   u_search_engine.u_unload_collector.corr_port[61]$_DFF_P_/CLK     clock slew 0.058, own leaf buffer mend_clock16222
+   u_search_engine.u_unload_collector.energy_port[2]$_DFF_P_/CLK    clock slew 0.064, own leaf buffer mend_clock16223
+   register clock pins given a leaf buffer 8
+
+Its step summary, with the clock and own-check lines abridged as above:
+
+::
+
+   PASS  layout-correlator  (nothing to rebuild)
+   PASS  signoff-correlator SIGNOFF PASS correlator: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  layout-tracker     == tracker gds
+   PASS  signoff-tracker    SIGNOFF PASS tracker: 30 passed; not applicable: frozen, rebuilt, faults, record
+   PASS  clock-correlator   slew 0.162 ns, insertion 1.797 ns, skew 0.381 ns; trunk 1342 segments compliant, spacing held
+   PASS  clock-tracker      slew 0.327 ns, insertion 3.342 ns, skew 0.581 ns; trunk 3052 segments compliant, spacing held
+   PASS  scan-flush         SCAN PASS: 32 of 32 chains flush
+   FAIL  own-checks         abstract (worst -0.065 ns, func slow, u_corr0/unl_energy[0]); flat_timing,
+                            flat_clock, ir_sum, place_ir and channels passed
+
+The core_clk skew fell from 0.711 to 0.581 ns, flat as at the top, with the two port registers
+now at 2.761 ns and the latest sink still ``cand_energy[22]`` at 3.342 ns. The top's sign-off
+reads setup +0.260 ns, hold +0.057 ns and 177.42 mW, with DRC, LVS, antennas and routing clean,
+and 33,998 placed cells (C11: 33,989). The eight leaf buffers count among the repair buffers,
+and the rerouted nets took one hold buffer fewer and two antenna diodes more. Flat timing
+passes at setup +0.051 ns (slow) and hold +0.057 ns (fast). The partition is C11's.
+
+``make signoff`` ended with a non-zero status on the abstract check alone, whose figures equal
+C11's (``runs/handoff_views.rst``, A2).

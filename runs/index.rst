@@ -48,6 +48,11 @@ C5     both        top sign-off FAIL         +0.148     0.000      +0.077    0  
 K5     tracker     keep-out route (trial)    --         --         --        0          0      79% with macros
 C8     both        top sign-off FAIL         +0.169     0.000      +0.060    0          0      79% with macros
 C9     both        both PASS, own FAIL       +0.169     0.000      +0.060    0          0      79% with macros
+A2     correlator  views, abstract check     --         --         --        --         --     6 views
+K6     tracker     trunk pass (trial)        --         --         --        0          0      79% with macros
+C10    both        top trunk pass (stopped)  --         --         --        0          --     51.3%
+C11    both        both PASS, own FAIL       +0.256     0.000      +0.057    0          0      79% with macros
+C12    both        both PASS, own FAIL       +0.260     0.000      +0.057    0          0      79% with macros
 =====  ==========  ========================  =========  =========  ========  =========  =====  ==============
 
 2. Records
@@ -65,16 +70,19 @@ C9     both        both PASS, own FAIL       +0.169     0.000      +0.060    0  
 * ``tracker_closure.rst``: the top's RTL match, the mend stage for the last slews and clock pins,
   the clock balancing, the per-clock and flat clock checks, and the skew trims on the routed top
   (T7 to T10).
-* ``clean_run.rst``: ``make signoff`` from a clean checkout (C1, C2, C3, C4 to C9).
+* ``clean_run.rst``: ``make signoff`` from a clean checkout (C1, C2, C3, C4 to C13).
 * ``drop_estimate.rst``: why the drop estimate at placement read twenty times sign-off's drop,
   and its fix (D1).
-* ``handoff_views.rst``: the hand-off set and the partition's views against flat timing (A1).
+* ``handoff_views.rst``: the hand-off set and the partition's views against flat timing (A1),
+  and the views over a transition grid with the derates, the shift views and the clock pin's
+  opening (A2).
 * ``clock_balance.rst``: the result port's ready path, the clock balance at the tree stage and the
   late gated branches in the mend stage (T11, T12).
 * ``trunk_routing.rst``: the classes and cause of trunk segments off Metal4/Metal5, the
   trunk-only route (K1), the partition kept on the trunk layers through the repair stage
   (K2), the trunk pass in the repair and mend stages (K3), trunk nets without a clock-layer
-  guide (K4), and the router's narrowed pieces and the trunks' spacing (K5).
+  guide (K4), the router's narrowed pieces and the trunks' spacing (K5), and the clock pin's
+  opening with the trunk guides moved onto the clock layers (K6).
 
 R7 and R8 are sign-off runs of R5's partition layout against the limits with the
 ``die_area_um2`` goals, R7 on the RTL before the result buffer's change and R8 on the RTL after

@@ -8,27 +8,27 @@ correlator,core_area_um2,1.1312e+06
 correlator,die_area_um2,1.15016e+06
 correlator,excepted_endpoints,6
 correlator,exceptions,5
-correlator,hold_slack_ns,0.067374
+correlator,hold_slack_ns,0.067193
 correlator,period_ns,7.407
-correlator,power_mw,39.9067
-correlator,setup_slack_ns,0.055159
+correlator,power_mw,39.9077
+correlator,setup_slack_ns,0.051184
 correlator,synth_cells,23472
 correlator,timed_endpoints,11376
-correlator,wire_length_um,1.01957e+06
+correlator,wire_length_um,1.01955e+06
 tracker,bench_node_cycles,2304
 tracker,bench_result_latency,71
 tracker,bench_steady_from_ns,51882
 tracker,bench_steady_to_ns,427379
-tracker,cell_area_um2,564679
+tracker,cell_area_um2,568437
 tracker,core_area_um2,7.21387e+06
 tracker,die_area_um2,7.25987e+06
 tracker,excepted_endpoints,1260
 tracker,exceptions,17
-tracker,hold_slack_ns,0.059583
+tracker,hold_slack_ns,0.056973
 tracker,max_delays_ns,47.407
 tracker,period_ns,7.407
-tracker,power_mw,176.691
-tracker,setup_slack_ns,0.169248
+tracker,power_mw,177.42
+tracker,setup_slack_ns,0.259615
 tracker,synth_cells,23125
 tracker,timed_endpoints,18804
-tracker,wire_length_um,2.05864e+06
+tracker,wire_length_um,2.04939e+06

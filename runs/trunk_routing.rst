@@ -242,7 +242,51 @@ segments; C9: 5 of 2,867, after the widening guard of 63caa18 left one more piec
 top sign-off runs' routing and DRC checks found no spacing marker beside a trunk; C8's one
 marker lay between a widened feed piece and a partition's edge, and C9 has none.
 
-8. Not run
+8. Run K6: the clock pin's opening
+=================================
+
+The four to five narrow pieces of C5 to C9 are the router's taper at the partition's clock pin.
+The partition's abstract (``write_abstract_lef -bloat_occupied_layers``) covers Metal4 with one
+rectangle that holds the pin, so that any widened metal beside the pin overlaps the obstruction.
+Inside the partition no other net comes within the trunk rule's spacing of the trunk that covers
+the pin, which the partition's trunk report checks. Commit 936776d
+(``flow/clock_pin_notch.py``) therefore opens the obstruction by that spacing (0.42 um) on both
+sides of the pin for the pin's length, after checking that no other net, port or cell of the
+partition has metal inside the opening (``tests/cases/notch_intruder.py`` is its bad input). The
+widening guard of ``flow/trunk_wiring.py`` now judges a widened piece against the blocks'
+obstructions and other nets' pins, by the spacing table, instead of their outlines.
+
+The first clean run with the opening (C10) stopped in the top's trunk pass:
+
+::
+
+   [ERROR DRT-0218] Guide is not connected to design for net clknet_1_0_0_u_fit_engine.u_result_buffer.gen_entry\[0\].entry_clk
+
+Global routing had guided that branch along Metal3 between its pins (x = 2,808 to 2,909 um),
+and the pass removes every guide below the clock layers, so that the net's Metal4/Metal5
+guides fell apart. Commit bcb5bec moves each such guide onto both clock layers over the same
+cells, for every trunk net, in place of the earlier rule that did so only for a net left with no
+clock-layer guide. The pass on C10's global route then read:
+
+::
+
+   trunk pass: 391 trunk nets on Metal4 Metal5 (391 with guides moved up), 0 routed nets kept, 33358 nets held back
+   trunk_wiring: 391 trunk nets rewritten as FIXED, 6 narrowed pieces widened, 0 left narrow at a hardened block
+   PASS trunk   2992 segments of 391 trunk nets, 69267 um, all on Metal4/Metal5 at double width
+
+Run C11 (``runs/clean_run.rst``, section 12) built both levels with both changes. Its trunk
+reports on the final layouts:
+
+::
+
+   correlator  PASS trunk   1342 segments of 158 trunk nets, 36041 um, all on Metal4/Metal5 at double width
+   tracker     PASS trunk   3044 segments of 377 trunk nets, 69488 um, all on Metal4/Metal5 at double width
+   both        PASS trunk   every trunk segment on Metal4/Metal5 keeps the clock_trunk rule's spacing from other nets
+
+This is the fourth attempt at the pieces, after K4's guides, C5's double-width pin and the
+widening guard of C8 and C9.
+
+9. Not run
 ==========
 
 No trial of K1 reached the final stage, the clock check or sign-off; K2 did. Nothing was run at

@@ -1,0 +1,83 @@
+=====================================
+Speckle tracker: release notes
+=====================================
+
+1. Release 1.0
+==============
+
+Release 1.0 hands off the speckle tracker, the ``tracker`` top with its four ``correlator``
+partitions, on IHP SG13G2 at long-life grade. The release is the commit that adds these notes.
+The repository carries no tags, so it is named by that commit. Its flow, constraints and RTL are
+those of commit e32285d, and the commits after e32285d change the documents and the timing
+tables' generator only.
+
+The release was built by run C12 (Clean runs: make signoff from a checkout, section 13). It is a
+``make signoff`` of commit e32285d in a copy of the folder of run C11, a clean run of commit
+99c74a4, so that only the stages whose inputs changed ran again: the top from its mend stage on,
+both sign-off runs, the clock, scan and own checks and the hand-off set. Both levels are signed
+off in that run, ``SIGNOFF PASS correlator: 29 passed`` and ``SIGNOFF PASS tracker: 30 passed``.
+``make signoff`` ended with a non-zero status on one own check, the partition views against flat
+timing, which is open (section 4).
+
+2. Hand-off set
+===============
+
+``make handoff`` writes the set into ``build/handoff/LEVEL/``, and Speckle tracker: hand-off set
+lists every file with its level, corner or mode, generator, size and SHA-256 from run C12.
+For each level the set holds the GDS, the netlist with and without supply pins, the parasitics
+at the slow, typical and fast corners, the constraints of each mode and corner as the timer read
+them, and the trunk-compliance report. The partition adds its abstract LEF and its Liberty views,
+func and shift at each corner. The set is built, never committed, and the manifest says how to
+rebuild it from the release commit.
+
+3. Results
+==========
+
+The table below gives the main figures of run C12. Speckle tracker: timing gives setup and hold
+by level, mode and corner with the derates in effect, and the README gives every target.
+
+==========================================  ===================  ====================
+Item                                        Limit                Run C12
+==========================================  ===================  ====================
+partition setup (slow), hold (fast)         0 ns                 +0.051, +0.067 ns
+top setup (slow), hold (fast)               0 ns                 +0.260, +0.057 ns
+flat setup (slow), hold (fast)              0 ns                 +0.051, +0.057 ns
+flat core_clk skew, insertion               0.7 ns, 5.1 ns       0.581, 3.342 ns
+clock-pin slew, every tree pin              0.4 ns               0.327 ns
+clock trunks off Metal4/Metal5 or narrow    none                 none of 4,394
+static drop, both levels added              2% per rail          0.156% (VSS)
+power, partition and top (workload)         reported             39.91, 177.42 mW
+placed cells, block                         about 86,000         148,138
+==========================================  ===================  ====================
+
+4. Open items
+=============
+
+One item is open, listed in ``signoff/pending`` with its figure and cause.
+
+=====================================  ===========================================================
+Item                                   Figure and cause
+=====================================  ===========================================================
+partition views against flat timing    At the slow corner the views read the partition outputs
+                                       0.065 ns pessimistic in setup and 0.052 ns
+                                       optimistic in hold, against a tolerance of 0.025 ns. The
+                                       views' clock pin carries the partition's clock input net as
+                                       one lumped capacitance, so the top's last feed buffer reads
+                                       more delay than in flat timing. Every input agrees within
+                                       0.025 ns, and both fast sessions pass. Flat timing passes
+                                       and stands as the boundary's timing.
+=====================================  ===========================================================
+
+The sizes are reported beside the requirements' estimates and are not an open item: the block
+places 148,138 cells, against an estimate of about 86,000, with each level's count by kind in the
+README.
+
+5. Rebuilding
+=============
+
+The release rebuilds from a checkout of its commit with the installed tools and the IHP SG13G2
+kit::
+
+    make signoff
+
+``make signoff`` takes about two hours on 15 cores. ``build/`` starts empty in a clean checkout.

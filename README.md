@@ -16,41 +16,42 @@ record (`doc/design_review.rst`). The run records are in `runs/`.
 
 ## Status
 
-Run C9 (`runs/clean_run.rst`) is a `make signoff` from a clean checkout of commit 63caa18, whose
-flow is this commit's. Both levels of C9 are signed off: `SIGNOFF PASS correlator: 29 passed`
-and `SIGNOFF PASS tracker: 30 passed`. The design is not signed off as a whole, because
-`make signoff` still ends with a non-zero status on two own checks: trunk compliance at the top and
+Release 1.0. Run C12 (`runs/clean_run.rst`) is a `make signoff` of commit e32285d, whose flow is
+this commit's, in a copy of the folder of run C11, a clean checkout of commit 99c74a4. Only the
+stages whose inputs had changed ran again: the top from its mend stage on, both sign-off runs,
+the clock, scan and own checks and the hand-off set. Both levels of C12 are signed off:
+`SIGNOFF PASS correlator: 29 passed` and `SIGNOFF PASS tracker: 30 passed`. The design is not
+signed off as a whole, because `make signoff` still ends with a non-zero status on one own check,
 the partition views against flat timing.
 
 Closed:
 
-* `core_clk` skew over both levels' registers and SRAM clocks: 0.652 ns flat on C9 (T12:
-  0.569 ns) against 0.7 ns; the top's own 0.526 ns in C9. The tree stage balances the top's sinks
-  into the window of the partitions' registers, SRAM clocks included (`runs/clock_balance.rst`).
-* Clock-pin slew at every tree pin: 0.300 ns worst in C9, flat too (C3 and C5: 0.423 ns). The
-  timer applies no clock-path limit at a tree buffer's input, so the mend stage now reads every
-  tree buffer and clock gate input and buffers those over 0.36 ns.
-* Flat timing over both levels: setup +0.055 ns, hold +0.060 ns in C9 (T12 missed setup by
-  0.012 ns on `res_ready`).
-* The trunks' spacing: the router reads existing wiring at minimum width, so the general route had
-  put signal wires 0.12 um from double-width trunks (C3's and C5's sign-off markers). Keep-outs now
-  hold the rule's spacing in every route, and the trunk report checks it at both levels
-  (`runs/trunk_routing.rst`, K5).
-* Trunk compliance of the partition: all 1,354 segments on Metal4/Metal5 at double width and the
-  rule's spacing (C8, C9).
+* Clock trunks of both levels: every segment on Metal4/Metal5 at double width and the trunk
+  rule's spacing, 1,342 segments in the partition and 3,052 at the top (C12; C9 had 5
+  narrow pieces at the partition clock pins). The partition's abstract now leaves the rule's
+  spacing open beside its clock pin, so that the top's feeds enter it at full width
+  (`runs/trunk_routing.rst`, K6).
+* `core_clk` skew over both levels' registers and SRAM clocks: 0.581 ns flat on C12 against
+  0.7 ns. C11 read 0.711 ns, because two port registers of the unload collector sat on branch
+  nets of their tree, one level early. The mend stage now gives every register on a branch net a
+  leaf buffer of its own.
+* Clock-pin slew at every tree pin: 0.327 ns worst in C12, flat too.
+* Flat timing over both levels: setup +0.051 ns, hold +0.057 ns in C12.
 * The drop estimate at placement: 4.64 mV on the partition's VSS, within a factor of 4 of
   sign-off (`runs/drop_estimate.rst`).
+* The partition's timing views now hold the grade change's derates in their checks and are
+  tables over the transitions at its pins, with a shift view at each corner. Every partition
+  input agrees with flat timing within 0.025 ns in both modes at both corners (C9's views: up to
+  0.399 ns optimistic in func and 1.657 ns on the shift reset), and both fast sessions pass
+  (`runs/handoff_views.rst`, A2).
 
-Still open, each with its figure and cause in `signoff/pending`:
+Still open, with its figure and cause in `signoff/pending`:
 
-* Trunk compliance of the top: 5 of 2,867 segments under double width in C9, all 0.20 um pieces of
-  the two partition feeds where they enter the four partition clock pins. The router narrows a
-  rule's wire near an instance pin, and its access point lies 0.095 um off the pin's centre, so a
-  widened piece overhangs the pin into the partition (C5) or runs too close to its edge (C8).
-  Every other trunk segment of both levels is compliant.
-* The partition's timing views read up to 0.40 ns more setup slack at the partition inputs in
-  mode func than flat timing, and 1.66 ns on the shift-mode reset (own check `abstract`,
-  `runs/handoff_views.rst`). Flat timing stands as the boundary's timing.
+* The partition's views read the partition outputs 0.065 ns pessimistic in setup and
+  0.052 ns optimistic in hold at the slow corner (own check `abstract`, tolerance 0.025 ns).
+  The views' clock pin carries the partition's clock input net as one lumped 0.149 pF, so the
+  top's last feed buffer reads more delay than flat timing does, and every clock-to-output arc
+  starts about 0.06 ns later. Flat timing stands as the boundary's timing.
 
 The RTL was frozen (`runs/rtl_freeze.rst`), with the measured outlines: the partition at
 1,609.92 x 714.42 um and the die at 3,300.00 x 2,199.96 um (3:2). After the freeze the top's
@@ -58,55 +59,55 @@ synthesis keeps 21 registers apart that it had merged, and the result buffer's h
 selects by the next entry's valid flag (`runs/clock_balance.rst`), each for a report's reason.
 Line and branch coverage run in CI.
 
-The figures below come from the runs named beside them (`runs/index.rst`). C9 ran commit
-63caa18, which differs from this commit in the documents only. C8 ran commit 4e1fd91, which
-differs from C9's in the trunk pass's widening guard; its sign-off timing and power equal C9's. T12 and R8 are the earlier
-signed-off pair (flow of commit 5e00d01).
+The figures below come from run C12 unless another run is named (`runs/index.rst`). C12 ran
+commit e32285d, which differs from this commit in the documents and in the timing tables'
+generator only. The release notes are in `doc/release_notes.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Node time (sustained, just-in-time source) | 2,304 cycles | 2,304 | bench `workload`, C9 |
-| Last correlation product to result | 96 cycles | 71 | bench `workload`, C9 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | partition 29, 16; top 27, 16 | signoff `mutants`, C9 |
-| Line and branch coverage | 90% | 100%, 100% | signoff `coverage`, C9 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | C9 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | C9 |
-| Partition die area (goal) | 1,150,200 um2 | 1,150,159 um2 | C9 `goals` |
-| Top die area (goal) | 7,260,000 um2 | 7,259,868 um2 | C9 `goals` |
-| Setup, slow corner with end-of-life derates, partition | 0 ns | +0.055 ns | C9 |
-| Hold, every corner, partition | 0 ns | +0.067 ns (fast) | C9 |
-| Partition insertion delay, skew (own check) | 5.1 ns, 0.7 ns | 1.797 ns, 0.382 ns | C9 `correlator-check-clock` |
-| Partition clock-pin slew, every corner and mode (own check) | 0.4 ns | 0.162 ns worst, slow | C9 `correlator-check-clock` |
-| Partition clock trunks on Metal4/Metal5 at double width and spacing (own check) | every segment | all 1,354 segments (R5: 218 of 1,471 off) | C9 `correlator-check-clock` |
-| Partition utilization | 52% | 51.3% | C9 |
-| Partition DRC, LVS | clean | 0, pass | C9 |
-| Partition static drop | 1% | 0.10% | C9 |
-| Partition power (workload) | reported | 39.9 mW | C9 |
-| Setup, hold at the top, every corner and mode | 0 ns | +0.169 ns (slow), +0.060 ns (fast) | C9 sign-off |
-| Flat setup, hold over both levels (own check) | 0 ns | +0.055 ns (slow), +0.060 ns (fast); T12: -0.012 ns | C9 `own-checks` |
-| Insertion delay over both levels (own check) | 5.1 ns | 3.098 ns (core_clk), 0.726 ns (ring_clk) | C9 `own-checks` |
-| Skew over both levels' registers, core_clk (own check) | 0.7 ns | 0.652 ns (ring_clk 0.041 ns) | C9 `own-checks` |
-| Clock-pin slew over both levels (own check) | 0.4 ns | 0.300 ns worst, slow (C3, C5: 0.423 ns) | C9 `own-checks` |
-| Top's own insertion delay and skew (own check) | 5.1 ns, 0.7 ns | 2.972 ns, 0.526 ns | C9 `tracker-check-clock` |
-| Top's clock-pin slew (own check) | 0.4 ns | 0.300 ns worst, slow | C9 `tracker-check-clock` |
-| Clock trunks at the top (own check) | every segment | 5 of 2,867 segments under double width, at the partition clock pins (open); all on Metal4/Metal5 and at the rule's spacing | C9 `tracker-check-clock` |
-| Top routing | no overflow, no DRC | 0 overflow, 0 router markers, DRC, LVS and routing pass | C9 |
-| Drop estimate at placement (own check) | 1% per rail | partition 4.64 mV, top 2.32 mV of 12 mV | C9 `ir` stage |
-| Static IR drop, both levels added (own check) | 2% per rail | 0.156% (VSS), 0.140% (VDD) | C9 `own-checks` |
-| Plain channel between partitions | 40 um | 39.84 um | C9 `own-checks` |
-| Die outline | 3:2 | 3,300.00 x 2,199.96 um (1.500) | C9 floorplan |
-| Partition size at synthesis (estimate 18,000 cells) | reported | 22,275 logic cells, 2,731 flops | C9 synthesis |
-| Top's own size at synthesis (estimate 14,000 cells) | reported | 21,874 logic cells, 3,882 flops | C9 synthesis |
-| Placed cells of the partition, final layout | reported | 28,535: 19,537 logic, 2,731 registers, 7 gates, 604 tree, 691 hold, 1,921 repair and port buffers, 3,017 ties, 27 diodes | C9 `make sizes` |
-| Placed cells of the top, final layout | reported | 33,816: 17,953 logic, 3,882 registers, 40 gates, 1,101 tree, 1,833 hold, 3,780 repair and port buffers, 4,410 ties, 817 diodes | C9 `make sizes` |
-| Placed cells of the block (estimate about 86,000) | reported | 147,956 (four partitions and the top), and 15 SRAMs | C9 |
+| Node time (sustained, just-in-time source) | 2,304 cycles | 2,304 | bench `workload`, C12 |
+| Last correlation product to result | 96 cycles | 71 | bench `workload`, C12 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | partition 29, 16; top 27, 16 | signoff `mutants`, C12 |
+| Line and branch coverage | 90% | 100%, 100% | signoff `coverage`, C12 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | C12 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | C12 |
+| Partition die area (goal) | 1,150,200 um2 | 1,150,159 um2 | C12 `goals` |
+| Top die area (goal) | 7,260,000 um2 | 7,259,868 um2 | C12 `goals` |
+| Setup, slow corner with end-of-life derates, partition | 0 ns | +0.051 ns | C12 |
+| Hold, every corner, partition | 0 ns | +0.067 ns (fast) | C12 |
+| Partition insertion delay, skew (own check) | 5.1 ns, 0.7 ns | 1.797 ns, 0.381 ns | C12 `correlator-check-clock` |
+| Partition clock-pin slew, every corner and mode (own check) | 0.4 ns | 0.162 ns worst, slow | C12 `correlator-check-clock` |
+| Partition clock trunks on Metal4/Metal5 at double width and spacing (own check) | every segment | all 1,342 segments | C12 `correlator-check-clock` |
+| Partition utilization | 52% | 51.3% | C12 |
+| Partition DRC, LVS | clean | 0, pass | C12 |
+| Partition static drop | 1% | 0.10% | C12 |
+| Partition power (workload) | reported | 39.91 mW | C12 |
+| Setup, hold at the top, every corner and mode | 0 ns | +0.260 ns (slow), +0.057 ns (fast) | C12 sign-off |
+| Flat setup, hold over both levels (own check) | 0 ns | +0.051 ns (slow), +0.057 ns (fast) | C12 `own-checks` |
+| Insertion delay over both levels (own check) | 5.1 ns | 3.342 ns (core_clk), 0.830 ns (ring_clk) | C12 `own-checks` |
+| Skew over both levels' registers, core_clk (own check) | 0.7 ns | 0.581 ns (ring_clk 0.058 ns); C11: 0.711 ns | C12 `own-checks` |
+| Clock-pin slew over both levels (own check) | 0.4 ns | 0.327 ns worst, slow | C12 `own-checks` |
+| Top's own insertion delay and skew (own check) | 5.1 ns, 0.7 ns | 3.342 ns, 0.581 ns | C12 `tracker-check-clock` |
+| Top's clock-pin slew (own check) | 0.4 ns | 0.327 ns worst, slow | C12 `tracker-check-clock` |
+| Clock trunks at the top (own check) | every segment | all 3,052 segments on Metal4/Metal5 at double width and the rule's spacing (C9: 5 narrow) | C12 `tracker-check-clock` |
+| Partition views against flat timing (own check) | 0.025 ns | inputs within 0.025 ns; outputs 0.065 ns setup, 0.052 ns hold at slow (open) | C12 `own-checks` |
+| Top routing | no overflow, no DRC | 0 overflow, 0 router markers, DRC, LVS and routing pass | C12 |
+| Drop estimate at placement (own check) | 1% per rail | partition 4.64 mV, top 2.32 mV of 12 mV | C12 `ir` stage |
+| Static IR drop, both levels added (own check) | 2% per rail | 0.156% (VSS), 0.140% (VDD) | C12 `own-checks` |
+| Plain channel between partitions | 40 um | 39.84 um | C12 `own-checks` |
+| Die outline | 3:2 | 3,300.00 x 2,199.96 um (1.500) | C12 floorplan |
+| Partition size at synthesis (estimate 18,000 cells) | reported | 22,275 logic cells, 2,731 flops | C12 synthesis |
+| Top's own size at synthesis (estimate 14,000 cells) | reported | 21,874 logic cells, 3,882 flops | C12 synthesis |
+| Placed cells of the partition, final layout | reported | 28,535: 19,537 logic, 2,731 registers, 7 gates, 604 tree, 691 hold, 1,921 repair and port buffers, 3,017 ties, 27 diodes | C12 `make sizes` |
+| Placed cells of the top, final layout | reported | 33,998: 17,953 logic, 3,882 registers, 40 gates, 1,133 tree, 1,942 hold, 3,829 repair and port buffers, 4,410 ties, 809 diodes | C12 `make sizes` |
+| Placed cells of the block (estimate about 86,000) | reported | 148,138 (four partitions and the top), and 15 SRAMs | C12 |
 
 TopMetal2 spacing (the kit's TM2.bR, straps and rings included) is judged by sign-off's own DRC
 deck, which runs the rule on the whole GDS, so no script of the project repeats it.
 
-![Routed top (run C9): four partitions around the spine, kernel buffers west, node tables east](doc/images/tracker_c9_routed.png)
+![Routed top (run C12): four partitions around the spine, kernel buffers west, node tables east](doc/images/tracker_c12_routed.png)
 
-![Routed partition (run C9): the two search tiles on the outer edge, pins at the inner end](doc/images/correlator_c9_routed.png)
+![Routed partition (run C12): the two search tiles on the outer edge, pins at the inner end](doc/images/correlator_c12_routed.png)
 
 ## Tools
 
