@@ -112,9 +112,9 @@ run by make outside it.
 | R11   | Skew held by early SRAM clocks and           | high     | Balance at the tree stage against the window | Flat clock check: 0.569 ns on  |
 |       | unbalanced gated branches: T9 put the top's  |          | of the partitions' registers (their views'   | T12, 0.652 ns on C9, 0.711 ns  |
 |       | SRAM clocks at 1.79 to 1.94 ns and the       |          | clock tree paths), SRAM clocks inside it     | on C11 (two registers on       |
-|       | unload collector's port registers at 3.16    |          | with their input hold met by hold buffers,   | branch nets), 0.581 ns on C12; |
-|       | ns, 1.369 ns of flat core_clk skew against   |          | and late gated branches hung higher up the   | slew 0.327 ns on C12. Sink     |
-|       | 0.7 ns.                                      |          | tree at sign-off parasitics. The mend stage  | arrival table                  |
+|       | unload collector's port registers at 3.16    |          | with their input hold met by hold buffers,   | branch nets), 0.581 ns on C12  |
+|       | ns, 1.369 ns of flat core_clk skew against   |          | and late gated branches hung higher up the   | and C13; slew 0.327 ns on C13. |
+|       | 0.7 ns.                                      |          | tree at sign-off parasitics. The mend stage  | Sink arrival table             |
 |       |                                              |          | reads every tree buffer and clock gate input | (clock_balance.rst).           |
 |       |                                              |          | and buffers those over 0.36 ns, and gives    |                                |
 |       |                                              |          | every register on a branch net a leaf buffer |                                |
@@ -127,10 +127,10 @@ run by make outside it.
 |       |                                              |          | works to a 0.12 ns tighter input budget.     | workload (71 cycles).          |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | R13   | Clock trunks leave Metal4 and Metal5 at tree | high     | Trunk nets routed alone on Metal4 and Metal5 | Trunk-compliance report with   |
-|       | cell pins and detours: 218 of 1,471 segments |          | in every routing stage, their guides below   | spacing, both levels. C12:     |
-|       | in the partition and 1,083 of 3,354 at the   |          | those layers moved onto them, and fixed      | both pass in full (1,342 and   |
-|       | top.                                         |          | before the other nets, held at the rule's    | 3,052 segments). K5, K6, C9,   |
-|       |                                              |          | spacing by keep-outs in every later route;   | C11, C12.                      |
+|       | cell pins and detours: 218 of 1,471 segments |          | in every routing stage, their guides below   | spacing, both levels. C12 and  |
+|       | in the partition and 1,083 of 3,354 at the   |          | those layers moved onto them, and fixed      | C13: both pass in full (1,342  |
+|       | top.                                         |          | before the other nets, held at the rule's    | and 3,052 segments). K5, K6,   |
+|       |                                              |          | spacing by keep-outs in every later route;   | C9, C11, C12, C13.             |
 |       |                                              |          | clock pins of both levels on the trunk       |                                |
 |       |                                              |          | layers; the partition's clock pin at double  |                                |
 |       |                                              |          | width, with the rule's spacing left open     |                                |

@@ -11,19 +11,18 @@ The repository carries no tags, so it is named by that commit. Its flow, constra
 those of commit e32285d, and the commits after e32285d change the documents and the timing
 tables' generator only.
 
-The release was built by run C12 (Clean runs: make signoff from a checkout, section 13). It is a
-``make signoff`` of commit e32285d in a copy of the folder of run C11, a clean run of commit
-99c74a4, so that only the stages whose inputs changed ran again: the top from its mend stage on,
-both sign-off runs, the clock, scan and own checks and the hand-off set. Both levels are signed
-off in that run, ``SIGNOFF PASS correlator: 29 passed`` and ``SIGNOFF PASS tracker: 30 passed``.
-``make signoff`` ended with a non-zero status on one own check, the partition views against flat
-timing, which is open (section 4).
+The release was built by run C13 (Clean runs: make signoff from a checkout, section 13), a ``make
+signoff`` from a clean checkout of commit e32285d. Run C12, the same commit in a copy of the
+folder of the clean run C11, gave the same layouts. Both levels are signed off in C13, ``SIGNOFF
+PASS correlator: 29 passed`` and ``SIGNOFF PASS tracker: 30 passed``. ``make signoff`` ended with
+a non-zero status on one own check, the partition views against flat timing, which is open
+(section 4).
 
 2. Hand-off set
 ===============
 
 ``make handoff`` writes the set into ``build/handoff/LEVEL/``, and Speckle tracker: hand-off set
-lists every file with its level, corner or mode, generator, size and SHA-256 from run C12.
+lists every file with its level, corner or mode, generator, size and SHA-256 from run C13.
 For each level the set holds the GDS, the netlist with and without supply pins, the parasitics
 at the slow, typical and fast corners, the constraints of each mode and corner as the timer read
 them, and the trunk-compliance report. The partition adds its abstract LEF and its Liberty views,
@@ -33,11 +32,11 @@ rebuild it from the release commit.
 3. Results
 ==========
 
-The table below gives the main figures of run C12. Speckle tracker: timing gives setup and hold
+The table below gives the main figures of run C13. Speckle tracker: timing gives setup and hold
 by level, mode and corner with the derates in effect, and the README gives every target.
 
 ==========================================  ===================  ====================
-Item                                        Limit                Run C12
+Item                                        Limit                Run C13
 ==========================================  ===================  ====================
 partition setup (slow), hold (fast)         0 ns                 +0.051, +0.067 ns
 top setup (slow), hold (fast)               0 ns                 +0.260, +0.057 ns

@@ -523,3 +523,26 @@ passes at setup +0.051 ns (slow) and hold +0.057 ns (fast). The partition is C11
 
 ``make signoff`` ended with a non-zero status on the abstract check alone, whose figures equal
 C11's (``runs/handoff_views.rst``, A2).
+
+C13 is a ``make signoff`` in a clean clone of commit e32285d, from 15:21 to 17:44 UTC, started
+beside C12 and slowed by it in its early stages. Its final layouts equal C12's: the DEF files of
+both levels written by the final stage are identical, line for line. The GDS files differ only in
+the time stamps of their headers. Its step summary:
+
+::
+
+   PASS  layout-correlator  == correlator gds
+   PASS  signoff-correlator SIGNOFF PASS correlator: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  layout-tracker     == tracker gds
+   PASS  signoff-tracker    SIGNOFF PASS tracker: 30 passed; not applicable: frozen, rebuilt, faults, record
+   PASS  clock-correlator   slew 0.162 ns, insertion 1.797 ns, skew 0.381 ns; trunk 1342 segments compliant, spacing held
+   PASS  clock-tracker      slew 0.327 ns, insertion 3.342 ns, skew 0.581 ns; trunk 3052 segments compliant, spacing held
+   PASS  scan-flush         SCAN PASS: 32 of 32 chains flush
+   FAIL  own-checks         abstract (worst -0.065 ns, func slow, u_corr0/unl_energy[0]); flat_timing,
+                            flat_clock, ir_sum, place_ir and channels passed
+   PASS  handoff            == tracker handoff constraints shift fast
+
+Its sign-off, clock and own-check figures are C12's, and the hand-off manifest
+(``doc/handoff.rst``), the timing tables (``doc/timing.rst``) and ``runs/signoff.csv`` are
+written from C13's folder. ``make signoff`` ended with a non-zero status on the abstract check
+alone.

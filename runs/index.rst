@@ -53,6 +53,7 @@ K6     tracker     trunk pass (trial)        --         --         --        0  
 C10    both        top trunk pass (stopped)  --         --         --        0          --     51.3%
 C11    both        both PASS, own FAIL       +0.256     0.000      +0.057    0          0      79% with macros
 C12    both        both PASS, own FAIL       +0.260     0.000      +0.057    0          0      79% with macros
+C13    both        both PASS, own FAIL       +0.260     0.000      +0.057    0          0      79% with macros
 =====  ==========  ========================  =========  =========  ========  =========  =====  ==============
 
 2. Records

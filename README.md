@@ -16,27 +16,26 @@ record (`doc/design_review.rst`). The run records are in `runs/`.
 
 ## Status
 
-Release 1.0. Run C12 (`runs/clean_run.rst`) is a `make signoff` of commit e32285d, whose flow is
-this commit's, in a copy of the folder of run C11, a clean checkout of commit 99c74a4. Only the
-stages whose inputs had changed ran again: the top from its mend stage on, both sign-off runs,
-the clock, scan and own checks and the hand-off set. Both levels of C12 are signed off:
-`SIGNOFF PASS correlator: 29 passed` and `SIGNOFF PASS tracker: 30 passed`. The design is not
-signed off as a whole, because `make signoff` still ends with a non-zero status on one own check,
-the partition views against flat timing.
+Release 1.0. Run C13 (`runs/clean_run.rst`) is a `make signoff` from a clean checkout of commit
+e32285d, whose flow is this commit's. Both levels of C13 are signed off: `SIGNOFF PASS
+correlator: 29 passed` and `SIGNOFF PASS tracker: 30 passed`. The design is not signed off as a
+whole, because `make signoff` still ends with a non-zero status on one own check, the partition
+views against flat timing. Run C12, the same commit in a copy of the folder of the clean run C11,
+gave the same layouts and figures.
 
 Closed:
 
 * Clock trunks of both levels: every segment on Metal4/Metal5 at double width and the trunk
-  rule's spacing, 1,342 segments in the partition and 3,052 at the top (C12; C9 had 5
+  rule's spacing, 1,342 segments in the partition and 3,052 at the top (C13; C9 had 5
   narrow pieces at the partition clock pins). The partition's abstract now leaves the rule's
   spacing open beside its clock pin, so that the top's feeds enter it at full width
   (`runs/trunk_routing.rst`, K6).
-* `core_clk` skew over both levels' registers and SRAM clocks: 0.581 ns flat on C12 against
+* `core_clk` skew over both levels' registers and SRAM clocks: 0.581 ns flat on C13 against
   0.7 ns. C11 read 0.711 ns, because two port registers of the unload collector sat on branch
   nets of their tree, one level early. The mend stage now gives every register on a branch net a
   leaf buffer of its own.
-* Clock-pin slew at every tree pin: 0.327 ns worst in C12, flat too.
-* Flat timing over both levels: setup +0.051 ns, hold +0.057 ns in C12.
+* Clock-pin slew at every tree pin: 0.327 ns worst in C13, flat too.
+* Flat timing over both levels: setup +0.051 ns, hold +0.057 ns in C13.
 * The drop estimate at placement: 4.64 mV on the partition's VSS, within a factor of 4 of
   sign-off (`runs/drop_estimate.rst`).
 * The partition's timing views now hold the grade change's derates in their checks and are
@@ -59,48 +58,49 @@ synthesis keeps 21 registers apart that it had merged, and the result buffer's h
 selects by the next entry's valid flag (`runs/clock_balance.rst`), each for a report's reason.
 Line and branch coverage run in CI.
 
-The figures below come from run C12 unless another run is named (`runs/index.rst`). C12 ran
+The figures below come from run C13 unless another run is named (`runs/index.rst`). C13 ran
 commit e32285d, which differs from this commit in the documents and in the timing tables'
-generator only. The release notes are in `doc/release_notes.rst`.
+generator only. The layout pictures are C12's, whose layouts equal C13's. The release notes are
+in `doc/release_notes.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Node time (sustained, just-in-time source) | 2,304 cycles | 2,304 | bench `workload`, C12 |
-| Last correlation product to result | 96 cycles | 71 | bench `workload`, C12 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | partition 29, 16; top 27, 16 | signoff `mutants`, C12 |
-| Line and branch coverage | 90% | 100%, 100% | signoff `coverage`, C12 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | C12 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | C12 |
-| Partition die area (goal) | 1,150,200 um2 | 1,150,159 um2 | C12 `goals` |
-| Top die area (goal) | 7,260,000 um2 | 7,259,868 um2 | C12 `goals` |
-| Setup, slow corner with end-of-life derates, partition | 0 ns | +0.051 ns | C12 |
-| Hold, every corner, partition | 0 ns | +0.067 ns (fast) | C12 |
-| Partition insertion delay, skew (own check) | 5.1 ns, 0.7 ns | 1.797 ns, 0.381 ns | C12 `correlator-check-clock` |
-| Partition clock-pin slew, every corner and mode (own check) | 0.4 ns | 0.162 ns worst, slow | C12 `correlator-check-clock` |
-| Partition clock trunks on Metal4/Metal5 at double width and spacing (own check) | every segment | all 1,342 segments | C12 `correlator-check-clock` |
-| Partition utilization | 52% | 51.3% | C12 |
-| Partition DRC, LVS | clean | 0, pass | C12 |
-| Partition static drop | 1% | 0.10% | C12 |
-| Partition power (workload) | reported | 39.91 mW | C12 |
-| Setup, hold at the top, every corner and mode | 0 ns | +0.260 ns (slow), +0.057 ns (fast) | C12 sign-off |
-| Flat setup, hold over both levels (own check) | 0 ns | +0.051 ns (slow), +0.057 ns (fast) | C12 `own-checks` |
-| Insertion delay over both levels (own check) | 5.1 ns | 3.342 ns (core_clk), 0.830 ns (ring_clk) | C12 `own-checks` |
-| Skew over both levels' registers, core_clk (own check) | 0.7 ns | 0.581 ns (ring_clk 0.058 ns); C11: 0.711 ns | C12 `own-checks` |
-| Clock-pin slew over both levels (own check) | 0.4 ns | 0.327 ns worst, slow | C12 `own-checks` |
-| Top's own insertion delay and skew (own check) | 5.1 ns, 0.7 ns | 3.342 ns, 0.581 ns | C12 `tracker-check-clock` |
-| Top's clock-pin slew (own check) | 0.4 ns | 0.327 ns worst, slow | C12 `tracker-check-clock` |
-| Clock trunks at the top (own check) | every segment | all 3,052 segments on Metal4/Metal5 at double width and the rule's spacing (C9: 5 narrow) | C12 `tracker-check-clock` |
-| Partition views against flat timing (own check) | 0.025 ns | inputs within 0.025 ns; outputs 0.065 ns setup, 0.052 ns hold at slow (open) | C12 `own-checks` |
-| Top routing | no overflow, no DRC | 0 overflow, 0 router markers, DRC, LVS and routing pass | C12 |
-| Drop estimate at placement (own check) | 1% per rail | partition 4.64 mV, top 2.32 mV of 12 mV | C12 `ir` stage |
-| Static IR drop, both levels added (own check) | 2% per rail | 0.156% (VSS), 0.140% (VDD) | C12 `own-checks` |
-| Plain channel between partitions | 40 um | 39.84 um | C12 `own-checks` |
-| Die outline | 3:2 | 3,300.00 x 2,199.96 um (1.500) | C12 floorplan |
-| Partition size at synthesis (estimate 18,000 cells) | reported | 22,275 logic cells, 2,731 flops | C12 synthesis |
-| Top's own size at synthesis (estimate 14,000 cells) | reported | 21,874 logic cells, 3,882 flops | C12 synthesis |
-| Placed cells of the partition, final layout | reported | 28,535: 19,537 logic, 2,731 registers, 7 gates, 604 tree, 691 hold, 1,921 repair and port buffers, 3,017 ties, 27 diodes | C12 `make sizes` |
-| Placed cells of the top, final layout | reported | 33,998: 17,953 logic, 3,882 registers, 40 gates, 1,133 tree, 1,942 hold, 3,829 repair and port buffers, 4,410 ties, 809 diodes | C12 `make sizes` |
-| Placed cells of the block (estimate about 86,000) | reported | 148,138 (four partitions and the top), and 15 SRAMs | C12 |
+| Node time (sustained, just-in-time source) | 2,304 cycles | 2,304 | bench `workload`, C13 |
+| Last correlation product to result | 96 cycles | 71 | bench `workload`, C13 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | partition 29, 16; top 27, 16 | signoff `mutants`, C13 |
+| Line and branch coverage | 90% | 100%, 100% | signoff `coverage`, C13 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | C13 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | C13 |
+| Partition die area (goal) | 1,150,200 um2 | 1,150,159 um2 | C13 `goals` |
+| Top die area (goal) | 7,260,000 um2 | 7,259,868 um2 | C13 `goals` |
+| Setup, slow corner with end-of-life derates, partition | 0 ns | +0.051 ns | C13 |
+| Hold, every corner, partition | 0 ns | +0.067 ns (fast) | C13 |
+| Partition insertion delay, skew (own check) | 5.1 ns, 0.7 ns | 1.797 ns, 0.381 ns | C13 `correlator-check-clock` |
+| Partition clock-pin slew, every corner and mode (own check) | 0.4 ns | 0.162 ns worst, slow | C13 `correlator-check-clock` |
+| Partition clock trunks on Metal4/Metal5 at double width and spacing (own check) | every segment | all 1,342 segments | C13 `correlator-check-clock` |
+| Partition utilization | 52% | 51.3% | C13 |
+| Partition DRC, LVS | clean | 0, pass | C13 |
+| Partition static drop | 1% | 0.10% | C13 |
+| Partition power (workload) | reported | 39.91 mW | C13 |
+| Setup, hold at the top, every corner and mode | 0 ns | +0.260 ns (slow), +0.057 ns (fast) | C13 sign-off |
+| Flat setup, hold over both levels (own check) | 0 ns | +0.051 ns (slow), +0.057 ns (fast) | C13 `own-checks` |
+| Insertion delay over both levels (own check) | 5.1 ns | 3.342 ns (core_clk), 0.830 ns (ring_clk) | C13 `own-checks` |
+| Skew over both levels' registers, core_clk (own check) | 0.7 ns | 0.581 ns (ring_clk 0.058 ns); C11: 0.711 ns | C13 `own-checks` |
+| Clock-pin slew over both levels (own check) | 0.4 ns | 0.327 ns worst, slow | C13 `own-checks` |
+| Top's own insertion delay and skew (own check) | 5.1 ns, 0.7 ns | 3.342 ns, 0.581 ns | C13 `tracker-check-clock` |
+| Top's clock-pin slew (own check) | 0.4 ns | 0.327 ns worst, slow | C13 `tracker-check-clock` |
+| Clock trunks at the top (own check) | every segment | all 3,052 segments on Metal4/Metal5 at double width and the rule's spacing (C9: 5 narrow) | C13 `tracker-check-clock` |
+| Partition views against flat timing (own check) | 0.025 ns | inputs within 0.025 ns; outputs 0.065 ns setup, 0.052 ns hold at slow (open) | C13 `own-checks` |
+| Top routing | no overflow, no DRC | 0 overflow, 0 router markers, DRC, LVS and routing pass | C13 |
+| Drop estimate at placement (own check) | 1% per rail | partition 4.64 mV, top 2.32 mV of 12 mV | C13 `ir` stage |
+| Static IR drop, both levels added (own check) | 2% per rail | 0.156% (VSS), 0.140% (VDD) | C13 `own-checks` |
+| Plain channel between partitions | 40 um | 39.84 um | C13 `own-checks` |
+| Die outline | 3:2 | 3,300.00 x 2,199.96 um (1.500) | C13 floorplan |
+| Partition size at synthesis (estimate 18,000 cells) | reported | 22,275 logic cells, 2,731 flops | C13 synthesis |
+| Top's own size at synthesis (estimate 14,000 cells) | reported | 21,874 logic cells, 3,882 flops | C13 synthesis |
+| Placed cells of the partition, final layout | reported | 28,535: 19,537 logic, 2,731 registers, 7 gates, 604 tree, 691 hold, 1,921 repair and port buffers, 3,017 ties, 27 diodes | C13 `make sizes` |
+| Placed cells of the top, final layout | reported | 33,998: 17,953 logic, 3,882 registers, 40 gates, 1,133 tree, 1,942 hold, 3,829 repair and port buffers, 4,410 ties, 809 diodes | C13 `make sizes` |
+| Placed cells of the block (estimate about 86,000) | reported | 148,138 (four partitions and the top), and 15 SRAMs | C13 |
 
 TopMetal2 spacing (the kit's TM2.bR, straps and rings included) is judged by sign-off's own DRC
 deck, which runs the rule on the whole GDS, so no script of the project repeats it.
