@@ -60,6 +60,7 @@ tracker_FLOORPLAN_FILES := flow/top_floorplan.py
 tracker_FLOORPLAN_AFTER  = $() && $(call session,tracker,slow) OUTPUT=$(BUILD)/tracker/floorplan.odb \
   REPORT=$(BUILD)/tracker/floorplan.txt TOP_CLOCK_PORTS="core_clk ring_clk" $(OPENROAD_PYTHON) flow/top_floorplan.py
 tracker_CTS_FILES       := flow/top_clock.tcl flow/top_balance.tcl
+correlator_CTS_FILES    := flow/clock_entry.tcl
 tracker_GRT_FILES       := flow/top_antennas.tcl flow/top_route_repair.tcl
 
 # The partition's abstract has no ORIGIN, and KLayout's DEF reader then

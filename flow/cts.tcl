@@ -41,9 +41,15 @@ source flow/clock_fanout.tcl
 split_clock_fanout $::env(CTS_CLUSTER_SIZE)
 if {$::env(LEVEL_KIND) eq "top"} {
   source flow/top_balance.tcl
+} else {
+  source flow/clock_entry.tcl
+  insert_clock_entry $::env(CORE_CLOCK_PORT)
 }
 global_connect
 detailed_placement
+if {$::env(LEVEL_KIND) ne "top"} {
+  hold_clock_entry
+}
 
 # ----------------------------------------------------------------------------
 # Port budgets against the built tree
