@@ -55,6 +55,12 @@ for error in errors:
 if errors:
     sys.exit(1)
 
-result.write(output + ".tmp.gds")
+# The GDS header's library and structure dates are written as zero, not as
+# the time of the run, so that two builds of one layout give equal
+# checksums (review row R18)
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+result.write(output + ".tmp.gds", save_options)
 os.replace(output + ".tmp.gds", output)
 print(f"{output}: {result.cells()} cells")

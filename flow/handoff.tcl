@@ -64,12 +64,20 @@ if {![file exists $nominal] || [file size $nominal] == 0} {
 
 # The platform ships nominal extraction rules only. As in sign-off, the slow
 # and fast corners scale every capacitance by 1.12 and 0.88 through the
-# C_UNIT line, and resistance stays nominal.
+# C_UNIT line, and resistance stays nominal. The header's *DATE, the time of
+# writing, is written as a fixed one, so that two builds of one layout give
+# equal checksums (review row R18).
 foreach {corner factor} {slow 1.12 typ 1.0 fast 0.88} {
   set source [open $nominal]
   set target [open $output.$corner.spef.tmp w]
   set scaled 0
+  set dated 0
   while {[gets $source line] >= 0} {
+    if {[regexp {^\*DATE\s} $line]} {
+      puts $target {*DATE "time of writing left out, so that rebuilds give equal checksums"}
+      incr dated
+      continue
+    }
     if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
       puts $target [format "*C_UNIT %g %s" [expr {$value * $factor}] $unit]
       set scaled 1
@@ -82,6 +90,9 @@ foreach {corner factor} {slow 1.12 typ 1.0 fast 0.88} {
   close $target
   if {!$scaled} {
     error "no C_UNIT line in the parasitics of $name"
+  }
+  if {$dated != 1} {
+    error "$dated *DATE lines ahead of C_UNIT in the parasitics of $name, against one"
   }
   file rename -force $output.$corner.spef.tmp ${output}_$corner.spef
 }

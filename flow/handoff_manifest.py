@@ -236,8 +236,15 @@ def main():
         "    make handoff-manifest correlator_FINAL_DIR=DIR tracker_FINAL_DIR=DIR",
         "",
         "The partition's models are copied from ``build/correlator/views``, which must then hold the",
-        "views of the signed-off partition. The SPEF and SDC files carry the time of their writing,",
-        "so their SHA-256 changes from run to run while their content does not.",
+        "views of the signed-off partition.",
+        "",
+        "Each sum is the SHA-256 of the file's bytes as the set holds them (``sha256sum``). No file",
+        "carries the time of its writing: the GDS is streamed with zero dates in its library and",
+        "structure headers, the SPEF files' ``*DATE`` and the line that the SDC writer puts under its",
+        "header are written as fixed text, so that a rebuild of the set from the same layouts gives",
+        "the same sums. ``make handoff-repeat`` builds the set a second time, in",
+        "``build/handoff_repeat``, and ``tests/handoff_repeat.sh`` fails unless every file's sum",
+        "equals the first build's. ``make signoff`` runs it as its last step.",
         "",
     ]
 

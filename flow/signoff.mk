@@ -95,6 +95,16 @@ handoff-$(PARTITION): $(foreach corner,slow typ fast,$(HANDOFF)/$(PARTITION)/$(P
 .PHONY: handoff
 handoff: handoff-correlator handoff-tracker
 
+# The set built a second time from the same layouts, in a folder of its own,
+# must give equal SHA-256 sums, file for file (review row R18)
+HANDOFF_REPEAT := $(BUILD)/handoff_repeat
+
+.PHONY: handoff-repeat
+handoff-repeat: handoff
+	rm -rf $(HANDOFF_REPEAT)
+	$(MAKE) --no-print-directory handoff HANDOFF=$(HANDOFF_REPEAT)
+	bash tests/handoff_repeat.sh $(HANDOFF) $(HANDOFF_REPEAT)
+
 .PHONY: handoff-manifest
 handoff-manifest: handoff
 	python3 flow/handoff_manifest.py --handoff $(HANDOFF) --output doc/handoff.rst
@@ -202,6 +212,7 @@ signoff:
 	@$(call signoff_step,scan-flush,$(MAKE) --no-print-directory scan-flush)
 	@$(call signoff_step,own-checks,$(MAKE) --no-print-directory own-checks)
 	@$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
+	@$(call signoff_step,handoff-repeat,$(MAKE) --no-print-directory handoff-repeat)
 	@echo "== sign-off steps"
 	@cat $(SIGNOFF_OUT)/summary.txt
 	@! grep -q '^FAIL' $(SIGNOFF_OUT)/summary.txt
