@@ -192,7 +192,7 @@ $(call stage,$(1),drt,$(BUILD)/$(1)/route.odb,\
 $(call stage,$(1),eco,$(BUILD)/$(1)/eco.odb,\
   $(BUILD)/$(1)/route.odb $($(1)_SDC) $(filter $(BUILD)/%,$($(1)_LIBERTY_fast)) \
   flow/eco_rounds.sh flow/eco.tcl flow/eco_route.tcl flow/trunk_keepout.tcl flow/trunk_route.tcl flow/trunk_wiring.py flow/check_open.py \
-  flow/rcx.tcl flow/extract.tcl flow/corners.tcl flow/route.mk flow/cts.mk flow/final.mk flow/eco.mk,\
+  flow/rcx.tcl flow/extract.tcl flow/corners.tcl flow/route.mk flow/cts.mk flow/final.mk flow/eco.mk flow/mend.mk,\
   $(call corners,$(1)) INPUT=$(BUILD)/$(1)/route.odb OUTPUT=$(BUILD)/$(1)/eco.odb \
   REPORT_DIR=$(BUILD)/$(1) MAX_UTILIZATION=$($(1)_MAX_UTILIZATION) OPENROAD="$(OPENROAD)" bash flow/eco_rounds.sh)
 

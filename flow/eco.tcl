@@ -88,6 +88,42 @@ foreach inst [$block getInsts] {
 # timer could not see. Hold buffers sit next to their sinks.
 set_dont_use $::env(CTS_DONT_USE)
 global_route -start_incremental
+
+# A macro output over its load limit at sign-off parasitics gets a buffer
+# beside it. The resizer reads the load on its own wire estimate, finds it
+# under the limit and leaves the pin: in run E1 an SRAM's A_DOUT[16] stayed
+# at 65.35 fF against 64 fF through every round, and sign-off failed on it.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set text [sta::redirect_string_end]
+set macro_buffers 0
+foreach line [split $text \n] {
+  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "output"} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set box [$iterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set inserted [insert_buffer -buffer_cell $::env(MEND_BUFFER) -net [get_full_name [get_nets -of_objects $pin]] \
+    -location $location -buffer_name eco_macro_buffer -net_name eco_macro_net]
+  incr macro_buffers
+  set channel [open $report a]
+  puts $channel [format "macro output over its load limit: %s, buffer %s (%s) at (%.1f %.1f)" $name \
+    [get_full_name $inserted] $::env(MEND_BUFFER) {*}$location]
+  close $channel
+}
+set channel [open $report a]
+puts $channel "macro outputs buffered     $macro_buffers"
+close $channel
+
 repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
   -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
