@@ -191,7 +191,7 @@ $(call stage,$(1),drt,$(BUILD)/$(1)/route.odb,\
 
 $(call stage,$(1),eco,$(BUILD)/$(1)/eco.odb,\
   $(BUILD)/$(1)/route.odb $($(1)_SDC) $(filter $(BUILD)/%,$($(1)_LIBERTY_fast)) \
-  flow/eco_rounds.sh flow/eco.tcl flow/eco_route.tcl flow/trunk_keepout.tcl flow/trunk_route.tcl flow/trunk_wiring.py flow/check_open.py \
+  flow/eco_rounds.sh flow/eco.tcl flow/eco_route.tcl flow/trunk_mend.sh flow/trunk_keepout.tcl flow/trunk_route.tcl flow/trunk_wiring.py flow/check_open.py \
   flow/rcx.tcl flow/extract.tcl flow/corners.tcl flow/route.mk flow/cts.mk flow/final.mk flow/eco.mk flow/mend.mk,\
   $(call corners,$(1)) INPUT=$(BUILD)/$(1)/route.odb OUTPUT=$(BUILD)/$(1)/eco.odb \
   REPORT_DIR=$(BUILD)/$(1) MAX_UTILIZATION=$($(1)_MAX_UTILIZATION) OPENROAD="$(OPENROAD)" bash flow/eco_rounds.sh)
@@ -226,7 +226,7 @@ $(foreach name,correlator tracker,$(eval $(call routed,$(name))))
 # Buffers for the top's last slew and load misses, then repair rounds again
 $(eval $(call stage,tracker,mend,$(BUILD)/tracker/mend.odb,\
   $(BUILD)/tracker/eco.odb $(tracker_SDC) $(filter $(BUILD)/%,$(tracker_LIBERTY_fast)) \
-  flow/mend.tcl flow/mend_gates.tcl flow/mend.mk flow/eco_rounds.sh flow/eco.tcl flow/eco_route.tcl flow/trunk_keepout.tcl flow/trunk_route.tcl \
+  flow/mend.tcl flow/mend_gates.tcl flow/mend.mk flow/eco_rounds.sh flow/eco.tcl flow/eco_route.tcl flow/trunk_mend.sh flow/trunk_keepout.tcl flow/trunk_route.tcl \
   flow/trunk_wiring.py flow/check_open.py flow/rcx.tcl flow/extract.tcl flow/corners.tcl \
   flow/route.mk flow/cts.mk flow/final.mk flow/eco.mk,\
   mkdir -p $(BUILD)/tracker/mend && \
@@ -241,6 +241,8 @@ $(eval $(call stage,tracker,mend,$(BUILD)/tracker/mend.odb,\
   $(OPENROAD_PYTHON) flow/trunk_wiring.py && \
   $(call corners,tracker) INPUT=$(BUILD)/tracker/mend/mend_trunks.odb OUTPUT=$(BUILD)/tracker/mend/mend.odb \
   REPORT_DIR=$(BUILD)/tracker/mend ECO_REPORT=$(BUILD)/tracker/mend/mend.txt $(OPENROAD) flow/eco_route.tcl && \
+  $(call corners,tracker) INPUT=$(BUILD)/tracker/mend/mend.odb REPORT_DIR=$(BUILD)/tracker/mend \
+  ECO_REPORT=$(BUILD)/tracker/mend/mend.txt OPENROAD="$(OPENROAD)" bash flow/trunk_mend.sh && \
   $(call corners,tracker) INPUT=$(BUILD)/tracker/mend/mend.odb OUTPUT=$(BUILD)/tracker/mend.odb \
   REPORT_DIR=$(BUILD)/tracker/mend MAX_UTILIZATION=$(tracker_MAX_UTILIZATION) ECO_ROUNDS=$(MEND_ROUNDS) \
   OPENROAD="$(OPENROAD)" bash flow/eco_rounds.sh))

@@ -9,7 +9,9 @@ The architecture was reviewed against the requirements alone, by reviewers outsi
 work, in two rounds. The first round (rows R) worked ordinary operation, limits and mode
 changes, and the budgets through concrete cases. The second round (rows S) reviewed the
 corrected architecture in the same way. A third round (rows R11 to R15) read the layouts and run
-records of the first full pass, and its last column names the runs. Every fault below was shown with its failing case and is
+records of the first full pass, and its last column names the runs. A fourth round (rows R16 to
+R18) read release 1.0 at its release commit, with one ``make signoff`` from a clean checkout of
+that commit. Every fault below was shown with its failing case and is
 fixed in the specification and the interface datasheet. The last column names the testbench run
 (``+test=NAME``) or the flow check that covers it. The ``long512`` run is too long for CI and is
 run by make outside it.
@@ -144,6 +146,24 @@ run by make outside it.
 | R15   | The sizes are above the requirements'        | low      | The measured sizes are reported from the     | make sizes on the final        |
 |       | estimates of about 86,000 placed cells.      |          | final layouts, nothing padded or cut         | layouts (README).              |
 |       |                                              |          | (README, make sizes).                        |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R16   | The partition's clock pin drove its clock    | high     | A clock entry buffer (sg13g2_buf_16, the     | Views against flat timing      |
+|       | input trunk, 1.2 mm to the tree's root, as   |          | tree's root drive) beside the clock pin      | within 0.025 ns in both modes  |
+|       | one lumped 0.149 pF on the views, so the     |          | drives the trunk; the pin reads 0.018 pF on  | at both corners, and a clean   |
+|       | views read the outputs 0.065 ns pessimistic  |          | the slow view. The top's tree is balanced to | make signoff that exits 0:     |
+|       | in setup and 0.052 ns optimistic in hold at  |          | the views' longer tree paths by the same     | run C14. Sink arrival table    |
+|       | slow, and make signoff ended non-zero.       |          | stage as before.                             | (clean_run.rst, section 14).   |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R17   | One tie cell for every flop without a reset: | low      | Open: share each tie cell among nearby pins, | Open, area recovery after 1.1. |
+|       | 3,017 of the partition's 28,535 placed cells |          | within a fanout and distance that the flow   | The placed-cell table of make  |
+|       | and 4,410 of the top's 33,998 (release 1.0), |          | states and the drop and antenna checks       | sizes before and after, with   |
+|       | about 16,500 of the block's 148,138.         |          | accept, with the testbench held as released. | sign-off and own checks        |
+|       |                                              |          | Not changed in release 1.1.                  | passing.                       |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R18   | The hand-off checksums did not repeat: 20 of | low      | The GDS is streamed with zero header dates,  | make handoff-repeat, the last  |
+|       | 34 files (both GDS, six SPEF, twelve SDC)    |          | the SPEF's DATE and the SDC writer's dated   | step of make signoff: two      |
+|       | carry the time of the run in their headers.  |          | line are written as fixed text, and the      | builds of the set from the     |
+|       |                                              |          | manifest says how the sums were made.        | same layouts, equal sums (C14).|
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 
 2. Budgets rechecked

@@ -33,6 +33,8 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
     $openroad_python flow/trunk_wiring.py
   INPUT=$REPORT_DIR/eco_${round}_trunks.odb OUTPUT=$REPORT_DIR/eco_$round.odb ECO_REPORT=$report \
     $OPENROAD flow/eco_route.tcl
+  INPUT=$REPORT_DIR/eco_$round.odb REPORT_DIR=$REPORT_DIR ECO_REPORT=$report OPENROAD="$OPENROAD" \
+    bash flow/trunk_mend.sh
   input=$REPORT_DIR/eco_$round.odb
   repaired=$round
 done

@@ -44,6 +44,22 @@ if {[file exists $drc_file]} {
 set antenna_nets [check_antennas]
 remove_trunk_keepouts
 
+# The router can rip a trunk net up and leave it without wires, held off
+# its own path by the keepouts: the top's mend stage of run E1 lost
+# clknet_4_10_0_ring_clk and clknet_2_2_0_ring_clk beside a new buffer at an
+# SRAM input, without a marker. Such nets are counted here and routed by the
+# trunk pass that follows, which reads its access points from this database.
+set unwired_trunks {}
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk" && [$net getWire] eq "NULL"} {
+    lappend unwired_trunks [$net getName]
+  }
+}
+if {[llength $unwired_trunks]} {
+  pin_access
+}
+
 # ----------------------------------------------------------------------------
 # Timing after repair
 # ----------------------------------------------------------------------------
@@ -61,6 +77,7 @@ puts $channel [format "%-14s setup slow %7.3f  fast %7.3f   hold slow %7.3f  fas
 puts $channel "antenna rounds            $round"
 puts $channel "router DRC markers        $markers"
 puts $channel "nets with antenna misses  $antenna_nets"
+puts $channel "trunk nets left without wires [llength $unwired_trunks] [join $unwired_trunks]"
 close $channel
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -scenes [sta::find_scene slow] -group_path_count 5 -format end -digits 3 >> $report
