@@ -88,32 +88,14 @@ result = []
 templates = {}
 template_lines = []
 pin = None
-direction = None
 timing_type = None
 related = None
-zeroed = 0
 index = 0
 while index < len(lines):
     line = lines[index]
     found = re.match(r'\s*pin\("([^"]+)"\)', line)
     if found:
         pin = found.group(1)
-        direction = None
-    found = re.match(r"\s*direction : (\w+);", line)
-    if found:
-        direction = found.group(1)
-    # The writer gives an output pin the capacitance of the partition's own
-    # net behind it, which its clock-to-output tables already hold, since
-    # they were read with the load at the pin and that net inside. A timer
-    # adds a pin's capacitance to the load it looks the tables up by, so the
-    # net counted twice: 0.0107 pF on unl_energy[4], whose view read 0.043 ns
-    # more delay than flat timing (run E1). Output pins carry none.
-    found = re.match(r"(\s*)capacitance : ([0-9.eE+-]+);", line)
-    if found and direction == "output":
-        result.append(f"{found.group(1)}capacitance : 0.0000;")
-        zeroed += 1
-        index += 1
-        continue
     found = re.match(r"\s*timing_type : (\w+);", line)
     if found:
         timing_type = found.group(1)
@@ -211,7 +193,4 @@ for template, loads in template_lines:
 result[first:first] = added
 
 output.write_text("\n".join(result) + "\n")
-if not zeroed:
-    raise SystemExit("liberty_grid: no output pin capacitance read")
-print(f"liberty_grid: {output} from {len(points)} points, data transitions {data_slews}, clock transitions {clock_slews}, "
-      f"{zeroed} output pin capacitances written as 0")
+print(f"liberty_grid: {output} from {len(points)} points, data transitions {data_slews}, clock transitions {clock_slews}")
