@@ -147,12 +147,12 @@ run by make outside it.
 |       | estimates of about 86,000 placed cells.      |          | final layouts, nothing padded or cut         | layouts (README).              |
 |       |                                              |          | (README, make sizes).                        |                                |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| R16   | The partition's clock pin drove its clock    | high     | A clock entry buffer (sg13g2_buf_16, the     | Views against flat timing      |
-|       | input trunk, 1.2 mm to the tree's root, as   |          | tree's root drive) beside the clock pin      | within 0.025 ns in both modes  |
-|       | one lumped 0.149 pF on the views, so the     |          | drives the trunk; the pin reads 0.018 pF on  | at both corners, and a clean   |
-|       | views read the outputs 0.065 ns pessimistic  |          | the slow view. The top's tree is balanced to | make signoff that exits 0:     |
-|       | in setup and 0.052 ns optimistic in hold at  |          | the views' longer tree paths by the same     | run C14. Sink arrival table    |
-|       | slow, and make signoff ended non-zero.       |          | stage as before.                             | (clean_run.rst, section 14).   |
+| R16   | The partition's clock pin drove its clock    | high     | A clock entry buffer (sg13g2_buf_16, the     | Views against flat timing: the |
+|       | input trunk, 1.2 mm to the tree's root, as   |          | tree's root drive) beside the clock pin      | inputs within 0.010 ns, the    |
+|       | one lumped 0.149 pF on the views, so the     |          | drives the trunk; the pin reads 0.018 pF on  | outputs still up to 0.063 ns   |
+|       | views read the outputs 0.065 ns pessimistic  |          | the slow view. The top's tree is balanced to | at slow, open (E1, E2, C14).   |
+|       | in setup and 0.052 ns optimistic in hold at  |          | the views' longer tree paths by the same     | Sink arrival table             |
+|       | slow, and make signoff ended non-zero.       |          | stage as before.                             | (clock_entry.rst).             |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | R17   | One tie cell for every flop without a reset: | low      | Open: share each tie cell among nearby pins, | Open, area recovery after 1.1. |
 |       | 3,017 of the partition's 28,535 placed cells |          | within a fanout and distance that the flow   | The placed-cell table of make  |

@@ -80,3 +80,58 @@ kit::
     make signoff
 
 ``make signoff`` takes about two hours on 15 cores. ``build/`` starts empty in a clean checkout.
+
+6. Release 1.1
+==============
+
+Release 1.1 changes the layout of both levels and no RTL. The release is the commit that adds
+this section, named by that commit, since the repository carries no tags. Its flow,
+constraints and RTL are those of commit 6fcb12f, whose build inputs equal those of commit
+5524230. Release 1.0 stays buildable from its commit, 84e9a5c.
+
+The release was built by run C14 (Clean runs: make signoff from a checkout, section 14), a
+``make signoff`` of commit 5524230 begun in a clean checkout, stopped in the top's repair stage
+and resumed in the same folder at commit 6fcb12f. Both levels are signed off in C14, ``SIGNOFF PASS correlator: 29 passed``
+and ``SIGNOFF PASS tracker: 30 passed``, with DRC, LVS, antennas and routing clean. The own
+check of the partition views against flat timing fails at the slow corner, so ``make signoff``
+does not end with status 0 for this release (section 4 of Clean runs gives the steps, and
+``signoff/pending`` the item).
+
+Changes:
+
+* A clock entry buffer beside the partition's clock pin (review row R16). The pin's
+  capacitance on the slow view fell from 0.1488 to 0.0178 pF, and the views' clock tree paths
+  grew by 0.146 ns. The top's tree stage balances to them as before.
+* Macro outputs over their load limit at sign-off parasitics are buffered in the repair rounds.
+* The top's repair at global-route parasitics runs with the non-default rules off (GRT-0229 in
+  the router's incremental mode), and trunk nets that a repair route leaves without wires are
+  routed again by the trunk pass.
+* The hand-off GDS, SPEF and SDC files carry no time of writing, and ``make signoff`` builds the
+  set a second time from the same layouts and compares the sums (review row R18).
+
+Results of run C14, against release 1.0's run C13:
+
+==========================================  ===================  ====================  ====================
+Item                                        Limit                Run C13 (1.0)         Run C14 (1.1)
+==========================================  ===================  ====================  ====================
+partition setup (slow), hold (fast)         0 ns                 +0.051, +0.067 ns     +0.098, +0.070 ns
+top setup (slow), hold (fast)               0 ns                 +0.260, +0.057 ns     +0.263, +0.038 ns
+flat setup (slow), hold (fast)              0 ns                 +0.051, +0.057 ns     +0.098, +0.038 ns
+flat core_clk skew, insertion               0.7 ns, 5.1 ns       0.581, 3.342 ns       0.481, 2.920 ns
+clock-pin slew, every tree pin              0.4 ns               0.327 ns              0.220 ns
+partition clock pin, slow view              reported             0.1488 pF             0.0178 pF
+clock trunks off Metal4/Metal5 or narrow    none                 none of 4,394         none of 4,366
+views against flat, worst at slow           0.025 ns             -0.065 ns             -0.063 ns
+views against flat, inputs                  0.025 ns             0.025 ns              0.010 ns
+static drop, both levels added              2% per rail          0.156% (VSS)          0.156% (VSS)
+power, partition and top (workload)         reported             39.91, 177.42 mW      39.93, 176.54 mW
+placed cells, block                         about 86,000         148,138               147,612
+hand-off set built twice, equal sums        34 of 34             not built twice       34 of 34
+==========================================  ===================  ====================  ====================
+
+Open items: the partition views against flat timing stay open (``signoff/pending``), at the
+slow corner up to 0.063 ns pessimistic in setup and 0.045 ns optimistic in hold on the
+partition outputs, after three attempts (A2, E1 and E2, Clock entry buffer, the top rebalanced
+and release 1.1's runs). Review row R17, one tie cell for every flop without a reset (3,017 of
+the partition's placed cells and 4,410 of the top's), is area recovery after this release and
+is not changed in it.

@@ -345,7 +345,7 @@ C9 ran. They ended as follows (``build/own/summary.txt``, abridged):
    FAIL  abstract     4 of 4 sessions beyond the tolerance, worst +1.657 ns at u_corr1/core_rst_n setup, shift slow_1p08V_125C
    PASS  flat_clock   slew 0.300 ns, insertion 3.098 ns, core_clk skew 0.652 ns (limit 0.70), both modes
    PASS  ir_sum       worst rail 0.156% of 1.2 V (at most 2%)
-   PASS  place_ir     static drop at placement within 1.0% on both rails
+   PASS  place_ir     build/tracker/ir.txt:PASS static drop at placement within 1.0% on both rails
    PASS  channels     check_floorplan: tracker passed
    PASS  scan-flush   SCAN PASS: 32 of 32 chains flush
    PASS  handoff
@@ -546,3 +546,94 @@ Its sign-off, clock and own-check figures are C12's, and the hand-off manifest
 (``doc/handoff.rst``), the timing tables (``doc/timing.rst``) and ``runs/signoff.csv`` are
 written from C13's folder. ``make signoff`` ended with a non-zero status on the abstract check
 alone.
+
+
+14. Run C14
+===========
+
+C14 is a ``make signoff`` of commit 5524230 in a clean clone, begun at 22:57 UTC. It was stopped
+at 00:02 in the top's repair stage, while run E2 tried the views' output pins without
+capacitance (``runs/clock_entry.rst``, section 6), and resumed at 00:10 in the same folder at
+commit 6fcb12f. The two commits' build inputs are equal: the commits between them add
+documents and ``flow/sink_summary.py``, and change ``flow/liberty_grid.py`` and change it back.
+The resumed ``make signoff`` therefore rebuilt nothing of the partition and went on with the
+top's repair stage. The partition's final DEF and slow view equal run E1's, byte for byte.
+
+The top's layout took the same course as E1's, and its final report equals E1's: setup
++0.263 ns at slow and hold +0.004 ns at fast at the flow's own extraction. Its mend stage lost
+the same two ``ring_clk`` trunks in its general route and routed them again by the trunk pass:
+
+::
+
+   trunk nets left without wires 2 clknet_4_10_0_ring_clk clknet_2_2_0_ring_clk
+   trunk nets routed again by the trunk pass 2
+
+While the top's sign-off ran, the clock checks, the scan flush, the sink table, the own checks,
+the hand-off set and its second build were run in the same folder by their make targets
+(``correlator-check-clock``, ``tracker-check-clock``, ``scan-flush``, ``tracker-clock-sinks``,
+``own-checks``, ``handoff``, ``handoff-repeat``, ``sizes``). Their verdicts:
+
+::
+
+   PASS trunk   1350 segments of 159 trunk nets, 36046 um, all on Metal4/Metal5 at double width
+   PASS trunk   3016 segments of 365 trunk nets, 69711 um, all on Metal4/Metal5 at double width
+   PASS insertion func  slow core_clk 1.856 ns (limit 5.10) over 2733 sinks
+   PASS skew    func  slow core_clk 0.381 ns (limit 0.70), earliest sink 1.476 ns
+   PASS insertion func  slow core_clk 2.863 ns (limit 5.10) over 3737 sinks
+   PASS skew    func  slow core_clk 0.424 ns (limit 0.70), earliest sink 2.439 ns
+   SCAN PASS: 32 of 32 chains flush
+   PASS  flat_timing  setup and hold met in both modes at both corners
+   FAIL  abstract     2 of 4 sessions beyond the tolerance, worst -0.063 ns at u_corr1/unl_energy[4] setup, func slow_1p08V_125C
+   PASS  flat_clock   PASS flat clock skew shift slow_1p08V_125C ring_clk 0.056 ns (limit 0.70), earliest 0.771 ns at req_write$_DFFE_PP_/CLK
+   PASS  ir_sum       worst rail 0.156% of 1.2 V (at most 2%)
+   PASS  place_ir     build/tracker/ir.txt:PASS static drop at placement within 1.0% on both rails
+   PASS  channels     check_floorplan: tracker passed
+   PASS handoff repeat: 34 files, equal SHA-256 sums in build/handoff and build/handoff_repeat
+
+The abstract check's four sessions:
+
+::
+
+   FAIL abstract func slow_1p08V_125C: worst difference -0.063 ns at u_corr1/unl_energy[4] setup, 8 of 16 groups beyond 0.025 ns
+   PASS abstract func fast_1p32V_m40C: worst difference -0.020 ns at u_corr2/unl_energy[4] setup, 0 of 16 groups beyond 0.025 ns
+   FAIL abstract shift slow_1p08V_125C: worst difference -0.063 ns at u_corr1/unl_energy[4] setup, 8 of 16 groups beyond 0.025 ns
+   PASS abstract shift fast_1p32V_m40C: worst difference -0.020 ns at u_corr2/unl_energy[4] setup, 0 of 16 groups beyond 0.025 ns
+
+The eight groups beyond the tolerance at slow are the setup and hold readings of the four
+partitions' outputs; every input group is within 0.010 ns. The partition's views are E1's, and
+the figures equal E1's.
+
+The second build of the hand-off set copies each level's GDS from the gds stage, as the first
+does, so its equal GDS sums show nothing about the streamer. Both GDS files were therefore
+streamed a second time from the final DEFs by the gds stage's command into a folder of their own,
+and compared: the partition's GDS reads ``dd7df296...`` and the top's ``dbe8fd1d...`` in both
+streams. The SPEF and SDC files of the two builds were written by two sessions
+each, and their sums are equal.
+
+The top's sign-off took about 40 minutes and ended ``SIGNOFF PASS tracker: 30 passed; not
+applicable: frozen, rebuilt, faults, record``: setup +0.263 ns at slow (``fit_pointer`` to the
+drift integrator's ``running_sum[14]``), hold +0.038 ns at fast (the unload collector's
+``energy_port[11]``), 176.54 mW, static drop 0.067%, DRC (862 rules), LVS, antennas and routing
+clean, 27 of 30 and 16 of 20 mutants caught, and line and branch coverage at 100%. The
+partition's sign-off ended ``SIGNOFF PASS correlator: 29 passed``, with setup +0.098 ns, hold
++0.070 ns and 39.93 mW. The step summary as the landing found it:
+
+::
+
+   PASS  layout-correlator
+   PASS  signoff-correlator SIGNOFF PASS correlator: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  layout-tracker     == tracker gds
+   PASS  signoff-tracker    SIGNOFF PASS tracker: 30 passed; not applicable: frozen, rebuilt, faults, record
+   PASS  clock-correlator   PASS trunk   every trunk segment on Metal4/Metal5 keeps the clock_trunk rule's spacing from other nets
+   PASS  clock-tracker      PASS trunk   every trunk segment on Metal4/Metal5 keeps the clock_trunk rule's spacing from other nets
+
+   PASS  scan-flush         SCAN PASS: 32 of 32 chains flush
+
+The own checks, the hand-off set and its second build were still running in ``make signoff``
+when these records were written. Their verdicts in this record are those of the same targets
+run beside the top's sign-off, given above: every own check passes but ``abstract``, so
+``make signoff`` cannot end with status 0 for this commit.
+
+The hand-off manifest (``doc/handoff.rst``), the timing tables (``doc/timing.rst``) and
+``runs/signoff.csv`` are written from C14's folder, and the layout pictures are its final
+stage's.

@@ -54,6 +54,10 @@ C10    both        top trunk pass (stopped)  --         --         --        0  
 C11    both        both PASS, own FAIL       +0.256     0.000      +0.057    0          0      79% with macros
 C12    both        both PASS, own FAIL       +0.260     0.000      +0.057    0          0      79% with macros
 C13    both        both PASS, own FAIL       +0.260     0.000      +0.057    0          0      79% with macros
+B1     both        top final (1.0 rebuilt)   +0.189     0.000      +0.024    0          --     79% with macros
+E1     both        own checks (trial)        +0.263     0.000      +0.004    0          --     79% with macros
+E2     correlator  views, abstract check     --         --         --        --         --     6 views
+C14    both        both PASS, own FAIL       +0.263     0.000      +0.038    0          0      79% with macros
 =====  ==========  ========================  =========  =========  ========  =========  =====  ==============
 
 2. Records
@@ -71,7 +75,7 @@ C13    both        both PASS, own FAIL       +0.260     0.000      +0.057    0  
 * ``tracker_closure.rst``: the top's RTL match, the mend stage for the last slews and clock pins,
   the clock balancing, the per-clock and flat clock checks, and the skew trims on the routed top
   (T7 to T10).
-* ``clean_run.rst``: ``make signoff`` from a clean checkout (C1, C2, C3, C4 to C13).
+* ``clean_run.rst``: ``make signoff`` from a clean checkout (C1, C2, C3, C4 to C14).
 * ``drop_estimate.rst``: why the drop estimate at placement read twenty times sign-off's drop,
   and its fix (D1).
 * ``handoff_views.rst``: the hand-off set and the partition's views against flat timing (A1),
@@ -84,6 +88,9 @@ C13    both        both PASS, own FAIL       +0.260     0.000      +0.057    0  
   (K2), the trunk pass in the repair and mend stages (K3), trunk nets without a clock-layer
   guide (K4), the router's narrowed pieces and the trunks' spacing (K5), and the clock pin's
   opening with the trunk guides moved onto the clock layers (K6).
+* ``clock_entry.rst``: the partition's clock entry buffer, the top rebalanced to it, the views
+  against flat timing and their output pins (E1, E2), and release 1.0 rebuilt for the sink
+  arrival table (B1). C14 is in ``clean_run.rst``, section 14.
 
 R7 and R8 are sign-off runs of R5's partition layout against the limits with the
 ``die_area_um2`` goals, R7 on the RTL before the result buffer's change and R8 on the RTL after
@@ -92,5 +99,6 @@ final extraction, because its sign-off could not read the netlist. Its partition
 +0.062 ns setup and +0.067 ns hold. The rows C5, C8 and C9 give the top's sign-off figures; C5's
 DRC column counts the kit deck's markers (M4.b 3, M5.b 5, M5.e 1), all at trunk spacing places. Their partitions signed off at +0.062 ns
 (C5) and +0.055 ns (C8, C9) setup and +0.067 ns hold. C4, C6 and C7 were stopped early and have
-no row (``clean_run.rst``, section 9).
+no row (``clean_run.rst``, section 9). B1 and E1 give the top's figures from the flow's final report, since
+neither top was signed off, and E1's hold column is the flow's own reading at the fast corner.
 * ``signoff.csv``: the figures that ``signoff run --record`` wrote.
