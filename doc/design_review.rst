@@ -5,8 +5,7 @@ Speckle tracker: design review record
 1. Findings
 ===========
 
-The architecture was reviewed against the requirements alone, by reviewers outside the design
-work, in two rounds. The first round (rows R) worked ordinary operation, limits and mode
+The architecture was reviewed against the requirements alone, in two rounds. The first round (rows R) worked ordinary operation, limits and mode
 changes, and the budgets through concrete cases. The second round (rows S) reviewed the
 corrected architecture in the same way. A third round (rows R11 to R15) read the layouts and run
 records of the first full pass, and its last column names the runs. A fourth round (rows R16 to
