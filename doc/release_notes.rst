@@ -93,9 +93,9 @@ The release was built by run C14 (Clean runs: make signoff from a checkout, sect
 ``make signoff`` of commit 5524230 begun in a clean checkout, stopped in the top's repair stage
 and resumed in the same folder at commit 6fcb12f. Both levels are signed off in C14, ``SIGNOFF PASS correlator: 29 passed``
 and ``SIGNOFF PASS tracker: 30 passed``, with DRC, LVS, antennas and routing clean. The own
-check of the partition views against flat timing fails at the slow corner, so ``make signoff``
-does not end with status 0 for this release (section 4 of Clean runs gives the steps, and
-``signoff/pending`` the item).
+check of the partition views against flat timing fails at the slow corner, and C14's ``make
+signoff`` ended with exit status 2 on that check alone (section 14 of Clean runs gives the
+steps, and ``signoff/pending`` the item).
 
 Changes:
 

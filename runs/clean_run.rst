@@ -616,7 +616,8 @@ drift integrator's ``running_sum[14]``), hold +0.038 ns at fast (the unload coll
 ``energy_port[11]``), 176.54 mW, static drop 0.067%, DRC (862 rules), LVS, antennas and routing
 clean, 27 of 30 and 16 of 20 mutants caught, and line and branch coverage at 100%. The
 partition's sign-off ended ``SIGNOFF PASS correlator: 29 passed``, with setup +0.098 ns, hold
-+0.070 ns and 39.93 mW. The step summary as the landing found it:
++0.070 ns and 39.93 mW. ``make signoff`` ended at 02:00 UTC with exit status 2, on the own checks alone. Its step
+summary:
 
 ::
 
@@ -626,13 +627,14 @@ partition's sign-off ended ``SIGNOFF PASS correlator: 29 passed``, with setup +0
    PASS  signoff-tracker    SIGNOFF PASS tracker: 30 passed; not applicable: frozen, rebuilt, faults, record
    PASS  clock-correlator   PASS trunk   every trunk segment on Metal4/Metal5 keeps the clock_trunk rule's spacing from other nets
    PASS  clock-tracker      PASS trunk   every trunk segment on Metal4/Metal5 keeps the clock_trunk rule's spacing from other nets
-
    PASS  scan-flush         SCAN PASS: 32 of 32 chains flush
+   FAIL  own-checks         make[1]: *** [flow/signoff.mk:156: own-checks] Error 1
+   PASS  handoff            == correlator handoff constraints shift fast
+   PASS  handoff-repeat     34 files, equal SHA-256 sums in build/handoff and build/handoff_repeat
 
-The own checks, the hand-off set and its second build were still running in ``make signoff``
-when these records were written. Their verdicts in this record are those of the same targets
-run beside the top's sign-off, given above: every own check passes but ``abstract``, so
-``make signoff`` cannot end with status 0 for this commit.
+Its own checks read as those run beside the top's sign-off: every check passes but
+``abstract``, with the same figures. Its hand-off step wrote the partition's constraints again,
+and the manifest written from the set afterwards equals the one written before, sum for sum.
 
 The hand-off manifest (``doc/handoff.rst``), the timing tables (``doc/timing.rst``) and
 ``runs/signoff.csv`` are written from C14's folder, and the layout pictures are its final

@@ -21,7 +21,8 @@ is a `make signoff` of commit 5524230, begun in a clean checkout and resumed in 
 at commit 6fcb12f, whose build inputs equal 5524230's. Both levels of C14 are signed off:
 `SIGNOFF PASS correlator: 29 passed` and `SIGNOFF PASS tracker: 30 passed`. The design is not
 signed off as a whole: one own check, the partition views against flat timing, fails in C14,
-so `make signoff` cannot end with status 0. It stays open after three attempts (below).
+and its `make signoff` ended with exit status 2 on that check alone. It stays open after three
+attempts (below).
 
 Changed since 1.0, which stays buildable from its commit (84e9a5c):
 
