@@ -84,8 +84,8 @@ kit::
 6. Release 1.1
 ==============
 
-Release 1.1 changes the layout of both levels and no RTL. The release is the commit that adds
-this section, named by that commit, since the repository carries no tags. Its flow,
+Release 1.1 changes the layout of both levels and no RTL. The release is the last commit that
+changes this file, named by that commit, since the repository carries no tags. Its flow,
 constraints and RTL are those of commit 6fcb12f, whose build inputs equal those of commit
 5524230. Release 1.0 stays buildable from its commit, 84e9a5c.
 
