@@ -120,7 +120,7 @@ $(call stage,$(1),synth,$(BUILD)/$(1)/synth.v,\
   python3 flow/synth_report.py $(1) $(BUILD)/$(1)/synth_stat.json $(BUILD)/$(1)/synth_stat.txt)
 
 $(call stage,$(1),floorplan,$(BUILD)/$(1)/floorplan.odb,\
-  $(BUILD)/$(1)/synth.v $($(1)_VIEWS) flow/floorplan.py flow/floorplan.mk flow/scan.mk $($(1)_FLOORPLAN_FILES),\
+  $(BUILD)/$(1)/synth.v $($(1)_VIEWS) $($(1)_SDC) flow/floorplan.py flow/floorplan.mk flow/scan.mk flow/place.mk $($(1)_FLOORPLAN_FILES),\
   $(call session,$(1),slow) NETLIST=$(BUILD)/$(1)/synth.v OUTPUT=$(BUILD)/$(1)/floorplan.odb \
   REPORT=$(BUILD)/$(1)/floorplan.txt $(OPENROAD_PYTHON) flow/floorplan.py$($(1)_FLOORPLAN_AFTER))
 
@@ -145,9 +145,15 @@ $(call stage,$(1),stitch,$(BUILD)/$(1)/stitch.odb,\
   REPORT=$(BUILD)/$(1)/scan_chains.txt CHECK_REPORT=$(BUILD)/$(1)/stitch_checks.txt \
   $(OPENROAD_PYTHON) flow/scan_stitch.py)
 
+$(call stage,$(1),ties,$(BUILD)/$(1)/ties.odb,\
+  $(BUILD)/$(1)/stitch.odb $($(1)_SDC) flow/tie_share.py flow/place.mk,\
+  $(call session,$(1),slow) INPUT=$(BUILD)/$(1)/stitch.odb OUTPUT=$(BUILD)/$(1)/ties.odb \
+  REPORT=$(BUILD)/$(1)/ties.txt $(OPENROAD_PYTHON) flow/tie_share.py)
+
 $(call stage,$(1),place,$(BUILD)/$(1)/place.odb,\
-  $(BUILD)/$(1)/stitch.odb $($(1)_SDC) flow/place.tcl flow/check_stage.tcl flow/place.mk,\
-  $(call session,$(1),slow) INPUT=$(BUILD)/$(1)/stitch.odb OUTPUT=$(BUILD)/$(1)/place.odb \
+  $(BUILD)/$(1)/ties.odb $($(1)_SDC) flow/place.tcl flow/port_buffers.tcl flow/check_stage.tcl flow/place.mk,\
+  $(call session,$(1),slow) INPUT=$(BUILD)/$(1)/ties.odb OUTPUT=$(BUILD)/$(1)/place.odb \
+  OUTPUT_PORT_BUFFER=$($(1)_OUTPUT_PORT_BUFFER) \
   REPORT_DIR=$(BUILD)/$(1) CHECK_REPORT=$(BUILD)/$(1)/place_checks.txt QT_QPA_PLATFORM=offscreen \
   MAX_UTILIZATION=$($(1)_MAX_UTILIZATION) \
   $(OPENROAD) flow/place.tcl)

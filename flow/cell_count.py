@@ -34,7 +34,9 @@ MASTERS = (
     ("filler and decap", r"^sg13g2_(fill|decap)"),
 )
 
+dbu = block.getDbUnitsPerMicron()
 counts = Counter()
+areas = Counter()
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock():
@@ -47,6 +49,7 @@ for inst in block.getInsts():
     if kind is None:
         kind = "logic"
     counts[kind] += 1
+    areas[kind] += master.getWidth() * master.getHeight() / dbu / dbu
 
 # ----------------------------------------------------------------------------
 # Report
@@ -54,11 +57,13 @@ for inst in block.getInsts():
 order = ["logic", "registers", "clock gates", "clock tree", "hold", "repair", "port buffers",
          "tie cells", "antenna diodes"]
 placed = sum(counts[kind] for kind in order)
-lines = [f"{block.getName()} placed cells on {os.path.basename(os.environ['INPUT'])}"]
+placed_area = sum(areas[kind] for kind in order)
+lines = [f"{block.getName()} placed cells on {os.path.basename(os.environ['INPUT'])}",
+         f"{'kind':<20s} {'cells':>8s} {'area (um2)':>12s}"]
 for kind in order:
-    lines.append(f"{kind:<20s} {counts[kind]:>8,d}")
-lines.append(f"{'placed cells':<20s} {placed:>8,d}")
-lines.append(f"{'filler and decap':<20s} {counts['filler and decap']:>8,d}")
+    lines.append(f"{kind:<20s} {counts[kind]:>8,d} {areas[kind]:>12,.1f}")
+lines.append(f"{'placed cells':<20s} {placed:>8,d} {placed_area:>12,.1f}")
+lines.append(f"{'filler and decap':<20s} {counts['filler and decap']:>8,d} {areas['filler and decap']:>12,.1f}")
 for kind in sorted(kind for kind in counts if kind.startswith("macro ")):
     lines.append(f"{kind:<20s} {counts[kind]:>8,d}")
 if not placed:

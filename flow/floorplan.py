@@ -156,12 +156,37 @@ for inst in block.getInsts():
     if master.getName() in flop_masters and master.getName() != scan_master.getName():
         scan_area += area_um2(scan_master) - area_um2(master)
 
+# Ties are counted as the placement stage will share them, up to the
+# constraints' fanout bound on each, and take no part in the growth
+with open(env["SDC_FILE"]) as channel:
+    found = re.findall(r"^\s*set_max_fanout\s+(\d+)\s+\[current_design\]", channel.read(), re.M)
+if len(found) != 1:
+    raise SystemExit(f"floorplan: {env['SDC_FILE']} sets no single design max fanout")
+tie_fanout = int(found[0])
+tie_area = 0.0
+shared_tie_area = 0.0
+tie_count = 0
+shared_tie_count = 0
+for name in env["TIE_CELLS"].split():
+    master = block.getDataBase().findMaster(name)
+    ties = [inst for inst in block.getInsts() if inst.getMaster() == master]
+    pins = sum(1 for tie in ties for iterm in (tie.getFirstOutput().getNet().getITerms()
+                                                if tie.getFirstOutput().getNet() else [])
+               if iterm.isInputSignal())
+    shared = math.ceil(pins / tie_fanout)
+    tie_count += len(ties)
+    shared_tie_count += shared
+    tie_area += len(ties) * area_um2(master)
+    shared_tie_area += shared * area_um2(master)
+
 growth = float(env["AREA_GROWTH"])
-final_cell_area = (cell_area + scan_area) * (1 + growth)
+final_cell_area = (cell_area - tie_area + scan_area) * (1 + growth) + shared_tie_area
 report(f"cells after buffer removal  {len(block.getInsts()) - len(macros()):10d}")
 report(f"flops                       {flop_count:10d}")
 report(f"cell area (um2)             {cell_area:12.1f}")
 report(f"scan replacement (um2)      {scan_area:12.1f}")
+report(f"tie cells now, shared       {tie_count:10d} {shared_tie_count:10d}")
+report(f"tie area shared (um2)       {shared_tie_area:12.1f}")
 report(f"tree and repair growth      {growth:12.2f}")
 report(f"final cell area (um2)       {final_cell_area:12.1f}")
 report(f"macro area (um2)            {macro_area:12.1f}")

@@ -21,8 +21,14 @@ foreach name $::env(FREE_PORTS) {
 }
 
 # Every port meets a buffer of its own, so that the level's port timing does
-# not hang on the logic behind it
-buffer_ports -inputs -outputs -max_utilization $::env(MAX_UTILIZATION)
+# not hang on the logic behind it. Output buffers that are held at their
+# pins go first, so that the input buffers are legalized around them.
+if {$::env(OUTPUT_PORT_BUFFER) ne ""} {
+  source flow/port_buffers.tcl
+  buffer_ports -inputs -max_utilization $::env(MAX_UTILIZATION)
+} else {
+  buffer_ports -inputs -outputs -max_utilization $::env(MAX_UTILIZATION)
+}
 
 # Legalization moves the cells that repair placed on top of others, and
 # long nets come back, so repair and legalization run twice.
