@@ -49,6 +49,9 @@ foreach round {1 2} {
 }
 optimize_mirroring
 check_placement -verbose
+if {$::env(OUTPUT_PORT_BUFFER) ne ""} {
+  check_port_buffers
+}
 
 # ----------------------------------------------------------------------------
 # Placed timing, slow corner

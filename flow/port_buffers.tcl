@@ -52,14 +52,14 @@ if {![llength $port_buffers]} {
 # Legalized and held
 # ----------------------------------------------------------------------------
 
-# Held cells are neither moved nor resized by the later stages
+# The buffers are fixed but not marked dont_touch, because repair must still
+# buffer the long nets that reach them from the logic
 detailed_placement
 set farthest 0
 set farthest_port ""
 foreach entry $port_buffers {
   lassign $entry buffer port
   $buffer setPlacementStatus FIRM
-  $buffer setDoNotTouch 1
   set pin_box [[lindex [$port getBPins] 0] getBBox]
   set output [lindex [lmap iterm [$buffer getITerms] {
     if {![$iterm isOutputSignal]} { continue }
@@ -75,3 +75,22 @@ foreach entry $port_buffers {
 }
 puts [format "port_buffers: %d outputs behind %s held at their pins, farthest %.2f um (%s)" \
   [llength $port_buffers] $::env(OUTPUT_PORT_BUFFER) $farthest $farthest_port]
+
+# Each output's driver is still a held buffer of the chosen drive
+proc check_port_buffers {} {
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {[$port getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set driver NULL
+    foreach iterm [[$port getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [[$driver getMaster] getName] ne $::env(OUTPUT_PORT_BUFFER)
+        || [$driver getPlacementStatus] ne "FIRM"} {
+      error "port_buffers: output [$port getName] has lost its held $::env(OUTPUT_PORT_BUFFER)"
+    }
+  }
+}
