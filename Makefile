@@ -191,9 +191,12 @@ $(call stage,$(1),grt,$(BUILD)/$(1)/grt.odb,\
   $(OPENROAD) flow/global_route.tcl)
 
 $(call stage,$(1),drt,$(BUILD)/$(1)/route.odb,\
-  $(BUILD)/$(1)/grt.odb flow/detail_route.tcl flow/trunk_keepout.tcl flow/trunk_route.tcl flow/trunk_wiring.py flow/route.mk,\
-  $(call session,$(1),slow) INPUT=$(BUILD)/$(1)/grt.odb OUTPUT=$(BUILD)/$(1)/route.odb \
-  REPORT_DIR=$(BUILD)/$(1) $(OPENROAD) flow/detail_route.tcl)
+  $(BUILD)/$(1)/grt.odb flow/detail_route.tcl flow/trunk_keepout.tcl flow/trunk_route.tcl flow/trunk_wiring.py flow/trunk_mend.sh flow/route.mk,\
+  $(call session,$(1),slow) INPUT=$(BUILD)/$(1)/grt.odb OUTPUT=$(BUILD)/$(1)/route_general.odb \
+  REPORT_DIR=$(BUILD)/$(1) $(OPENROAD) flow/detail_route.tcl && \
+  $(call session,$(1),slow) INPUT=$(BUILD)/$(1)/route_general.odb REPORT_DIR=$(BUILD)/$(1) \
+  ECO_REPORT=$(BUILD)/$(1)/route_report.txt OPENROAD="$(OPENROAD)" bash flow/trunk_mend.sh && \
+  mv $(BUILD)/$(1)/route_general.odb $(BUILD)/$(1)/route.odb)
 
 $(call stage,$(1),eco,$(BUILD)/$(1)/eco.odb,\
   $(BUILD)/$(1)/route.odb $($(1)_SDC) $(filter $(BUILD)/%,$($(1)_LIBERTY_fast)) \

@@ -462,6 +462,15 @@ take 421,600 um2, and with the tiles the core needs 1,083,300 um2 at 52%. The im
 outline is therefore 1,587.36 x 699.30 um, and the die follows from it in section 7.2. Both are
 measured again on the routed partition at RTL freeze.
 
+The kit has no flop without a reset, so each of the 2,701 flops that the RTL leaves without one
+has its reset input tied high. The placement flow shares one tie cell among up to eight such
+pins (the constraints' fanout bound) within 40 um, and the floorplan counts the ties as they will
+be shared, one for every eight pins. From release 1.2 the cells after the buffer removal take
+344,500 um2, of which the 3,023 unshared ties are 21,900 um2 and their 378 shared ones 2,700 um2.
+With 39,600 um2 for scan replacement and 15% growth on the rest, the cells take 419,200 um2, and
+with the tiles the core needs 1,078,700 um2 at 52%. The outline is 1,581.60 x 695.52 um
+(release 1.1: 1,609.92 x 714.42 um, with every tie unshared).
+
 The tiles sit side by side along the outer (north) edge in orientation R0, pins facing south,
 with 20 um halos. The window sits below them, the lanes run as LANES columns across the width and
 the unload chain runs along the south edge. Every signal pin and the clock pin is on the south
@@ -487,9 +496,11 @@ die width: 30 (west clock channel) + 1,520 + 40 + 1,520 + 10       3,120
 =================================================================  ===========
 
 The die is 3,120 x 2,080 um, exactly 3:2, at the estimated area. With the implemented outline of
-section 7.1 and a spine of 763.56 um the die is 3,254.88 x 2,169.72 um, again 3:2. The spine height comes from the node table column, two
-back-to-back pairs each around a 100 um pin channel, 40 um apart, with 20 um halos top and
-bottom. The plain channel between the two partitions of a row is 40 um.
+section 7.1 and a spine of 763.56 um the die is 3,243.36 x 2,162.16 um, again 3:2 (release 1.1:
+3,300.00 x 2,199.96 um). The spine height comes from the node table column, two back-to-back
+pairs each around a 100 um pin channel, 40 um apart, with 20 um halos top and bottom. The plain
+channel between the two partitions of a row is 39.84 um, the largest multiple of the site width
+within 40 um.
 
 7.3 Spine
 ---------
@@ -599,7 +610,10 @@ edge. Its insertion, estimated at about 1 ns, is small against the 20 ns port bu
 
 The top's port budgets are given in the interface datasheet, section 2.2. Every partition data
 input and output is registered at the partition boundary, so the period is split as below,
-against the mean clock arrival.
+against the mean clock arrival. Each partition output leaves through an ``sg13g2_buf_4`` that is
+placed and fixed on the rows at its pin, so that no partition wire lies between the last cell
+and the pin, where the Liberty view could show it only as a lumped capacitance. The drive covers
+the constraints' 0.040 pF and the top's wire to the unload collector, up to 0.062 pF.
 
 =========================================  ===========  ==============================================
 Partition ports                            Outside ns   Use of the outside share

@@ -66,12 +66,28 @@ if {[file exists $drc_file]} {
 set antenna_nets [check_antennas -report_file $report_dir/route_antennas.txt]
 remove_trunk_keepouts
 
+# A diode that the antenna rounds put on a trunk takes the trunk's wires
+# away, and the router leaves the fixed trunk unrouted: the top of run C16
+# lost nine trunk nets so, ring_clk among them. They are counted here and
+# routed by the trunk pass that follows the stage.
+set unwired_trunks {}
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk" && [$net getWire] eq "NULL"} {
+    lappend unwired_trunks [$net getName]
+  }
+}
+if {[llength $unwired_trunks]} {
+  pin_access
+}
+
 set channel [open $report_dir/route_report.txt w]
 puts $channel "[[ord::get_db_block] getName] after detailed routing"
 puts $channel "trunk pass DRC markers    $trunk_markers"
 puts $channel "router DRC markers        $markers"
 puts $channel "antenna rounds            $round"
 puts $channel "nets with antenna misses  $antenna_nets"
+puts $channel "trunk nets left without wires [llength $unwired_trunks] [join $unwired_trunks]"
 close $channel
 
 if {$markers} {

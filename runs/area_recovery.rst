@@ -1,0 +1,103 @@
+=================================================================
+Shared tie cells, the outline at 52% and the partition's outputs
+=================================================================
+
+1. Tie cells
+============
+
+The kit has no flop without a reset, so every flop that the RTL leaves without one is a reset
+flop whose reset input is tied high. Up to release 1.1 the floorplan stage split the ties with
+``repair_tie_fanout -separation 0``, one tie cell for every pin (review row R17). The split stays,
+so that global placement puts each tie beside its pin, and a stage after chain stitching
+(``flow/tie_share.py``, stage ``ties``) now gathers them. Seeds are taken in bands of four rows
+in alternating direction, each seed takes its nearest free pins within 40 um up to the
+constraints' fanout bound of eight, and one new tie at the group's median point drives them all.
+Detailed placement then legalizes the ties with the other cells. The bounds and their reasons are
+written beside the settings in ``flow/place.mk``: the worst group stays under 0.1 pF against the
+library's default limit of 0.3 pF, a tie has no timing arc and so no slew, its output is a drain
+that protects the net's gates from antenna charge, and a tie draws leakage only.
+
+The stage's report in run C16 (section 4):
+
+::
+
+   fanout bound 8 (the constraints' set_max_fanout), band 15.12 um, radius 40.00 um
+   correlator  sg13g2_tiehi  ties before 2799  pins 2799  ties after 484  mean fanout 5.78  widest group 104.40 um  load 74.77 fF
+   correlator  sg13g2_tielo  ties before  218  pins  218  ties after  28  mean fanout 7.79  widest group  39.35 um  load 50.34 fF
+   tracker     sg13g2_tiehi  ties before 3569  pins 3569  ties after 602  mean fanout 5.93  widest group  94.37 um  load 71.30 fF
+   tracker     sg13g2_tielo  ties before  841  pins  841  ties after 110  mean fanout 7.65  widest group  39.35 um  load 58.97 fF
+
+Ties that sit alone are the flops without a neighbour of their kind within 40 um, so the mean
+fanout stays under eight. The scan stitcher reads a tie on a first synchronizer stage's data
+input by its master, which sharing keeps.
+
+2. The outline
+==============
+
+The floorplan stage counts the ties as they will be shared, one for every eight pins, and the
+tree and repair growth of 15% is taken on the other cells only. The stage's report of C16
+against C14 (release 1.1):
+
+=======================================  ==================  ==================
+Figure                                   C14 (1.1)           C16 (1.2)
+=======================================  ==================  ==================
+cell area after buffer removal           344,476.5 um2       344,476.5 um2
+ties, as placed and as estimated         3,017 unshared      3,023 now, 378 shared
+estimated final cell area                441,735.2 um2       419,247.9 um2
+core area at 52%                         1,121,990.3 um2     1,078,745.5 um2
+partition outline                        1,609.92 x 714.42   1,581.60 x 695.52
+partition die area                       1,150,159 um2       1,100,034 um2
+die                                      3,300.00 x 2,199.96 3,243.36 x 2,162.16
+die area                                 7,259,868 um2       7,012,663 um2
+plain channel between partitions         39.84 um            39.84 um
+=======================================  ==================  ==================
+
+Pins, the top's floorplan, the trunks, both power grids and the drop analyses follow the
+outline by query, and no script needed a change. Sign-off measured the partition's utilization
+at 51.997% (C14: 51.3%), inside the specification's goal of 51 to 53%.
+
+3. Output port buffers
+======================
+
+3.1 Cause
+---------
+
+``buffer_ports`` gave every partition port an ``sg13g2_buf_1``, and placement left an output's
+buffer up to about 0.020 pF of the partition's own wire from its pin. At ``u_corr1/unl_energy[4]``
+in C14 the buffer ``output7414`` drove 0.023 pF, and the data reached the pin at 3.407 ns flat
+and 3.450 ns on the view. A Liberty pin holds that wire only as a lumped capacitance, so the top
+timed on the views read the outputs up to 0.063 ns pessimistic in setup and 0.045 ns optimistic
+in hold at the slow corner (review row R19).
+
+3.2 Fix
+-------
+
+``flow/port_buffers.tcl``, sourced by the partition's placement stage, buffers the outputs first
+with ``sg13g2_buf_4``, moves each buffer onto the core edge at its pin, legalizes and fixes it,
+and only then buffers the inputs, which are legalized around them. The drive covers the
+constraints' 0.040 pF and the top's own wire to the unload collector, 0.003 to 0.062 pF on the
+272 partition output nets of C14's top (``final_slow.spef``). The 68 data and 6 scan outputs
+fill about four rows at the pins, so the farthest buffer is 38.98 um from its pin in C16
+(``scan_out[0]``), against 0.020 pF of wire before. The placement stage fails if any output has
+lost its held buffer.
+
+3.3 Run C15
+-----------
+
+The first trial also marked the held buffers dont_touch, so that no later repair would resize
+them in place. Run C15, a clean ``make signoff`` of commit 314cadf, stopped in the partition's
+placement stage:
+
+::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'output7386/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net corr_chain\[258\]
+   Error: place.tcl, 49 RSZ-3006
+
+The unload chain's last register is not at the pins, so its net to the held buffer is long and
+needs repair buffers, which the resizer will not put before a dont_touch pin. Commit d947c8c
+holds the buffers fixed only and checks them at the end of placement. The resizer can still
+resize a fixed cell, and a resized buffer that overlapped its neighbours would fail the
+placement check of a later stage. No stage of C16 resized or moved one: on the final partition
+of C16 all 74 outputs are still driven by a fixed ``sg13g2_buf_4``, the farthest 38.98 um from
+its pin (read by a short OpenDB script on ``final.odb``).
