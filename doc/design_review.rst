@@ -10,7 +10,7 @@ changes, and the budgets through concrete cases. The second round (rows S) revie
 corrected architecture in the same way. A third round (rows R11 to R15) read the layouts and run
 records of the first full pass, and its last column names the runs. A fourth round (rows R16 to
 R18) read release 1.0 at its release commit, with one ``make signoff`` from a clean checkout of
-that commit. Every fault below was shown with its failing case and is
+that commit, and a fifth (rows R19 and R20) read release 1.1's documents and records. Every fault below was shown with its failing case and is
 fixed in the specification and the interface datasheet. The last column names the testbench run
 (``+test=NAME``) or the flow check that covers it. The ``long512`` run is too long for CI and is
 run by make outside it.
@@ -153,16 +153,29 @@ run by make outside it.
 |       | in setup and 0.052 ns optimistic in hold at  |          | the views' longer tree paths by the same     | Sink arrival table             |
 |       | slow, and make signoff ended non-zero.       |          | stage as before.                             | (clock_entry.rst).             |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| R17   | One tie cell for every flop without a reset: | low      | Open: share each tie cell among nearby pins, | Open, area recovery after 1.1. |
-|       | 3,017 of the partition's 28,535 placed cells |          | within a fanout and distance that the flow   | The placed-cell table of make  |
-|       | and 4,410 of the top's 33,998 (release 1.0), |          | states and the drop and antenna checks       | sizes before and after, with   |
-|       | about 16,500 of the block's 148,138.         |          | accept, with the testbench held as released. | sign-off and own checks        |
-|       |                                              |          | Not changed in release 1.1.                  | passing.                       |
+| R17   | One tie cell for every flop without a reset: | low      | A stage after chain stitching shares each    | make sizes before and after:   |
+|       | 3,017 of the partition's 28,535 placed cells |          | tie among up to eight pins (the constraints' | partition ties 3,017 to 512,   |
+|       | and 4,410 of the top's 33,998 (release 1.0), |          | fanout bound) within 40 um. The floorplan    | top 4,410 to 712 (C14 to C17). |
+|       | about 16,500 of the block's 148,138.         |          | counts the ties as shared, and the outline   | Partition sign-off, scan flush |
+|       |                                              |          | follows at 52%: 1,581.60 x 695.52 um, die    | and own checks (C17).          |
+|       |                                              |          | 3,243.36 x 2,162.16 um.                      |                                |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | R18   | The hand-off checksums did not repeat: 20 of | low      | The GDS is streamed with zero header dates,  | make handoff-repeat, the last  |
 |       | 34 files (both GDS, six SPEF, twelve SDC)    |          | the SPEF's DATE and the SDC writer's dated   | step of make signoff: two      |
 |       | carry the time of the run in their headers.  |          | line are written as fixed text, and the      | builds of the set from the     |
 |       |                                              |          | manifest says how the sums were made.        | same layouts, equal sums (C14).|
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R19   | The partition's outputs left through an      | medium   | Every output leaves through an sg13g2_buf_4  | Views against flat timing at   |
+|       | sg13g2_buf_1 up to 0.020 pF of its own wire  |          | that placement puts on the rows at its pin   | both corners and modes, hold   |
+|       | from the pin, which a Liberty pin holds only |          | and fixes there, at most 38.98 um away. The  | optimism nowhere (C17).        |
+|       | as a lumped capacitance: the views read the  |          | drive covers the constraints' 0.040 pF and   |                                |
+|       | outputs 0.063 ns pessimistic in setup and    |          | up to 0.062 pF of the top's wire.            |                                |
+|       | 0.045 ns optimistic in hold at slow (C14).   |          |                                              |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R20   | Release 1.1's figures came from a run that   | low      | A release's figures come from one            | Run C17, a make signoff of the |
+|       | was stopped and resumed across two commits   |          | uninterrupted make signoff of its build      | release's build inputs in a    |
+|       | of equal build inputs.                       |          | inputs in a clean checkout, and trials run   | clean clone, and runs C15 and  |
+|       |                                              |          | in folders of their own.                     | C16 in folders of their own.   |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 
 2. Budgets rechecked

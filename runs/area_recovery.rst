@@ -101,3 +101,56 @@ resize a fixed cell, and a resized buffer that overlapped its neighbours would f
 placement check of a later stage. No stage of C16 resized or moved one: on the final partition
 of C16 all 74 outputs are still driven by a fixed ``sg13g2_buf_4``, the farthest 38.98 um from
 its pin (read by a short OpenDB script on ``final.odb``).
+
+4. Views against flat timing
+============================
+
+4.1 Run E3
+----------
+
+E3 is run C16's folder carried on from the top's detailed route, with the trunk pass's mend in
+place of the stage's route (``clean_run.rst``, section 16). Its partition and views are C16's,
+and its top went through the ECO, mend, final and GDS stages of commit d947c8c. ``make
+own-checks`` was run there without the top's sign-off, so ``ir_sum`` had no top report and
+failed, and every other check passed:
+
+::
+
+   PASS abstract func slow_1p08V_125C: worst difference -0.023 ns at u_corr3/unl_energy[0] setup, 0 of 16 groups beyond 0.025 ns
+   PASS abstract func fast_1p32V_m40C: worst difference -0.009 ns at u_corr3/scan_in[1] hold, 0 of 16 groups beyond 0.025 ns
+   PASS abstract shift slow_1p08V_125C: worst difference -0.023 ns at u_corr3/unl_energy[0] setup, 0 of 16 groups beyond 0.025 ns
+   PASS abstract shift fast_1p32V_m40C: worst difference -0.015 ns at u_corr1/scan_out[0] hold, 0 of 16 groups beyond 0.025 ns
+
+The output groups at slow, against C14's:
+
+=====================================  ==================  ==================
+Output readings, func, slow            C14 (buf_1)         E3 (held buf_4)
+=====================================  ==================  ==================
+worst setup difference                 -0.063 ns           -0.023 ns
+worst hold difference                  +0.045 ns           +0.009 ns
+groups beyond 0.025 ns (of 16)         8                   0
+=====================================  ==================  ==================
+
+Every reading is within the tolerance. The outputs are still read late on the views by a few
+picoseconds, pessimistic in setup and optimistic in hold: at slow, 217 of the 296 output hold
+readings are optimistic, by at most 0.009 ns (``u_corr3/unl_energy[0]``), and at fast 267, by
+at most 0.006 ns. No input reads optimistic in hold. The specification counts hold optimism
+anywhere as a failure, so this is a miss, although the own check, which applies the symmetric
+tolerance only, passes it.
+
+4.2 Causes tried
+----------------
+
+Three causes were read off E3's own figures. None explains the optimism at slow.
+
+* The wire between the buffer and its pin: the hold difference of an output does not follow the
+  buffer's distance from its pin (correlation -0.13 over the 296 readings at either corner).
+* The top's load on the pin: no correlation (-0.01 at slow, -0.08 at fast) with the total
+  capacitance of the top's net in ``final_slow.spef``.
+* The views' clock transition grid (0.05, 0.2 and 0.4 ns): run E4 wrote the views again from
+  E3's partition with six clock transitions (0.05, 0.1, 0.15, 0.2, 0.3 and 0.4 ns) into a folder
+  of its own and compared them with E3's top. The worst hold optimism fell from 0.0057 to
+  0.0032 ns at fast and from 0.0093 to 0.0087 ns at slow, and every reading stayed within the
+  tolerance. The finer grid is not part of the flow.
+
+The item stays in ``signoff/pending`` with these figures.

@@ -639,3 +639,51 @@ and the manifest written from the set afterwards equals the one written before, 
 The hand-off manifest (``doc/handoff.rst``), the timing tables (``doc/timing.rst``) and
 ``runs/signoff.csv`` are written from C14's folder, and the layout pictures are its final
 stage's.
+
+
+15. Run C15
+===========
+
+C15 is a ``make signoff`` of commit 314cadf in a clean clone, begun at 02:32 UTC, the first
+run with shared tie cells and the partition's output buffers held at their pins. It stopped at
+02:36 in the partition's placement stage, because the held buffers were also marked dont_touch
+and the resizer will not buffer a net before a dont_touch pin:
+
+::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'output7386/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net corr_chain\[258\]
+
+Commit d947c8c holds the buffers fixed only (``runs/area_recovery.rst``, section 3.3).
+
+
+16. Run C16
+===========
+
+C16 is a ``make signoff`` of commit d947c8c in a clean clone, begun at 02:37 UTC and ended at
+03:53 with exit status 2. The partition was signed off, ``SIGNOFF PASS correlator: 29 passed``,
+with setup +0.138 ns at slow, hold +0.072 ns, 39.86 mW and a utilization of 51.997%. The
+top's ECO stage stopped at its first extraction:
+
+::
+
+   FAIL open   0 nets open, 9 of 29455 nets not extracted
+        ring_clk: not extracted (no wire)
+        clknet_0_ring_clk: not extracted (no wire)
+        clock_balance_net13722: not extracted (no wire)
+
+The detailed-routing stage's antenna round had put 18 diodes on nets that included these nine
+trunk nets, which took their wires away, and the router then left the fixed trunks unrouted.
+The trunk pass database of the stage still held their wires. Commit 987711c counts such nets at
+the end of the stage and routes them again by the trunk pass (``flow/trunk_mend.sh``), as the
+top's mend stage already did. On C16's routed top the pass took 14 minutes and rewired all nine:
+
+::
+
+   trunk pass: 9 trunk nets on Metal4 Metal5 (9 with guides moved up), 29446 routed nets kept, 4 nets held back
+   trunk nets routed again by the trunk pass 9
+
+Every step that needed the top's layout failed after the stage, and the scan flush passed
+(32 of 32 chains). The folder was then carried on as run E3, with the mended route in place of
+the stage's, to read the top's later stages and the views against flat timing before the
+release run C17 reached them (``runs/area_recovery.rst``, section 4).

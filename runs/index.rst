@@ -58,6 +58,10 @@ B1     both        top final (1.0 rebuilt)   +0.189     0.000      +0.024    0  
 E1     both        own checks (trial)        +0.263     0.000      +0.004    0          --     79% with macros
 E2     correlator  views, abstract check     --         --         --        --         --     6 views
 C14    both        both PASS, own FAIL       +0.263     0.000      +0.038    0          0      79% with macros
+C15    both        partition place (FAIL)    --         --         --        --         --     --
+C16    both        top ECO stage (FAIL)      +0.138     0.000      +0.072    0          0      52.0%
+E3     both        own checks (trial)        +0.069     0.000      +0.034    0          --     79% with macros
+E4     correlator  views, abstract check     --         --         --        --         --     6 views
 =====  ==========  ========================  =========  =========  ========  =========  =====  ==============
 
 2. Records
@@ -75,7 +79,7 @@ C14    both        both PASS, own FAIL       +0.263     0.000      +0.038    0  
 * ``tracker_closure.rst``: the top's RTL match, the mend stage for the last slews and clock pins,
   the clock balancing, the per-clock and flat clock checks, and the skew trims on the routed top
   (T7 to T10).
-* ``clean_run.rst``: ``make signoff`` from a clean checkout (C1, C2, C3, C4 to C14).
+* ``clean_run.rst``: ``make signoff`` from a clean checkout (C1, C2, C3, C4 to C17).
 * ``drop_estimate.rst``: why the drop estimate at placement read twenty times sign-off's drop,
   and its fix (D1).
 * ``handoff_views.rst``: the hand-off set and the partition's views against flat timing (A1),
@@ -91,6 +95,9 @@ C14    both        both PASS, own FAIL       +0.263     0.000      +0.038    0  
 * ``clock_entry.rst``: the partition's clock entry buffer, the top rebalanced to it, the views
   against flat timing and their output pins (E1, E2), and release 1.0 rebuilt for the sink
   arrival table (B1). C14 is in ``clean_run.rst``, section 14.
+* ``area_recovery.rst``: the shared tie cells, the outline that follows them at 52%, the
+  partition's output buffers held at their pins, and the views against flat timing after them
+  (C15, C16, E3, E4). C15 to C17 are in ``clean_run.rst``, sections 15 to 17.
 
 R7 and R8 are sign-off runs of R5's partition layout against the limits with the
 ``die_area_um2`` goals, R7 on the RTL before the result buffer's change and R8 on the RTL after
@@ -101,4 +108,6 @@ DRC column counts the kit deck's markers (M4.b 3, M5.b 5, M5.e 1), all at trunk 
 (C5) and +0.055 ns (C8, C9) setup and +0.067 ns hold. C4, C6 and C7 were stopped early and have
 no row (``clean_run.rst``, section 9). B1 and E1 give the top's figures from the flow's final report, since
 neither top was signed off, and E1's hold column is the flow's own reading at the fast corner.
+C16's row gives its partition's sign-off figures, since its top stopped in the ECO stage, and E3's
+row the top's figures from the flow's final report.
 * ``signoff.csv``: the figures that ``signoff run --record`` wrote.
