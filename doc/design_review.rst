@@ -147,11 +147,11 @@ run by make outside it.
 |       |                                              |          | (README, make sizes).                        |                                |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | R16   | The partition's clock pin drove its clock    | high     | A clock entry buffer (sg13g2_buf_16, the     | Views against flat timing: the |
-|       | input trunk, 1.2 mm to the tree's root, as   |          | tree's root drive) beside the clock pin      | inputs within 0.010 ns, the    |
-|       | one lumped 0.149 pF on the views, so the     |          | drives the trunk; the pin reads 0.018 pF on  | outputs still up to 0.063 ns   |
-|       | views read the outputs 0.065 ns pessimistic  |          | the slow view. The top's tree is balanced to | at slow, open (E1, E2, C14).   |
-|       | in setup and 0.052 ns optimistic in hold at  |          | the views' longer tree paths by the same     | Sink arrival table             |
-|       | slow, and make signoff ended non-zero.       |          | stage as before.                             | (clock_entry.rst).             |
+|       | input trunk, 1.2 mm to the tree's root, as   |          | tree's root drive) beside the clock pin      | inputs within 0.010 ns (C14,   |
+|       | one lumped 0.149 pF on the views, so the     |          | drives the trunk; the pin reads 0.018 pF on  | C17). The outputs' share is    |
+|       | views read the outputs 0.065 ns pessimistic  |          | the slow view. The top's tree is balanced to | R19's. Sink arrival table      |
+|       | in setup and 0.052 ns optimistic in hold at  |          | the views' longer tree paths by the same     | (clock_entry.rst).             |
+|       | slow, and make signoff ended non-zero.       |          | stage as before.                             |                                |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | R17   | One tie cell for every flop without a reset: | low      | A stage after chain stitching shares each    | make sizes before and after:   |
 |       | 3,017 of the partition's 28,535 placed cells |          | tie among up to eight pins (the constraints' | partition ties 3,017 to 512,   |
@@ -165,12 +165,12 @@ run by make outside it.
 |       | carry the time of the run in their headers.  |          | line are written as fixed text, and the      | builds of the set from the     |
 |       |                                              |          | manifest says how the sums were made.        | same layouts, equal sums (C14).|
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| R19   | The partition's outputs left through an      | medium   | Every output leaves through an sg13g2_buf_4  | Views against flat timing at   |
-|       | sg13g2_buf_1 up to 0.020 pF of its own wire  |          | that placement puts on the rows at its pin   | both corners and modes, hold   |
-|       | from the pin, which a Liberty pin holds only |          | and fixes there, at most 38.98 um away. The  | optimism nowhere (C17).        |
-|       | as a lumped capacitance: the views read the  |          | drive covers the constraints' 0.040 pF and   |                                |
-|       | outputs 0.063 ns pessimistic in setup and    |          | up to 0.062 pF of the top's wire.            |                                |
-|       | 0.045 ns optimistic in hold at slow (C14).   |          |                                              |                                |
+| R19   | The partition's outputs left through an      | medium   | Every output leaves through an sg13g2_buf_4  | Views against flat timing:     |
+|       | sg13g2_buf_1 up to 0.020 pF of its own wire  |          | that placement puts on the rows at its pin   | every port within 0.025 ns at  |
+|       | from the pin, which a Liberty pin holds only |          | and fixes there, at most 38.98 um away. The  | both corners and modes (E3,    |
+|       | as a lumped capacitance: the views read the  |          | drive covers the constraints' 0.040 pF and   | C17). Open: the outputs stay   |
+|       | outputs 0.063 ns pessimistic in setup and    |          | up to 0.062 pF of the top's wire.            | up to 0.009 ns optimistic in   |
+|       | 0.045 ns optimistic in hold at slow (C14).   |          |                                              | hold (E4, signoff/pending).    |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | R20   | Release 1.1's figures came from a run that   | low      | A release's figures come from one            | Run C17, a make signoff of the |
 |       | was stopped and resumed across two commits   |          | uninterrupted make signoff of its build      | release's build inputs in a    |

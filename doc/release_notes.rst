@@ -79,7 +79,7 @@ kit::
 
     make signoff
 
-``make signoff`` takes about two hours on 15 cores. ``build/`` starts empty in a clean checkout.
+``make signoff`` takes about two and a half hours on 15 cores (2 h 38 min in run C17). ``build/`` starts empty in a clean checkout.
 
 6. Release 1.1
 ==============
@@ -135,3 +135,58 @@ partition outputs, after three attempts (A2, E1 and E2, Clock entry buffer, the 
 and release 1.1's runs). Review row R17, one tie cell for every flop without a reset (3,017 of
 the partition's placed cells and 4,410 of the top's), is area recovery after this release and
 is not changed in it.
+
+7. Release 1.2
+==============
+
+Release 1.2 changes the layout of both levels and no RTL, and the testbench is the released
+one. The release is the last commit that changes this file. Its flow, constraints and RTL are
+those of commit 987711c, and the commits after it change documents only. Release 1.1 stays
+buildable from its commit, f91622a.
+
+The release was built by run C17 (Clean runs: make signoff from a checkout, section 17), one
+uninterrupted ``make signoff`` of commit 987711c begun in a clean checkout, which ended with
+exit status 0 after 2 h 38 min. Both levels are signed off in C17, ``SIGNOFF PASS
+correlator: 29 passed`` and ``SIGNOFF PASS tracker: 30 passed``, with DRC, LVS, antennas and
+routing clean, and every own check passes.
+
+Changes:
+
+* Tie cells are shared among nearby pins, up to the constraints' fanout bound of eight within
+  40 um, by a stage after chain stitching (review row R17).
+* The floorplan counts the ties as they are shared, and the partition's outline and the die
+  follow at 52% utilization.
+* Each partition output leaves through an ``sg13g2_buf_4`` placed and fixed on the rows at its
+  pin (review row R19).
+* Trunk nets that the detailed-routing stage's antenna round leaves without wires are routed
+  again by the trunk pass.
+
+Results of run C17, against release 1.1's run C14:
+
+==========================================  ===================  ====================  ====================
+Item                                        Limit                Run C14 (1.1)         Run C17 (1.2)
+==========================================  ===================  ====================  ====================
+partition outline                           52% utilization      1,609.92 x 714.42 um  1,581.60 x 695.52 um
+die                                         3:2                  3,300.00 x 2,199.96   3,243.36 x 2,162.16
+die area, partition and top                 1,150,200, 7,260,000 1,150,159, 7,259,868  1,100,034, 7,012,663
+partition utilization                       51 to 53%            51.3%                 52.0%
+partition setup (slow), hold (fast)         0 ns                 +0.098, +0.070 ns     +0.138, +0.072 ns
+top setup (slow), hold (fast)               0 ns                 +0.263, +0.038 ns     +0.069, +0.083 ns
+flat setup (slow), hold (fast)              0 ns                 +0.098, +0.038 ns     +0.069, +0.072 ns
+flat core_clk skew, insertion               0.7 ns, 5.1 ns       0.481, 2.920 ns       0.473, 3.240 ns
+clock-pin slew, every tree pin              0.4 ns               0.220 ns              0.285 ns
+clock trunks off Metal4/Metal5 or narrow    none                 none of 4,366         none of 4,428
+views against flat, worst setup at slow     0.025 ns             -0.063 ns             -0.023 ns
+views against flat, hold optimism           none                 0.045 ns              0.009 ns (open)
+static drop, both levels added              2% per rail          0.156% (VSS)          0.141% (VSS)
+power, partition and top (workload)         reported             39.93, 176.54 mW      39.86, 176.80 mW
+tie cells, partition and top                reported             3,017, 4,410          512, 712
+placed cells, partition and top             reported             28,528, 33,500        26,038, 29,560
+placed cells, block                         about 86,000         147,612               133,712
+hand-off set built twice, equal sums        34 of 34             34 of 34              34 of 34
+==========================================  ===================  ====================  ====================
+
+Open items: the views read the partition outputs up to 0.009 ns optimistic in hold at slow and
+0.006 ns at fast, within the own check's tolerance, which the specification's rule for hold
+counts as a failure (``signoff/pending``; Shared tie cells, the outline at 52% and the
+partition's outputs, section 4).

@@ -687,3 +687,90 @@ Every step that needed the top's layout failed after the stage, and the scan flu
 (32 of 32 chains). The folder was then carried on as run E3, with the mended route in place of
 the stage's, to read the top's later stages and the views against flat timing before the
 release run C17 reached them (``runs/area_recovery.rst``, section 4).
+
+
+17. Run C17
+===========
+
+C17 is one uninterrupted ``make signoff`` of commit 987711c in a clean clone with an empty
+``build/``, begun at 04:09:50 UTC and ended at 06:47:48 UTC (2 h 38 min) with exit status 0.
+The partition's layout stages took 32 minutes and the top's 71, of which 30 went to the top's
+detailed routing with the trunk pass's mend. Nothing was stopped, resumed or edited in its
+folder while it ran, and the trials E3 and E4 ran in run C16's folder. Its step summary:
+
+::
+
+   PASS  layout-correlator  == correlator gds
+   PASS  signoff-correlator SIGNOFF PASS correlator: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  layout-tracker     == tracker gds
+   PASS  signoff-tracker    SIGNOFF PASS tracker: 30 passed; not applicable: frozen, rebuilt, faults, record
+   PASS  clock-correlator   PASS trunk   every trunk segment on Metal4/Metal5 keeps the clock_trunk rule's spacing from other nets
+   PASS  clock-tracker      PASS trunk   every trunk segment on Metal4/Metal5 keeps the clock_trunk rule's spacing from other nets
+   PASS  scan-flush         SCAN PASS: 32 of 32 chains flush
+   PASS  own-checks         tracker passed
+   PASS  handoff            == tracker handoff constraints shift fast
+   PASS  handoff-repeat     34 files, equal SHA-256 sums in build/handoff and build/handoff_repeat
+
+The top's detailed-routing stage lost the same nine trunk nets as C16's, and the trunk pass
+routed them again within the stage:
+
+::
+
+   trunk nets left without wires 9 ring_clk u_fit_engine.u_peak_fitter.u_normalizer.gen_stage_gate\[1\].u_gate.gated_clk ...
+   trunk nets routed again by the trunk pass 9
+
+The partition's sign-off equals C16's figure for figure: setup +0.138 ns at slow, hold
++0.072 ns at fast, 39.86 mW, static drop 0.09%, utilization 51.997% and die area
+1,100,034 um2, 29 of 30 and 16 of 20 mutants caught. The top's sign-off gives setup +0.069 ns at
+slow (the drift integrator's ``running_sum[9]``; C14: +0.263 ns at ``running_sum[14]``), hold
++0.083 ns at fast, 176.80 mW, static drop 0.083%, DRC (862 rules), LVS, antennas and routing
+clean, die area 7,012,663 um2, 27 of 30 and 16 of 20 mutants caught, and line and branch
+coverage at 100%. Its top is E3's: the final reports of the two are equal.
+
+The own checks and clock checks:
+
+::
+
+   PASS trunk   1325 segments of 157 trunk nets, 33973 um, all on Metal4/Metal5 at double width
+   PASS trunk   3103 segments of 387 trunk nets, 70804 um, all on Metal4/Metal5 at double width
+   PASS skew    func  slow core_clk 0.432 ns (limit 0.70), earliest sink 1.441 ns
+   PASS skew    func  slow core_clk 0.321 ns (limit 0.70), earliest sink 2.816 ns
+   PASS  flat_timing  setup and hold met in both modes at both corners
+   PASS  abstract     every port within the tolerance in both modes at both corners, worst -0.023 ns at u_corr3/unl_energy[0] setup, func slow_1p08V_125C
+   PASS  flat_clock   PASS flat clock skew shift slow_1p08V_125C ring_clk 0.045 ns (limit 0.70), earliest 0.669 ns at req_wdata[14]$_DFFE_PP_/CLK
+   PASS  ir_sum       worst rail 0.141% of 1.2 V (at most 2%)
+   PASS  place_ir     build/tracker/ir.txt:PASS static drop at placement within 1.0% on both rails
+   PASS  channels     check_floorplan: tracker passed
+
+Flat timing gives setup +0.069 ns at slow and hold +0.072 ns at fast, ``core_clk`` skew 0.473 ns
+over 14,669 sinks, insertion 3.240 ns and clock-pin slew 0.285 ns worst (C14: 0.481, 2.920 and
+0.220 ns). The four sessions of the abstract check and the hold readings are E3's (section 4 of
+Shared tie cells, the outline at 52% and the partition's outputs): every reading within 0.025 ns,
+and the outputs up to 0.009 ns optimistic in hold at slow and 0.006 ns at fast, which stays open
+in ``signoff/pending``.
+
+After the run, ``make tracker-clock-sinks``, ``make sizes``, ``make handoff-manifest`` and ``make
+doc-timing RUN=C17`` were run in the same folder. The four partition clock pins arrive from
+1.331 to 1.371 ns at slow, 0.040 ns apart. The placed cells by kind, before (C14, counted on its
+final layouts with the same script) and after:
+
+=====================  ===========  ===========  ===========  ===========
+Kind                   C14 part.    C17 part.    C14 top      C17 top
+=====================  ===========  ===========  ===========  ===========
+logic                  19,538       19,537       17,954       17,958
+registers              2,731        2,731        3,882        3,882
+clock gates            7            7            40           40
+clock tree             605          599          1,122        1,142
+hold                   674          681          1,438        1,220
+repair                 1,750        1,765        3,651        3,610
+port buffers           171          171          163          163
+tie cells              3,017        512          4,410        712
+antenna diodes         35           35           840          833
+placed cells           28,528       26,038       33,500       29,560
+cell area (um2)        438,315.5    420,630.5    559,907.5    529,031.9
+=====================  ===========  ===========  ===========  ===========
+
+The block holds 133,712 placed cells (four partitions and the top; C14: 147,612). The
+hand-off manifest (``doc/handoff.rst``), the timing tables (``doc/timing.rst``),
+``runs/signoff.csv`` and the integration notes' pin tables are written from C17's folder, and
+the layout pictures are its final stage's.

@@ -62,6 +62,7 @@ C15    both        partition place (FAIL)    --         --         --        -- 
 C16    both        top ECO stage (FAIL)      +0.138     0.000      +0.072    0          0      52.0%
 E3     both        own checks (trial)        +0.069     0.000      +0.034    0          --     79% with macros
 E4     correlator  views, abstract check     --         --         --        --         --     6 views
+C17    both        make signoff PASS         +0.069     0.000      +0.072    0          0      52.0%, 79% top
 =====  ==========  ========================  =========  =========  ========  =========  =====  ==============
 
 2. Records

@@ -3,32 +3,32 @@ correlator,bench_node_cycles,2304
 correlator,bench_result_latency,71
 correlator,bench_steady_from_ns,51882
 correlator,bench_steady_to_ns,427379
-correlator,cell_area_um2,438315
-correlator,core_area_um2,1.1312e+06
-correlator,die_area_um2,1.15016e+06
+correlator,cell_area_um2,420631
+correlator,core_area_um2,1.08147e+06
+correlator,die_area_um2,1.10003e+06
 correlator,excepted_endpoints,6
 correlator,exceptions,5
-correlator,hold_slack_ns,0.069509
+correlator,hold_slack_ns,0.071985
 correlator,period_ns,7.407
-correlator,power_mw,39.9333
-correlator,setup_slack_ns,0.098326
+correlator,power_mw,39.8586
+correlator,setup_slack_ns,0.138423
 correlator,synth_cells,23472
 correlator,timed_endpoints,11376
-correlator,wire_length_um,1.01897e+06
+correlator,wire_length_um,1.03419e+06
 tracker,bench_node_cycles,2304
 tracker,bench_result_latency,71
 tracker,bench_steady_from_ns,51882
 tracker,bench_steady_to_ns,427379
-tracker,cell_area_um2,559908
-tracker,core_area_um2,7.21387e+06
-tracker,die_area_um2,7.25987e+06
-tracker,excepted_endpoints,1262
+tracker,cell_area_um2,529032
+tracker,core_area_um2,6.96746e+06
+tracker,die_area_um2,7.01266e+06
+tracker,excepted_endpoints,1260
 tracker,exceptions,17
-tracker,hold_slack_ns,0.038002
+tracker,hold_slack_ns,0.082618
 tracker,max_delays_ns,47.407
 tracker,period_ns,7.407
-tracker,power_mw,176.542
-tracker,setup_slack_ns,0.262621
+tracker,power_mw,176.802
+tracker,setup_slack_ns,0.068915
 tracker,synth_cells,23125
-tracker,timed_endpoints,18805
-tracker,wire_length_um,2.05231e+06
+tracker,timed_endpoints,18804
+tracker,wire_length_um,2.05395e+06

@@ -16,114 +16,108 @@ record (`doc/design_review.rst`). The run records are in `runs/`.
 
 ## Status
 
-Release 1.1 (`doc/release_notes.rst`, section 6). Run C14 (`runs/clean_run.rst`, section 14)
-is a `make signoff` of commit 5524230, begun in a clean checkout and resumed in the same folder
-at commit 6fcb12f, whose build inputs equal 5524230's. Both levels of C14 are signed off:
-`SIGNOFF PASS correlator: 29 passed` and `SIGNOFF PASS tracker: 30 passed`. The design is not
-signed off as a whole: one own check, the partition views against flat timing, fails in C14,
-and its `make signoff` ended with exit status 2 on that check alone. It stays open after three
-attempts (below).
+Release 1.2 (`doc/release_notes.rst`, section 7). Run C17 (`runs/clean_run.rst`, section 17)
+is one uninterrupted `make signoff` of commit 987711c, begun in a clean checkout, and the
+release commit differs from 987711c in documents only. Both levels of C17 are signed off,
+`SIGNOFF PASS correlator: 29 passed` and `SIGNOFF PASS tracker: 30 passed`, every own check
+passes, and `make signoff` ended with exit status 0, so the design is signed off by C17.
+One item stays open in `signoff/pending`: the partition views read the outputs up to 0.009 ns
+optimistic in hold at slow (0.006 ns at fast). That is within the own check's 0.025 ns
+tolerance but breaks the rule that a view must never read a port optimistic in hold
+(`doc/integration.rst`, section 10), which the check does not apply.
 
-Changed since 1.0, which stays buildable from its commit (84e9a5c):
+Changed since 1.1, which stays buildable from its commit (f91622a):
 
-* A clock entry buffer (`sg13g2_buf_16`) beside the partition's clock pin drives the 1.2 mm
-  trunk to the tree's root (review row R16). The pin's capacitance on the views fell from
-  0.1488 to 0.0178 pF at slow (typical 0.1385 to 0.0188, fast 0.1286 to 0.0199 pF), and the
-  views' clock tree paths grew by 0.146 ns (`runs/clock_entry.rst`).
-* The top's tree balances to the longer paths by its own stage: flat `core_clk` skew 0.481 ns
-  (1.0: 0.581 ns), insertion 2.920 ns (1.0: 3.342 ns), the four partition clock pins within
-  0.040 ns of each other.
-* The repair rounds buffer a macro output over its load limit at sign-off parasitics (an
-  SRAM's `A_DOUT[16]` read 65.35 fF against 64 fF in run E1's first partition sign-off).
-* The top's repair at global-route parasitics runs with the non-default rules off, because
-  the router's incremental mode stopped on them (GRT-0229), and a trunk net that a repair
-  route leaves without wires is routed again by the trunk pass.
-* The hand-off files carry no time of writing, and `make signoff` builds the set twice and
-  compares the sums (review row R18): in C14 all 34 files of the second build
-  (`make handoff-repeat`) have the first's SHA-256 sums.
+* Tie cells are shared among nearby pins by a stage after chain stitching, up to the
+  constraints' fanout bound of eight within 40 um (review row R17): the partition's ties fell
+  from 3,017 to 512 and the top's from 4,410 to 712 (`runs/area_recovery.rst`).
+* The floorplan counts the ties as they are shared, and the outline follows at 52%: the
+  partition from 1,609.92 x 714.42 um to 1,581.60 x 695.52 um (1,150,159 to 1,100,034 um2),
+  the die from 3,300.00 x 2,199.96 um to 3,243.36 x 2,162.16 um (7,259,868 to 7,012,663 um2).
+  Pins, the top's floorplan, trunks, power grids and the drop follow by query.
+* Each partition output leaves through an `sg13g2_buf_4` held on the rows at its pin, at most
+  38.98 um away (review row R19). The views now read every port within the tolerance: the
+  outputs' worst setup difference at slow fell from -0.063 to -0.023 ns and their hold
+  optimism from 0.045 to 0.009 ns.
+* Trunk nets that the detailed-routing stage's antenna round leaves without wires are routed
+  again by the trunk pass; the top lost nine so in run C16 (`runs/clean_run.rst`, section 16).
+* The release's figures come from one uninterrupted `make signoff` in a clean checkout, with
+  the trials in folders of their own (review row R20).
 
 Closed:
 
+* Both levels signed off in one `make signoff`, with DRC, LVS, antennas and routing clean.
+* The partition views against flat timing, within 0.025 ns in both modes at both corners.
 * Clock trunks of both levels: every segment on Metal4/Metal5 at double width and the trunk
-  rule's spacing, 1,350 segments in the partition and 3,016 at the top (C14).
-* `core_clk` skew over both levels' registers and SRAM clocks: 0.481 ns flat against 0.7 ns.
-* Clock-pin slew at every tree pin: 0.220 ns worst, flat.
-* Flat timing over both levels: setup +0.098 ns, hold +0.038 ns.
-* The drop estimate at placement: within a factor of 4 of sign-off (`runs/drop_estimate.rst`).
-* Every partition input agrees with flat timing within 0.010 ns in both modes at both
-  corners, and both fast sessions pass.
+  rule's spacing, 1,325 segments in the partition and 3,103 at the top.
+* `core_clk` skew over both levels' registers and SRAM clocks: 0.473 ns flat against 0.7 ns.
+* Flat timing over both levels: setup +0.069 ns, hold +0.072 ns.
+* Review row R17: the tie cells shared, with the outline at 52%.
 
 Still open, with its figure and cause in `signoff/pending`:
 
-* The partition's views read the partition outputs up to 0.063 ns pessimistic in setup and
-  0.045 ns optimistic in hold at the slow corner (own check `abstract`, tolerance 0.025 ns,
-  `u_corr1/unl_energy[4]`). The entry buffer took away the clock pin's share, and the
-  outputs' mean difference in setup fell from 0.024 to 0.035 ns (run A2) to 0.009 to
-  0.014 ns (E1). What is left is the partition's own wire between each output buffer and its
-  pin, which a Liberty pin holds only as a lumped capacitance (up to 0.020 pF), while flat
-  timing sees it through its resistance. Written without that capacitance (run E2), the views
-  read the outputs up to 0.148 ns optimistic. The three attempts were A2, E1 and E2
-  (`runs/clock_entry.rst`); output buffers of a larger drive placed at their pins are the next
-  one, not run. Flat timing stands as the boundary's timing.
-* Review row R17, area recovery after 1.1: one tie cell for every flop without a reset,
-  3,017 of the partition's placed cells and 4,410 of the top's, not changed in this release.
+* The views read the partition outputs up to 0.009 ns optimistic in hold at slow
+  (`u_corr3/unl_energy[0]`) and 0.006 ns at fast, and no input is optimistic. The held output
+  buffers took this from 0.045 ns. Neither the buffers' distance from their pins nor the top's
+  load explains what is left, and a finer clock transition grid in the views (run E4) brought
+  the fast figure to 0.003 ns and the slow one to 0.0087 ns only. Flat timing stands as the
+  boundary's timing for hold.
 
-The RTL was frozen (`runs/rtl_freeze.rst`), with the measured outlines: the partition at
-1,609.92 x 714.42 um and the die at 3,300.00 x 2,199.96 um (3:2). Line and branch coverage run
-in CI.
+The partition's own `core_clk` skew is 0.432 ns against the architecture's share of 0.3 ns
+(C14: 0.381 ns). The requirements' limit is the flat figure over both levels, 0.473 ns
+against 0.7 ns, which is met, so this is not a sign-off item.
 
-The figures below come from run C14 unless another run is named (`runs/index.rst`). C14 ran
-commits 5524230 and 6fcb12f, whose build inputs are equal and differ from this commit in the
-documents only. The layout pictures are C14's.
+The figures below come from run C17 unless another run is named (`runs/index.rst`). C17 ran
+commit 987711c, whose build inputs equal this commit's. The layout pictures are C17's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Node time (sustained, just-in-time source) | 2,304 cycles | 2,304 | bench `workload`, C14 |
-| Last correlation product to result | 96 cycles | 71 | bench `workload`, C14 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | partition 29, 16; top 27, 16 | signoff `mutants`, C14 |
-| Line and branch coverage | 90% | 100%, 100% | signoff `coverage`, C14 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | C14 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | C14 |
-| Partition die area (goal) | 1,150,200 um2 | 1,150,159 um2 | C14 `goals` |
-| Top die area (goal) | 7,260,000 um2 | 7,259,868 um2 | C14 `goals` |
-| Setup, slow corner with end-of-life derates, partition | 0 ns | +0.098 ns (1.0: +0.051 ns) | C14 |
-| Hold, every corner, partition | 0 ns | +0.070 ns (fast) | C14 |
-| Partition insertion delay, skew (own check) | 5.1 ns, 0.7 ns | 1.856 ns, 0.381 ns (1.0: 1.797, 0.381 ns) | C14 `correlator-check-clock` |
-| Partition clock-pin slew, every corner and mode (own check) | 0.4 ns | 0.133 ns worst, slow | C14 `correlator-check-clock` |
-| Partition clock trunks on Metal4/Metal5 at double width and spacing (own check) | every segment | all 1,350 segments | C14 `correlator-check-clock` |
-| Partition clock pin capacitance, slow view | reported | 0.0178 pF (1.0: 0.1488 pF) | C14 views |
-| Partition utilization | 52% | 51.3% | C14 |
-| Partition DRC, LVS | clean | 0, pass | C14 |
-| Partition static drop | 1% | 0.10% | C14 |
-| Partition power (workload) | reported | 39.93 mW | C14 |
-| Setup, hold at the top, every corner and mode | 0 ns | +0.263 ns (slow), +0.038 ns (fast); 1.0: +0.260, +0.057 ns | C14 sign-off |
-| Flat setup, hold over both levels (own check) | 0 ns | +0.098 ns (slow), +0.038 ns (fast); 1.0: +0.051, +0.057 ns | C14 `own-checks` |
-| Insertion delay over both levels (own check) | 5.1 ns | 2.920 ns (core_clk), 0.827 ns (ring_clk); 1.0: 3.342 ns | C14 `own-checks` |
-| Skew over both levels' registers, core_clk (own check) | 0.7 ns | 0.481 ns (ring_clk 0.056 ns); 1.0: 0.581 ns | C14 `own-checks` |
-| Clock-pin slew over both levels (own check) | 0.4 ns | 0.220 ns worst, slow (1.0: 0.327 ns) | C14 `own-checks` |
-| Skew among the four partition clock pins (sink table) | 0.1 ns | 0.040 ns (1.027 to 1.067 ns at slow) | C14 `tracker-clock-sinks` |
-| Top's own insertion delay and skew (own check) | 5.1 ns, 0.7 ns | 2.863 ns, 0.424 ns | C14 `tracker-check-clock` |
-| Top's clock-pin slew (own check) | 0.4 ns | 0.220 ns worst, slow | C14 `tracker-check-clock` |
-| Clock trunks at the top (own check) | every segment | all 3,016 segments on Metal4/Metal5 at double width and the rule's spacing | C14 `tracker-check-clock` |
-| Partition views against flat timing (own check) | 0.025 ns | inputs within 0.010 ns; outputs 0.063 ns setup, 0.045 ns hold at slow (open); fast sessions within 0.020 ns | C14 `own-checks` |
-| Hand-off set built twice from the same layouts | equal SHA-256 | 34 files, equal sums; both GDS streamed a second time from the final DEFs equal too | C14 `handoff-repeat` |
-| Top routing | no overflow, no DRC | 0 overflow, 0 router markers, DRC, LVS and routing pass | C14 |
-| Drop estimate at placement (own check) | 1% per rail | partition 4.64 mV, top 2.42 mV of 12 mV | C14 `ir` stage |
-| Static IR drop, both levels added (own check) | 2% per rail | 0.156% (VSS), 0.140% (VDD) | C14 `own-checks` |
-| Plain channel between partitions | 40 um | 39.84 um | C14 `own-checks` |
-| Die outline | 3:2 | 3,300.00 x 2,199.96 um (1.500) | C14 floorplan |
-| Partition size at synthesis (estimate 18,000 cells) | reported | 22,277 logic cells, 2,731 flops | C14 synthesis |
-| Top's own size at synthesis (estimate 14,000 cells) | reported | 21,876 logic cells, 3,882 flops | C14 synthesis |
-| Placed cells of the partition, final layout | reported | 28,528: 19,538 logic, 2,731 registers, 7 gates, 605 tree (the entry buffer included), 674 hold, 1,750 repair and 171 port buffers, 3,017 ties, 35 diodes | C14 `make sizes` |
-| Placed cells of the top, final layout | reported | 33,500: 17,954 logic, 3,882 registers, 40 gates, 1,122 tree, 1,438 hold, 3,651 repair and 163 port buffers, 4,410 ties, 840 diodes | C14 `make sizes` |
-| Placed cells of the block (estimate about 86,000) | reported | 147,612 (four partitions and the top; 1.0: 148,138), and 15 SRAMs | C14 |
+| Node time (sustained, just-in-time source) | 2,304 cycles | 2,304 | bench `workload`, C17 |
+| Last correlation product to result | 96 cycles | 71 | bench `workload`, C17 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | partition 29, 16; top 27, 16 | signoff `mutants`, C17 |
+| Line and branch coverage | 90% | 100%, 100% | signoff `coverage`, C17 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | C17 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | C17 |
+| Partition die area (goal) | 1,150,200 um2 | 1,100,034 um2 (1.1: 1,150,159) | C17 `goals` |
+| Top die area (goal) | 7,260,000 um2 | 7,012,663 um2 (1.1: 7,259,868) | C17 `goals` |
+| Setup, slow corner with end-of-life derates, partition | 0 ns | +0.138 ns (1.1: +0.098 ns) | C17 |
+| Hold, every corner, partition | 0 ns | +0.072 ns (fast) | C17 |
+| Partition insertion delay, skew (own check) | 5.1 ns, 0.7 ns | 1.873 ns, 0.432 ns (1.1: 1.856, 0.381 ns) | C17 `correlator-check-clock` |
+| Partition clock-pin slew, every corner and mode (own check) | 0.4 ns | 0.132 ns worst, slow | C17 `correlator-check-clock` |
+| Partition clock trunks on Metal4/Metal5 at double width and spacing (own check) | every segment | all 1,325 segments | C17 `correlator-check-clock` |
+| Partition clock pin capacitance, slow view | reported | 0.0181 pF (1.1: 0.0178 pF) | C17 views |
+| Partition utilization | 52% | 52.0% (1.1: 51.3%) | C17 |
+| Partition DRC, LVS | clean | 0, pass | C17 |
+| Partition static drop | 1% | 0.09% | C17 |
+| Partition power (workload) | reported | 39.86 mW | C17 |
+| Setup, hold at the top, every corner and mode | 0 ns | +0.069 ns (slow), +0.083 ns (fast); 1.1: +0.263, +0.038 ns | C17 sign-off |
+| Flat setup, hold over both levels (own check) | 0 ns | +0.069 ns (slow), +0.072 ns (fast); 1.1: +0.098, +0.038 ns | C17 `own-checks` |
+| Insertion delay over both levels (own check) | 5.1 ns | 3.240 ns (core_clk), 0.714 ns (ring_clk); 1.1: 2.920 ns | C17 `own-checks` |
+| Skew over both levels' registers, core_clk (own check) | 0.7 ns | 0.473 ns (ring_clk 0.045 ns); 1.1: 0.481 ns | C17 `own-checks` |
+| Clock-pin slew over both levels (own check) | 0.4 ns | 0.285 ns worst, slow (1.1: 0.220 ns) | C17 `own-checks` |
+| Skew among the four partition clock pins (sink table) | 0.1 ns | 0.040 ns (1.331 to 1.371 ns at slow) | C17 `tracker-clock-sinks` |
+| Top's own insertion delay and skew (own check) | 5.1 ns, 0.7 ns | 3.137 ns, 0.321 ns | C17 `tracker-check-clock` |
+| Top's clock-pin slew (own check) | 0.4 ns | 0.285 ns worst, slow | C17 `tracker-check-clock` |
+| Clock trunks at the top (own check) | every segment | all 3,103 segments on Metal4/Metal5 at double width and the rule's spacing | C17 `tracker-check-clock` |
+| Partition views against flat timing (own check) | 0.025 ns | every port within 0.025 ns, worst -0.023 ns (setup, `u_corr3/unl_energy[0]`, slow); 1.1: -0.063 ns; hold optimism up to 0.009 ns at slow, 0.006 ns at fast (open) | C17 `own-checks` |
+| Hand-off set built twice from the same layouts | equal SHA-256 | 34 files, equal sums (1.1: 34) | C17 `handoff-repeat` |
+| Top routing | no overflow, no DRC | 0 overflow, 0 router markers, DRC, LVS and routing pass | C17 |
+| Drop estimate at placement (own check) | 1% per rail | partition 2.16 mV, top 2.56 mV of 12 mV | C17 `ir` stage |
+| Static IR drop, both levels added (own check) | 2% per rail | 0.141% (VSS), 0.137% (VDD) | C17 `own-checks` |
+| Plain channel between partitions | 40 um | 39.84 um | C17 `own-checks` |
+| Die outline | 3:2 | 3,243.36 x 2,162.16 um (1.500) | C17 floorplan |
+| Partition size at synthesis (estimate 18,000 cells) | reported | 22,275 logic cells, 2,731 flops | C17 synthesis |
+| Top's own size at synthesis (estimate 14,000 cells) | reported | 21,876 logic cells, 3,882 flops | C17 synthesis |
+| Placed cells of the partition, final layout | reported | 26,038 (1.1: 28,528): 19,537 logic, 2,731 registers, 7 gates, 599 tree, 681 hold, 1,765 repair and 171 port buffers, 512 ties (1.1: 3,017), 35 diodes; 420,631 um2 of cells (1.1: 438,316) | C17 `make sizes` |
+| Placed cells of the top, final layout | reported | 29,560 (1.1: 33,500): 17,958 logic, 3,882 registers, 40 gates, 1,142 tree, 1,220 hold, 3,610 repair and 163 port buffers, 712 ties (1.1: 4,410), 833 diodes; 529,032 um2 of cells (1.1: 559,908) | C17 `make sizes` |
+| Placed cells of the block (estimate about 86,000) | reported | 133,712 (four partitions and the top; 1.1: 147,612), and 15 SRAMs | C17 |
 
 TopMetal2 spacing (the kit's TM2.bR, straps and rings included) is judged by sign-off's own DRC
 deck, which runs the rule on the whole GDS, so no script of the project repeats it.
 
-![Routed top (run C14): four partitions around the spine, kernel buffers west, node tables east](doc/images/tracker_c14_routed.png)
+![Routed top (run C17): four partitions around the spine, kernel buffers west, node tables east](doc/images/tracker_c17_routed.png)
 
-![Routed partition (run C14): the two search tiles on the outer edge, pins at the inner end, the clock entry buffer at the south-east clock pin](doc/images/correlator_c14_routed.png)
+![Routed partition (run C17): the two search tiles on the outer edge, pins at the inner end, the clock entry buffer and the held output buffers at the south-east corner](doc/images/correlator_c17_routed.png)
 
 ## Tools
 
