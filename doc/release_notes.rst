@@ -79,7 +79,8 @@ kit::
 
     make signoff
 
-``make signoff`` takes about two and a half hours on 15 cores (2 h 38 min in run C17). ``build/`` starts empty in a clean checkout.
+``make signoff`` takes about two and a half hours on 15 cores (2 h 38 min in run C17).
+``build/`` starts empty in a clean checkout.
 
 6. Release 1.1
 ==============
@@ -189,4 +190,4 @@ hand-off set built twice, equal sums        34 of 34             34 of 34       
 Open items: the views read the partition outputs up to 0.009 ns optimistic in hold at slow and
 0.006 ns at fast, within the own check's tolerance, which the specification's rule for hold
 counts as a failure (``signoff/pending``; Shared tie cells, the outline at 52% and the
-partition's outputs, section 4).
+partition's outputs, section 5).

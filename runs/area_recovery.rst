@@ -74,7 +74,10 @@ in hold at the slow corner (review row R19).
 
 ``flow/port_buffers.tcl``, sourced by the partition's placement stage, buffers the outputs first
 with ``sg13g2_buf_4``, moves each buffer onto the core edge at its pin, legalizes and fixes it,
-and only then buffers the inputs, which are legalized around them. The drive covers the
+and only then buffers the inputs, which are legalized around them. The inputs keep their
+``sg13g2_buf_1`` where placement puts it, since every input reading already agreed with flat
+timing within 0.010 ns in C14 and none read optimistic in hold, so the rule gains nothing
+there. The drive covers the
 constraints' 0.040 pF and the top's own wire to the unload collector, 0.003 to 0.062 pF on the
 272 partition output nets of C14's top (``final_slow.spef``). The 68 data and 6 scan outputs
 fill about four rows at the pins, so the farthest buffer is 38.98 um from its pin in C16
@@ -102,10 +105,33 @@ placement check of a later stage. No stage of C16 resized or moved one: on the f
 of C16 all 74 outputs are still driven by a fixed ``sg13g2_buf_4``, the farthest 38.98 um from
 its pin (read by a short OpenDB script on ``final.odb``).
 
-4. Views against flat timing
+4. Placement and global route
+=============================
+
+Both changes were judged at placement and global route, the partition first and then the top,
+before either level was routed in detail (run C16; C17 gives the same figures). Setup is at the
+slow corner, at placement with ideal clocks and at global route after its repair.
+
+========================================  ==================  ==================
+Figure                                    C14 (1.1)           C16 (1.2)
+========================================  ==================  ==================
+partition setup at placement              +0.393 ns           +0.336 ns
+partition setup, hold at global route     -0.430, -0.061 ns   -0.598, -0.086 ns
+partition global route overflow           0                   0
+top setup at placement                    +0.043 ns           +0.064 ns
+top setup, hold at global route           -0.166, +0.008 ns   -0.472, +0.035 ns
+top global route overflow                 0                   0
+========================================  ==================  ==================
+
+The partition's worst path at global route is a lane's energy accumulator
+(``g_lane[5].u_lane.energy_total[30]``) and the top's the drift integrator's ``running_sum[9]``,
+both of the kinds that the repair rounds on extracted parasitics closed in C14. They closed again:
+the partition signed off at +0.138 ns and the top at +0.069 ns.
+
+5. Views against flat timing
 ============================
 
-4.1 Run E3
+5.1 Run E3
 ----------
 
 E3 is run C16's folder carried on from the top's detailed route, with the trunk pass's mend in
@@ -138,7 +164,7 @@ at most 0.006 ns. No input reads optimistic in hold. The specification counts ho
 anywhere as a failure, so this is a miss, although the own check, which applies the symmetric
 tolerance only, passes it.
 
-4.2 Causes tried
+5.2 Causes tried
 ----------------
 
 Three causes were read off E3's own figures. None explains the optimism at slow.

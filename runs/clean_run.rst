@@ -686,7 +686,7 @@ top's mend stage already did. On C16's routed top the pass took 14 minutes and r
 Every step that needed the top's layout failed after the stage, and the scan flush passed
 (32 of 32 chains). The folder was then carried on as run E3, with the mended route in place of
 the stage's, to read the top's later stages and the views against flat timing before the
-release run C17 reached them (``runs/area_recovery.rst``, section 4).
+release run C17 reached them (``runs/area_recovery.rst``, section 5).
 
 
 17. Run C17
@@ -744,7 +744,7 @@ The own checks and clock checks:
 
 Flat timing gives setup +0.069 ns at slow and hold +0.072 ns at fast, ``core_clk`` skew 0.473 ns
 over 14,669 sinks, insertion 3.240 ns and clock-pin slew 0.285 ns worst (C14: 0.481, 2.920 and
-0.220 ns). The four sessions of the abstract check and the hold readings are E3's (section 4 of
+0.220 ns). The four sessions of the abstract check and the hold readings are E3's (section 5 of
 Shared tie cells, the outline at 52% and the partition's outputs): every reading within 0.025 ns,
 and the outputs up to 0.009 ns optimistic in hold at slow and 0.006 ns at fast, which stays open
 in ``signoff/pending``.
@@ -771,6 +771,14 @@ cell area (um2)        438,315.5    420,630.5    559,907.5    529,031.9
 =====================  ===========  ===========  ===========  ===========
 
 The block holds 133,712 placed cells (four partitions and the top; C14: 147,612). The
-hand-off manifest (``doc/handoff.rst``), the timing tables (``doc/timing.rst``),
+hand-off set holds 34 files, each with the same SHA-256 sum in its second build. The two GDS
+files of the manifest:
+
+::
+
+   correlator.gds  28,356,612  f20346d11cf953d1b1b5a03138dfbbaf92fa70365f56b1fe725fe09c395ab8d9
+   tracker.gds     69,371,972  e283ef715ca4f24728a1f65a38b2715018751e3ada1d3e9ec9a61f3450d571ae
+
+The hand-off manifest (``doc/handoff.rst``), the timing tables (``doc/timing.rst``),
 ``runs/signoff.csv`` and the integration notes' pin tables are written from C17's folder, and
 the layout pictures are its final stage's.

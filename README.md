@@ -106,7 +106,7 @@ commit 987711c, whose build inputs equal this commit's. The layout pictures are 
 | Static IR drop, both levels added (own check) | 2% per rail | 0.141% (VSS), 0.137% (VDD) | C17 `own-checks` |
 | Plain channel between partitions | 40 um | 39.84 um | C17 `own-checks` |
 | Die outline | 3:2 | 3,243.36 x 2,162.16 um (1.500) | C17 floorplan |
-| Partition size at synthesis (estimate 18,000 cells) | reported | 22,275 logic cells, 2,731 flops | C17 synthesis |
+| Partition size at synthesis (estimate 18,000 cells) | reported | 22,277 logic cells, 2,731 flops | C17 synthesis |
 | Top's own size at synthesis (estimate 14,000 cells) | reported | 21,876 logic cells, 3,882 flops | C17 synthesis |
 | Placed cells of the partition, final layout | reported | 26,038 (1.1: 28,528): 19,537 logic, 2,731 registers, 7 gates, 599 tree, 681 hold, 1,765 repair and 171 port buffers, 512 ties (1.1: 3,017), 35 diodes; 420,631 um2 of cells (1.1: 438,316) | C17 `make sizes` |
 | Placed cells of the top, final layout | reported | 29,560 (1.1: 33,500): 17,958 logic, 3,882 registers, 40 gates, 1,142 tree, 1,220 hold, 3,610 repair and 163 port buffers, 712 ties (1.1: 4,410), 833 diodes; 529,032 um2 of cells (1.1: 559,908) | C17 `make sizes` |
