@@ -169,7 +169,7 @@ Item                                        Limit                Run C14 (1.1)  
 ==========================================  ===================  ====================  ====================
 partition outline                           52% utilization      1,609.92 x 714.42 um  1,581.60 x 695.52 um
 die                                         3:2                  3,300.00 x 2,199.96   3,243.36 x 2,162.16
-die area, partition and top                 1,150,200, 7,260,000 1,150,159, 7,259,868  1,100,034, 7,012,663
+die area, partition and top (um2)           at most 1,150,200    1,150,159, 7,259,868  1,100,034, 7,012,663
 partition utilization                       51 to 53%            51.3%                 52.0%
 partition setup (slow), hold (fast)         0 ns                 +0.098, +0.070 ns     +0.138, +0.072 ns
 top setup (slow), hold (fast)               0 ns                 +0.263, +0.038 ns     +0.069, +0.083 ns
@@ -187,7 +187,10 @@ placed cells, block                         about 86,000         147,612        
 hand-off set built twice, equal sums        34 of 34             34 of 34              34 of 34
 ==========================================  ===================  ====================  ====================
 
+The changes and their trials are recorded in Shared tie cells, the outline at 52% and the
+partition's outputs, and the runs C15 to C17 in Clean runs, sections 15 to 17.
+
 Open items: the views read the partition outputs up to 0.009 ns optimistic in hold at slow and
-0.006 ns at fast, within the own check's tolerance, which the specification's rule for hold
-counts as a failure (``signoff/pending``; Shared tie cells, the outline at 52% and the
+0.006 ns at fast, within the own check's tolerance, which the rule for the views (Speckle
+tracker: integration notes, section 10) counts as a failure (``signoff/pending``; Shared tie cells, the outline at 52% and the
 partition's outputs, section 5).

@@ -17,7 +17,8 @@ written beside the settings in ``flow/place.mk``: the worst group stays under 0.
 library's default limit of 0.3 pF, a tie has no timing arc and so no slew, its output is a drain
 that protects the net's gates from antenna charge, and a tie draws leakage only.
 
-The stage's report in run C16 (section 4):
+The stage's reports of both levels in run C16, equal to C17's, with the level put in front of
+each line and the field of ties on ports (0 on every line) left out:
 
 ::
 
@@ -38,19 +39,19 @@ The floorplan stage counts the ties as they will be shared, one for every eight 
 tree and repair growth of 15% is taken on the other cells only. The stage's report of C16
 against C14 (release 1.1):
 
-=======================================  ==================  ==================
-Figure                                   C14 (1.1)           C16 (1.2)
-=======================================  ==================  ==================
-cell area after buffer removal           344,476.5 um2       344,476.5 um2
-ties, as placed and as estimated         3,017 unshared      3,023 now, 378 shared
-estimated final cell area                441,735.2 um2       419,247.9 um2
-core area at 52%                         1,121,990.3 um2     1,078,745.5 um2
-partition outline                        1,609.92 x 714.42   1,581.60 x 695.52
-partition die area                       1,150,159 um2       1,100,034 um2
-die                                      3,300.00 x 2,199.96 3,243.36 x 2,162.16
-die area                                 7,259,868 um2       7,012,663 um2
-plain channel between partitions         39.84 um            39.84 um
-=======================================  ==================  ==================
+=======================================  ========================  ========================
+Figure                                   C14 (1.1)                 C16 (1.2)
+=======================================  ========================  ========================
+cell area after buffer removal           344,476.5 um2             344,476.5 um2
+ties, as placed and as estimated         3,017 unshared            3,023 now, 378 shared
+estimated final cell area                441,735.2 um2             419,247.9 um2
+core area at 52%                         1,121,990.3 um2           1,078,745.5 um2
+partition outline                        1,609.92 x 714.42 um      1,581.60 x 695.52 um
+partition die area                       1,150,159 um2             1,100,034 um2
+die                                      3,300.00 x 2,199.96 um    3,243.36 x 2,162.16 um
+die area                                 7,259,868 um2             7,012,663 um2
+plain channel between partitions         39.84 um                  39.84 um
+=======================================  ========================  ========================
 
 Pins, the top's floorplan, the trunks, both power grids and the drop analyses follow the
 outline by query, and no script needed a change. Sign-off measured the partition's utilization
