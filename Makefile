@@ -20,6 +20,7 @@ include flow/route.mk
 include flow/final.mk
 include flow/eco.mk
 include flow/mend.mk
+include flow/spares.mk
 
 OPENROAD        := openroad -no_init -no_splash -exit
 OPENROAD_PYTHON := openroad -python -no_splash -exit
@@ -46,6 +47,8 @@ correlator_LIBERTY_slow := $(CELL_LIB_slow) $(SRAM_LIB_slow)
 correlator_LIBERTY_typ  := $(CELL_LIB_typ) $(SRAM_LIB_typ)
 correlator_LIBERTY_fast := $(CELL_LIB_fast) $(SRAM_LIB_fast)
 correlator_VIEWS        :=
+correlator_CLOCK_PORTS  := core_clk
+tracker_CLOCK_PORTS     := core_clk ring_clk
 
 tracker_KIND         := top
 tracker_MACRO_LEFS   := $(SRAM_LEF) $(VIEWS)/$(PARTITION).lef
@@ -120,7 +123,7 @@ $(call stage,$(1),synth,$(BUILD)/$(1)/synth.v,\
   python3 flow/synth_report.py $(1) $(BUILD)/$(1)/synth_stat.json $(BUILD)/$(1)/synth_stat.txt)
 
 $(call stage,$(1),floorplan,$(BUILD)/$(1)/floorplan.odb,\
-  $(BUILD)/$(1)/synth.v $($(1)_VIEWS) $($(1)_SDC) flow/floorplan.py flow/floorplan.mk flow/scan.mk flow/place.mk $($(1)_FLOORPLAN_FILES),\
+  $(BUILD)/$(1)/synth.v $($(1)_VIEWS) $($(1)_SDC) flow/floorplan.py flow/floorplan.mk flow/scan.mk flow/place.mk flow/spares.mk $($(1)_FLOORPLAN_FILES),\
   $(call session,$(1),slow) NETLIST=$(BUILD)/$(1)/synth.v OUTPUT=$(BUILD)/$(1)/floorplan.odb \
   REPORT=$(BUILD)/$(1)/floorplan.txt $(OPENROAD_PYTHON) flow/floorplan.py$($(1)_FLOORPLAN_AFTER))
 
@@ -134,13 +137,18 @@ $(call stage,$(1),pdn,$(BUILD)/$(1)/pdn.odb,\
   $(call session,$(1),slow) INPUT=$(BUILD)/$(1)/scan.odb OUTPUT=$(BUILD)/$(1)/pdn.odb \
   $(OPENROAD) flow/pdn_$($(1)_KIND).tcl)
 
+$(call stage,$(1),spares,$(BUILD)/$(1)/spares.odb,\
+  $(BUILD)/$(1)/pdn.odb flow/spares.py flow/spares.mk,\
+  $(call session,$(1),slow) INPUT=$(BUILD)/$(1)/pdn.odb OUTPUT=$(BUILD)/$(1)/spares.odb \
+  REPORT=$(BUILD)/$(1)/spares.txt CLOCK_PORTS="$($(1)_CLOCK_PORTS)" $(OPENROAD_PYTHON) flow/spares.py)
+
 $(call stage,$(1),gplace,$(BUILD)/$(1)/gplace.odb,\
-  $(BUILD)/$(1)/pdn.odb $($(1)_SDC) flow/global_place.tcl flow/place.mk,\
-  $(call session,$(1),slow) INPUT=$(BUILD)/$(1)/pdn.odb OUTPUT=$(BUILD)/$(1)/gplace.odb \
+  $(BUILD)/$(1)/spares.odb $($(1)_SDC) flow/global_place.tcl flow/place.mk,\
+  $(call session,$(1),slow) INPUT=$(BUILD)/$(1)/spares.odb OUTPUT=$(BUILD)/$(1)/gplace.odb \
   $(OPENROAD) flow/global_place.tcl)
 
 $(call stage,$(1),stitch,$(BUILD)/$(1)/stitch.odb,\
-  $(BUILD)/$(1)/gplace.odb $($(1)_SDC) flow/scan_stitch.py flow/check_stage.tcl flow/scan.mk,\
+  $(BUILD)/$(1)/gplace.odb $($(1)_SDC) flow/scan_stitch.py flow/check_stage.tcl flow/scan.mk flow/spares.mk,\
   $(call session,$(1),slow) INPUT=$(BUILD)/$(1)/gplace.odb OUTPUT=$(BUILD)/$(1)/stitch.odb \
   REPORT=$(BUILD)/$(1)/scan_chains.txt CHECK_REPORT=$(BUILD)/$(1)/stitch_checks.txt \
   $(OPENROAD_PYTHON) flow/scan_stitch.py)
@@ -151,7 +159,7 @@ $(call stage,$(1),ties,$(BUILD)/$(1)/ties.odb,\
   REPORT=$(BUILD)/$(1)/ties.txt $(OPENROAD_PYTHON) flow/tie_share.py)
 
 $(call stage,$(1),place,$(BUILD)/$(1)/place.odb,\
-  $(BUILD)/$(1)/ties.odb $($(1)_SDC) flow/place.tcl flow/port_buffers.tcl flow/check_stage.tcl flow/place.mk,\
+  $(BUILD)/$(1)/ties.odb $($(1)_SDC) flow/place.tcl flow/port_buffers.tcl flow/check_stage.tcl flow/place.mk flow/spares.mk,\
   $(call session,$(1),slow) INPUT=$(BUILD)/$(1)/ties.odb OUTPUT=$(BUILD)/$(1)/place.odb \
   OUTPUT_PORT_BUFFER=$($(1)_OUTPUT_PORT_BUFFER) \
   REPORT_DIR=$(BUILD)/$(1) CHECK_REPORT=$(BUILD)/$(1)/place_checks.txt QT_QPA_PLATFORM=offscreen \

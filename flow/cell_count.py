@@ -35,14 +35,42 @@ MASTERS = (
 )
 
 dbu = block.getDbUnitsPerMicron()
+spare_prefix = os.environ["SPARE_PREFIX"]
 counts = Counter()
 areas = Counter()
+clusters = {}
+registers = []
+faults = []
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock():
         counts[f"macro {master.getName()}"] += 1
         continue
     name = inst.getName()
+    box = inst.getBBox()
+    centre = ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
+
+    # Spares are counted apart from the design's cells. Each must stay fixed,
+    # with every input on a net that a tie cell drives and its output open.
+    if name.startswith(spare_prefix):
+        counts["spare cells"] += 1
+        areas["spare cells"] += master.getWidth() * master.getHeight() / dbu / dbu
+        clusters.setdefault(name[len(spare_prefix):].split("_")[0], []).append(centre)
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
+            faults.append(f"{name} is {inst.getPlacementStatus()}")
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if iterm.isOutputSignal():
+                if net is not None:
+                    faults.append(f"{name}/{iterm.getMTerm().getName()} drives {net.getName()}")
+                continue
+            drivers = [] if net is None else [term.getInst().getMaster().getName() for term in net.getITerms()
+                                              if term.isOutputSignal()]
+            if len(drivers) != 1 or not drivers[0].startswith("sg13g2_tie"):
+                faults.append(f"{name}/{iterm.getMTerm().getName()} is not held by a tie cell")
+        continue
     kind = next((label for label, pattern in MASTERS if re.match(pattern, master.getName())), None)
     if kind is None:
         kind = next((label for label, pattern in ADDED if re.match(pattern, name)), None)
@@ -50,6 +78,8 @@ for inst in block.getInsts():
         kind = "logic"
     counts[kind] += 1
     areas[kind] += master.getWidth() * master.getHeight() / dbu / dbu
+    if kind == "registers":
+        registers.append((name, centre))
 
 # ----------------------------------------------------------------------------
 # Report
@@ -69,6 +99,57 @@ for kind in sorted(kind for kind in counts if kind.startswith("macro ")):
 if not placed:
     sys.exit(f"cell_count: no placed cells in {os.environ['INPUT']}")
 
+# Spares apart, with the worst Manhattan distance from a design register to
+# the centre of its nearest cluster
+if not clusters:
+    sys.exit(f"cell_count: no spare cells ({spare_prefix}*) in {os.environ['INPUT']}")
+centres = [(sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+           for points in clusters.values()]
+worst, worst_name = max((min(abs(x - cx) + abs(y - cy) for cx, cy in centres), name)
+                        for name, (x, y) in registers)
+lines.append(f"{'spare cells':<20s} {counts['spare cells']:>8,d} {areas['spare cells']:>12,.1f}"
+             f"  in {len(clusters)} clusters, {100 * areas['spare cells'] / placed_area:.2f}% of the placed cells' area")
+lines.append(f"worst distance from a register to its nearest spare cluster {worst:.1f} um, at {worst_name}")
+
+# Clearances: every spare input that the router reached on its tie net, the
+# spares' distance from the TopMetal1 straps' via stacks and from the clock
+# trunks' buffers (trunk nets carry the clock_trunk rule)
+spares = [inst for inst in block.getInsts() if inst.getName().startswith(spare_prefix)]
+inputs = [iterm for inst in spares for iterm in inst.getITerms()
+          if iterm.getSigType() not in ("POWER", "GROUND") and iterm.isInputSignal()]
+routed = sum(1 for iterm in inputs if iterm.getNet() is not None and iterm.getNet().getWire() is not None)
+straps = [box for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")
+          for swire in net.getSWires() for box in swire.getWires()
+          if box.getTechLayer() is not None and box.getTechLayer().getName() == "TopMetal1"
+          and box.getDY() > box.getDX()]
+trunk_cells = {iterm.getInst().getName(): iterm.getInst() for net in block.getNets()
+               if net.getNonDefaultRule() is not None and net.getNonDefaultRule().getName() == "clock_trunk"
+               for iterm in net.getITerms()}
+
+
+def gap(a, b):
+    dx = max(0, max(a.xMin(), b.xMin()) - min(a.xMax(), b.xMax()))
+    dy = max(0, max(a.yMin(), b.yMin()) - min(a.yMax(), b.yMax()))
+    return (dx + dy) / dbu
+
+
+strap_gap = min((gap(inst.getBBox(), box) for inst in spares for box in straps), default=None)
+trunk_gap = min((gap(inst.getBBox(), cell.getBBox()) for inst in spares for cell in trunk_cells.values()
+                 if not cell.getName().startswith(spare_prefix)), default=None)
+lines.append(f"spare inputs routed on their tie nets {routed} of {len(inputs)}; "
+             f"nearest TopMetal1 strap {strap_gap if strap_gap is None else f'{strap_gap:.2f} um'}, "
+             f"nearest clock trunk cell {trunk_gap if trunk_gap is None else f'{trunk_gap:.2f} um'}")
+if straps and strap_gap is not None and strap_gap < float(os.environ["SPARE_STRAP_CLEARANCE"]) - 0.001:
+    faults.append(f"a spare lies {strap_gap:.2f} um from a strap")
+if block.getNets() and any(net.getWire() is not None for net in block.getNets()) and routed != len(inputs):
+    faults.append(f"{len(inputs) - routed} spare input(s) not routed")
+for fault in faults[:10]:
+    lines.append(f"FAIL spare {fault}")
+if faults:
+    lines.append(f"FAIL {len(faults)} spare pin(s) or place(s) not as built")
+
 with open(os.environ["REPORT"], "w") as report:
     report.write("\n".join(lines) + "\n")
 print("\n".join(lines))
+if faults:
+    sys.exit(1)

@@ -13,11 +13,49 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 set text [sta::redirect_string_end]
 puts -nonewline $text
-if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $text -> count]} {
-  lappend failures "$count unconstrained endpoint(s)"
+# Spare registers are held with their clock low and their data tied, so
+# their pins are listed apart and counted out of the failures. Every other
+# listed pin counts.
+proc listed_pins {text heading} {
+  set pins {}
+  set inside 0
+  foreach line [split $text \n] {
+    if {[regexp $heading $line]} {
+      set inside 1
+      continue
+    }
+    if {$inside} {
+      if {[regexp {^\s+(\S+)\s*$} $line -> pin]} {
+        lappend pins $pin
+      } else {
+        set inside 0
+      }
+    }
+  }
+  return $pins
 }
-if {[regexp {There (?:is|are) (\d+) unclocked register} $text -> count]} {
-  lappend failures "$count unclocked register(s)"
+set spare_pattern "$::env(SPARE_PREFIX)*"
+foreach {heading what} {
+  {There (?:is|are) \d+ unconstrained endpoints?} "unconstrained endpoint(s)"
+  {There (?:is|are) \d+ unclocked register} "unclocked register(s)"
+} {
+  if {![regexp $heading $text]} {
+    continue
+  }
+  regexp "[string map {{\d+} {(\d+)}} $heading]" $text -> count
+  set pins [listed_pins $text $heading]
+  if {[llength $pins] != $count} {
+    lappend failures "$count $what reported but [llength $pins] listed"
+    continue
+  }
+  set spare_pins [lsearch -all -inline -glob $pins $spare_pattern]
+  set other [expr {$count - [llength $spare_pins]}]
+  if {[llength $spare_pins]} {
+    puts "[llength $spare_pins] $what on spare registers, held by design"
+  }
+  if {$other} {
+    lappend failures "$other $what"
+  }
 }
 if {[regexp {There (?:is|are) (\d+) combinational loops?} $text -> count]} {
   lappend failures "$count combinational loop(s)"

@@ -6,6 +6,7 @@ import math
 import os
 import re
 
+import odb
 from openroad import Design, Tech
 
 tech = Tech()
@@ -180,7 +181,27 @@ for name in env["TIE_CELLS"].split():
     shared_tie_area += shared * area_um2(master)
 
 growth = float(env["AREA_GROWTH"])
-final_cell_area = (cell_area - tie_area + scan_area) * (1 + growth) + shared_tie_area
+design_cell_area = (cell_area - tie_area + scan_area) * (1 + growth) + shared_tie_area
+
+# Spare clusters take the specification's share of the design's final cell
+# area, and their held inputs take shared ties of their own, so the outline
+# holds them at the target utilization. The spare stage reads the count.
+spare_masters = [block.getDataBase().findMaster(name)
+                 for name in env["SPARE_ROW_A"].split() + env["SPARE_ROW_B"].split()]
+if None in spare_masters:
+    raise SystemExit("floorplan: a spare cell's master is missing")
+spare_cluster_area = sum(area_um2(master) for master in spare_masters)
+spare_clusters = max(1, round(float(env["SPARE_SHARE"]) * design_cell_area / spare_cluster_area))
+spare_inputs = {"hi": 0, "lo": 0}
+for master in spare_masters:
+    for mterm in master.getMTerms():
+        if mterm.getSigType() == "SIGNAL" and mterm.getIoType() == "INPUT":
+            spare_inputs["hi" if mterm.getName() in env["SPARE_HIGH_PINS"].split() else "lo"] += 1
+spare_ties = sum(math.ceil(pins / tie_fanout) for pins in spare_inputs.values() if pins)
+spare_tie_area = spare_clusters * spare_ties * area_um2(block.getDataBase().findMaster("sg13g2_tielo"))
+spare_area = spare_clusters * spare_cluster_area
+final_cell_area = design_cell_area + spare_area + spare_tie_area
+odb.dbIntProperty_create(block, "spare_clusters", spare_clusters)
 report(f"cells after buffer removal  {len(block.getInsts()) - len(macros()):10d}")
 report(f"flops                       {flop_count:10d}")
 report(f"cell area (um2)             {cell_area:12.1f}")
@@ -188,6 +209,9 @@ report(f"scan replacement (um2)      {scan_area:12.1f}")
 report(f"tie cells now, shared       {tie_count:10d} {shared_tie_count:10d}")
 report(f"tie area shared (um2)       {shared_tie_area:12.1f}")
 report(f"tree and repair growth      {growth:12.2f}")
+report(f"design cell area (um2)      {design_cell_area:12.1f}")
+report(f"spare clusters, area (um2)  {spare_clusters:10d} {spare_area:12.1f}")
+report(f"spare ties, area (um2)      {spare_clusters * spare_ties:10d} {spare_tie_area:12.1f}")
 report(f"final cell area (um2)       {final_cell_area:12.1f}")
 report(f"macro area (um2)            {macro_area:12.1f}")
 

@@ -9,6 +9,19 @@ read_constraints
 set_dont_use $::env(PLACE_DONT_USE)
 set report_dir $::env(REPORT_DIR)
 
+# Spare gates keep their size through every repair. Spare registers are left
+# free, since a register held so stops the tree builder (ODB-0370); they are
+# fixed, and no repair reaches them, as their clock and data are tied.
+set spare_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match "$::env(SPARE_PREFIX)*" [$inst getName]] && ![[$inst getMaster] isSequential]
+      && ![string match "*_tie*" [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_gates
+  }
+}
+puts "spare gates held: $spare_gates"
+
 # ----------------------------------------------------------------------------
 # Repair and detailed placement
 # ----------------------------------------------------------------------------

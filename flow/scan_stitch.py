@@ -86,9 +86,11 @@ def clock_source(iterm):
     return None
 
 
-# Any flop with scan pins counts, since placement may have resized some
+# Any flop with scan pins counts, since placement may have resized some.
+# Spare registers join no chain: their clock and scan pins are held low.
 flops = sorted((inst for inst in block.getInsts()
-                if inst.getMaster().findMTerm("SCD") is not None and inst.getMaster().findMTerm("SCE") is not None),
+                if inst.getMaster().findMTerm("SCD") is not None and inst.getMaster().findMTerm("SCE") is not None
+                and not inst.getName().startswith(env["SPARE_PREFIX"])),
                key=lambda inst: inst.getName())
 domain = {}
 for flop in flops:

@@ -210,6 +210,7 @@ signoff:
 	@$(call signoff_step,clock-correlator,$(MAKE) --no-print-directory correlator-check-clock)
 	@$(call signoff_step,clock-tracker,$(MAKE) --no-print-directory tracker-check-clock)
 	@$(call signoff_step,scan-flush,$(MAKE) --no-print-directory scan-flush)
+	@$(call signoff_step,sizes,$(MAKE) --no-print-directory sizes)
 	@$(call signoff_step,own-checks,$(MAKE) --no-print-directory own-checks)
 	@$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
 	@$(call signoff_step,handoff-repeat,$(MAKE) --no-print-directory handoff-repeat)

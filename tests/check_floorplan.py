@@ -325,7 +325,9 @@ def next_links(net):
 
 
 def scan_chains():
-    scan_flops = {inst.getName() for inst in cells if inst.findITerm("SCD") is not None}
+    # Spare registers join no chain: their clock and scan pins are held low
+    scan_flops = {inst.getName() for inst in cells if inst.findITerm("SCD") is not None
+                  and not inst.getName().startswith(setting("SPARE_PREFIX"))}
     chained = set()
     for entry in setting(f"{level}_SCAN_CHAINS").split():
         clock, _, span = entry.partition(":")
