@@ -297,6 +297,17 @@ view_ignored_shift := core_rst_n
 view_bound_func    := 0
 view_bound_shift   := 40.0
 
+# A hold guard band on the output arcs (review row R21), from the worst hold
+# optimism that run C17's views read against flat timing, with a margin:
+# 0.0093 ns at slow and 0.0058 ns at fast on the buffered data outputs, none
+# beyond 0.0008 ns on the scan outputs. The bands are bounded by the 0.025 ns
+# tolerance on the pessimistic side (the run records' spare-cell record,
+# section 1.4, and the integration notes' timing section). The typical
+# view, which no check compares, takes the slow corner's bands.
+VIEW_HOLD_GUARD_slow := 'unl_*=0.015' 'scan_out=0.004'
+VIEW_HOLD_GUARD_typ  := $(VIEW_HOLD_GUARD_slow)
+VIEW_HOLD_GUARD_fast := 'unl_*=0.010' 'scan_out=0.004'
+
 # $(1) corner, $(2) mode
 abstract = $(call session,$(PARTITION),$(1)) TIMING_VIEW=1 CORNER=$(1) \
   SDC_FILE=constraints/$(PARTITION)_$(2).sdc SIGNOFF_MODE=$(2) VIEW_NAME=$(call view_name_$(2),$(1)) \
@@ -307,6 +318,8 @@ abstract = $(call session,$(PARTITION),$(1)) TIMING_VIEW=1 CORNER=$(1) \
   $(OPENROAD) flow/views.tcl && \
   python3 flow/liberty_grid.py $(VIEWS)/$(PARTITION)_$(call view_name_$(2),$(1)) core_clk \
     $(VIEWS)/$(PARTITION)_$(call view_name_$(2),$(1)).lib && \
+  python3 flow/hold_guard.py $(VIEWS)/$(PARTITION)_$(call view_name_$(2),$(1)).lib \
+    $(VIEWS)/$(PARTITION)_$(call view_name_$(2),$(1)).lib $(VIEW_HOLD_GUARD_$(1)) && \
   rm -f $(VIEWS)/$(PARTITION)_$(call view_name_$(2),$(1)).point*.lib
 
 VIEW_LIBS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(VIEWS)/$(PARTITION)_$(call view_name_$(mode),$(corner)).lib))
@@ -315,7 +328,7 @@ $(eval $(call stage,$(PARTITION),abstract,\
   $(VIEWS)/$(PARTITION).lef $(VIEW_LIBS),\
   $(BUILD)/$(PARTITION)/final.odb $(foreach corner,slow typ fast,$(BUILD)/$(PARTITION)/$(SPEF_$(corner))) \
   constraints/$(PARTITION)_func.sdc constraints/$(PARTITION)_shift.sdc constraints/grade_change.tcl \
-  flow/views.tcl flow/liberty_grid.py flow/clock_pin_notch.py,\
+  flow/views.tcl flow/liberty_grid.py flow/hold_guard.py flow/clock_pin_notch.py,\
   mkdir -p $(VIEWS) && $(foreach mode,func shift,$(foreach corner,slow typ fast,$(call abstract,$(corner),$(mode)) && )) \
   INPUT=$(BUILD)/$(PARTITION)/final.odb LEF=$(VIEWS)/$(PARTITION).lef $(OPENROAD_PYTHON) flow/clock_pin_notch.py))
 

@@ -59,7 +59,7 @@ done
 # Verdict
 # ----------------------------------------------------------------------------
 if [ ${#failed[@]} -ne 0 ]; then
-  echo "FAIL abstract: ${#failed[@]} of 4 sessions beyond the tolerance, worst ${worst:-not found}"
+  echo "FAIL abstract: ${#failed[@]} of 4 sessions beyond the tolerance or optimistic in hold, worst ${worst:-not found}"
   exit 1
 fi
-echo "PASS abstract: every port within the tolerance in both modes at both corners, worst $worst"
+echo "PASS abstract: every port within the tolerance and none optimistic in hold, in both modes at both corners, worst $worst"

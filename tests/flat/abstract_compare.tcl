@@ -207,8 +207,14 @@ foreach {view rows other} [list flat $flat $abstract model $abstract $flat] {
 # ----------------------------------------------------------------------------
 
 # A port timed in one view and not in the other fails, since one of them
-# then misses a path
+# then misses a path. Beside the tolerance, the specification's rule holds
+# that a view never reads a port optimistic in hold: any hold reading of the
+# model above the flat run's fails, at the slack files' 0.0001 ns.
 set groups [dict create]
+set hold_readings 0
+set hold_optimistic 0
+set hold_worst 0.0
+set hold_worst_at ""
 dict for {name row} $flat {
   if {![dict exists $abstract $name]} {
     continue
@@ -230,6 +236,16 @@ dict for {name row} $flat {
       continue
     }
     set difference [expr {$abstract_slack - $flat_slack}]
+    if {$check eq "hold"} {
+      incr hold_readings
+      if {$difference >= 0.00005} {
+        incr hold_optimistic
+        if {$difference > $hold_worst} {
+          set hold_worst $difference
+          set hold_worst_at $name
+        }
+      }
+    }
     set key [list $group $check]
     if {![dict exists $groups $key]} {
       dict set groups $key [list $flat_slack $abstract_slack $difference $name 0]
@@ -277,16 +293,29 @@ foreach key [lsort -dictionary [dict keys $groups]] {
 foreach fault $faults {
   puts $channel "mismatch: $fault"
 }
+if {$hold_optimistic} {
+  puts $channel [format "hold: %d of %d readings optimistic, worst %+.4f ns at %s" \
+    $hold_optimistic $hold_readings $hold_worst $hold_worst_at]
+} else {
+  puts $channel "hold: none of $hold_readings readings optimistic"
+}
 
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 set summary [format "worst difference %+.3f ns at %s, %d of %d groups beyond %.3f ns" \
   $largest $largest_at $over [dict size $groups] $tolerance]
-if {$over || [llength $faults]} {
+if {!$hold_readings} {
+  error "no hold reading compared on $instances"
+}
+if {$over || [llength $faults] || $hold_optimistic} {
   set verdict "FAIL abstract $mode $corner: $summary"
   if {[llength $faults]} {
     append verdict ", [llength $faults] port(s) timed in one view only"
+  }
+  if {$hold_optimistic} {
+    append verdict [format ", %d of %d hold readings optimistic (worst %+.4f ns at %s)" \
+      $hold_optimistic $hold_readings $hold_worst $hold_worst_at]
   }
 } else {
   set verdict "PASS abstract $mode $corner: $summary"
