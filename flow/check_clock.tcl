@@ -18,6 +18,7 @@ set block  [ord::get_db_block]
 set slew_limit      0.4
 set insertion_limit 5.1
 set skew_limit      0.7
+set partition_share 0.5
 
 # ----------------------------------------------------------------------------
 # Clock tree pins
@@ -120,6 +121,12 @@ if {$corner eq "slow"} {
       [verdict [expr {$latest <= $insertion_limit}]] $mode $corner $clock $latest $insertion_limit [llength $sinks]]
     lappend lines [format "%s skew    %-5s %-4s %-8s %.3f ns (limit %.2f), earliest sink %.3f ns" \
       [verdict [expr {$skew <= $skew_limit}]] $mode $corner $clock $skew $skew_limit $earliest]
+    # The partition's share of the limit (the specification's clock tree
+    # section); the top's share is judged flat, against the partitions
+    if {$::env(LEVEL_KIND) eq "partition"} {
+      lappend lines [format "%s share   %-5s %-4s %-8s %.3f ns (share %.2f)" \
+        [verdict [expr {$skew <= $partition_share}]] $mode $corner $clock $skew $partition_share]
+    }
   }
 }
 
