@@ -10,7 +10,8 @@ changes, and the budgets through concrete cases. The second round (rows S) revie
 corrected architecture in the same way. A third round (rows R11 to R15) read the layouts and run
 records of the first full pass, and its last column names the runs. A fourth round (rows R16 to
 R18) read release 1.0 at its release commit, with one ``make signoff`` from a clean checkout of
-that commit, and a fifth (rows R19 and R20) read release 1.1's documents and records. Every fault below was shown with its failing case and is
+that commit, a fifth (rows R19 and R20) read release 1.1's documents and records, and a sixth (rows R21
+to R23) read release 1.2's. Every fault below was shown with its failing case and is
 fixed in the specification and the interface datasheet. The last column names the testbench run
 (``+test=NAME``) or the flow check that covers it. The ``long512`` run is too long for CI and is
 run by make outside it.
@@ -176,6 +177,24 @@ run by make outside it.
 |       | was stopped and resumed across two commits   |          | uninterrupted make signoff of its build      | release's build inputs in a    |
 |       | of equal build inputs.                       |          | inputs in a clean checkout, and trials run   | clean clone, and runs C15 and  |
 |       |                                              |          | in folders of their own.                     | C16 in folders of their own.   |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R21   | The views' own check applied only the        | medium   | The check fails on any hold reading of a     | The check failing on C17's     |
+|       | symmetric 0.025 ns tolerance, so it passed   |          | view above flat timing's. The output arcs    | views (run G1). The views      |
+|       | views that read 217 of 296 output hold       |          | carry a hold guard band from C17's worst     | against flat timing in run     |
+|       | readings at slow optimistic, by up to        |          | optimism with a margin: 0.015 ns at slow and | C18.                           |
+|       | 0.009 ns (C17).                              |          | 0.010 ns at fast on the data outputs, 0.004  |                                |
+|       |                                              |          | ns on the scan outputs.                      |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R22   | The block had no spare cells, so a late      | medium   | A flow stage fixes clusters of 11 spare      | make sizes, the register to    |
+|       | functional fix would need a new placement    |          | cells (1.0% of the cell area) on a tiling of | cluster distance and sign-off  |
+|       | and full closure of a level.                 |          | each level within the 270 um reach, inputs   | with the spares in (C18).      |
+|       |                                              |          | tied through the shared ties, outputs open.  |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R23   | The partition's own skew, 0.432 ns (C17),    | low      | The specification shares the 0.7 ns again    | The partition's clock check    |
+|       | was over its 0.3 ns share of the limit.      |          | from measured figures: 0.5 ns in a           | and the flat clock check's     |
+|       |                                              |          | partition, 0.1 ns among the partitions, the  | shares (G2 on C17, and C18).   |
+|       |                                              |          | top's registers inside the partitions' span, |                                |
+|       |                                              |          | 0.1 ns in reserve.                           |                                |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 
 2. Budgets rechecked

@@ -471,6 +471,12 @@ With 39,600 um2 for scan replacement and 15% growth on the rest, the cells take 
 with the tiles the core needs 1,078,700 um2 at 52%. The outline is 1,581.60 x 695.52 um
 (release 1.1: 1,609.92 x 714.42 um, with every tie unshared).
 
+From release 1.3 the floorplan also counts the spare clusters of section 7.5 and their ties:
+23 clusters of 181.44 um2 (4,173.1 um2, 1.0% of the 419,248 um2 that the design's cells are
+estimated to take) and their 115 shared ties (834.6 um2). The cells then take 424,256 um2, the
+core needs 1,088,376 um2 at 52%, and the outline is 1,587.36 x 699.30 um (release 1.2:
+1,581.60 x 695.52 um).
+
 The tiles sit side by side along the outer (north) edge in orientation R0, pins facing south,
 with 20 um halos. The window sits below them, the lanes run as LANES columns across the width and
 the unload chain runs along the south edge. Every signal pin and the clock pin is on the south
@@ -535,6 +541,106 @@ partitions and join their TopMetal1 pins. TopMetal2 lines wider than 5 um keep 5
 they run side by side for more than 50 um, in straps and rings too. The static IR-drop limit of
 2% per rail is shared as 1% for the top and 1% for the partition, because the drops add.
 
+7.5 Spare cells
+---------------
+
+Both levels carry clusters of spare cells, so that a functional fix found after the base layers
+are frozen can be made in metal alone. The flow's ``spares`` stage puts them in after the power
+grid and before global placement; the RTL has none. Every spare is named
+``spare_<cluster>_<cell>_<position>``, so that a later change's ``[frozen]`` setting can name
+them as ``spare_*``.
+
+**Mix.** A cluster holds the cells that a late fix of this block is likely to need:
+
+========================  =====  ==========  ========================================================
+Cell                      Count  Area um2    Fix it serves
+========================  =====  ==========  ========================================================
+``sg13g2_sdfrbpq_1``      1      63.50       a register bit of the design's own kind (scan, reset)
+``sg13g2_mux2_1``         2      36.29       the register's enable (recirculation) and a 2:1 select
+``sg13g2_xor2_1``         1      14.52       a compare bit, or a sum bit corrected (a rounding fix)
+``sg13g2_xnor2_1``        1      14.52       a compare bit of the other sense
+``sg13g2_nand2_1``        1      7.26        NAND
+``sg13g2_nor2_1``         1      7.26        NOR
+``sg13g2_nand3_1``        1      9.07        a handshake that needs one more qualifier
+``sg13g2_a21oi_1``        1      9.07        a qualifier and a select term in one gate
+``sg13g2_inv_1``          1      5.44        inversion
+``sg13g2_buf_4``          1      14.52       middle drive, for a leg longer than a small spare drives
+cluster                   11     181.44
+========================  =====  ==========  ========================================================
+
+The cells stand abutted in two rows, 26.40 and 21.60 um long, so a cluster takes
+26.40 x 7.56 um and fits between the top's TopMetal1 strap pairs (50.4 um pitch, 6.4 um a pair)
+with its clearance.
+
+**Amount.** The clusters take 1% of the level's final cell area as the floorplan stage estimates
+it (the design's cells with scan, growth and shared ties): clusters = round(0.01 x area /
+181.44 um2). Their held inputs, 26 low and one high a cluster, take five shared ties each at the
+fanout bound of eight. The floorplan adds both to its estimate, so the outline still follows at
+52% (section 7.1). The spares are not logic added to reach a size, and the planned sizes of
+section 2 do not grow by them.
+
+=========================================  =============  =============
+Item                                       Partition      Top
+=========================================  =============  =============
+design cells, floorplan estimate (um2)     419,248        TOP_ESTIMATE
+clusters                                   23             TOP_CLUSTERS
+spare cells, area (um2)                    253, 4,173.1   TOP_SPARES
+their ties, area (um2)                     115, 834.6     TOP_TIES
+=========================================  =============  =============
+
+**Reach and pitch.** A metal-only fix joins a spare to design cells near it, so the spares must
+lie within the reach of a leg that the slow corner's transition limit allows. A leg from a design
+cell to a cluster is driven by the design's weakest common drive, the scan flop
+``sg13g2_sdfrbpq_1``, whose output transition at the slow corner rises about 6.2 ns/pF: it
+reaches 0.4 ns, half the grade's 0.8 ns limit, at 0.060 pF, which leaves about 0.048 pF for new
+wire beside the register's own loads of about 0.012 pF, or 277 um at the platform's
+0.173 fF/um. A leg from a spare to its load is driven through the cluster's ``sg13g2_buf_4``
+(1.55 ns/pF, 0.4 ns at about 0.17 pF, some 900 um); the weakest spares, ``sg13g2_xor2_1`` and
+``sg13g2_nor2_1`` rising at 12.6 ns/pF, reach 0.4 ns at about 0.029 pF (130 um) and drive the
+buffer beside them for a longer leg. The reach is therefore 270 um. At that length a leg adds
+about 0.3 ns (the register's leg) to 0.5 ns (a spare through the buffer) at the slow corner,
+which a path of the 7.407 ns period with a few hundred picoseconds of slack takes once or twice.
+The worst distance from any point of the rows to its nearest cluster must not exceed the reach,
+and the spare stage fails if it does.
+
+**Placement.** The stage tiles the core into columns x lines of equal tiles and puts a cluster at
+the free slot nearest each tile's centre, within a quarter tile. Of the tilings that give at
+least the floorplan's count of free slots, it takes the one whose count is nearest to it and,
+among those, the one whose worst distance is least. A slot is free where two adjacent rows hold
+the whole cluster, so that no spare lies under a macro or in a halo (rows there are cut), at least
+3 um from every upright TopMetal1 strap, whose via stacks reach Metal1, 30 um from the die edge,
+where the pins and the held port buffers are, and 80 um from a clock pin, beside which the
+partition's abstract leaves the trunk rule's spacing open. The spares are fixed before global
+placement rather than legalized into it afterwards: the lattice then stays exact, the placer
+spreads the design around the clusters, and no design cell is moved afterwards to make room.
+Fixed cells keep their places through every later repair, and the spare gates are also held
+``dont_touch`` from the placement stage on, so that no repair resizes them. The spare register is
+not held so, since a held register stops the tree builder; it is fixed and no repair reaches it.
+The clock trunks run on Metal4 and Metal5 and the spares' pins are on Metal1, and every spare
+input is routed to its tie, which shows that the router reached it.
+
+=========================================  =============  =============
+Item                                       Partition      Top
+=========================================  =============  =============
+tiling, columns x lines                    7 x 4          TOP_TILING
+pitch (um)                                 225.4 x 172.9  TOP_PITCH
+worst distance, row site to cluster (um)   226.1          TOP_ROWDIST
+worst distance, register to cluster (um)   PART_REGDIST   TOP_REGDIST
+=========================================  =============  =============
+
+**Ties and chains.** Every spare input is held low except the register's reset (``RESET_B``),
+which is held high: the register's clock, data, scan enable and scan input are low and its reset
+is inactive. The ties stage shares these pins with the design's ties, within its fanout bound of
+eight and its 40 um radius. Outputs are left open. The spare register joins no scan chain: the
+stitching stage leaves out every ``spare_*`` register, so the 32 chains are those of release 1.2,
+and a fix that uses a spare register joins it to a chain or holds its scan pins as they are.
+The stage checks list the spare registers' unclocked pins apart from the design's.
+
+**Counting.** ``make sizes`` counts the spares apart from the design's cells, gives their share
+of the placed cells' area and the worst distance from a design register to the centre of its
+nearest cluster, and fails if a spare is not fixed, if an input is not held by a tie cell or
+routed to it, if an output drives a net, or if a spare lies nearer a strap than its clearance.
+
 8. Clocks and timing
 ====================
 
@@ -597,10 +703,33 @@ total insertion                                                          3.6    
 
 The 4.6 ns budget leaves 0.5 ns against the 5.1 ns insertion limit. A clock gate drives at most
 about 30 fF, which keeps its output transition near 0.2 ns, and a larger gated net is buffered
-after the gate. The 0.7 ns skew limit holds over all registers, partitions included, and is
-shared as 0.3 ns inside a partition, 0.3 ns in the top (including the match between the
-partition pins and the top's clusters) and 0.1 ns in reserve. Insertion, skew, clock pin
-transition and trunk layers are measured flat by the project's own scripts.
+after the gate. The 0.7 ns skew limit holds over all registers, partitions included. Up to
+release 1.2 it was shared as 0.3 ns inside a partition, 0.3 ns in the top (including the match
+between the partition pins and the top's clusters) and 0.1 ns in reserve. Release 1.3 shares it
+again from the measured figures of run C17:
+
+=======================================================  ==========  =================
+Share                                                    ns          C17 (slow, func)
+=======================================================  ==========  =================
+a partition's own registers, earliest to latest           0.5         0.432
+the four partitions' earliest registers, among them       0.1         0.040
+the top's own registers, outside the partitions' span     0.0         0.000
+reserve                                                   0.1
+flat skew, all registers                                  0.7 limit   0.473
+=======================================================  ==========  =================
+
+The reason is the partition's tree. The tree builder balances the seven gated branches against
+the free ones coarsely, and the spread lies between whole branches, not between registers that
+exchange data: in C17 the lanes' registers take 1.441 to 1.729 ns, the window's 1.599 to
+1.814 ns and the tiles' clock pins 1.872 ns, with 98% of the registers between 1.577 and
+1.808 ns. Hold and setup are timed on the real arrivals at both levels, so the spread costs
+only the margin that the budget keeps. The top's tree is balanced to the partitions' registers by
+the flow's clock balance stage, so the top's own registers fall inside the span
+of the partitions' registers and take no share of their own beyond it: in C17 they lie from
+2.816 to 3.137 ns, inside 2.767 to 3.240 ns. The shares add to 0.6 ns, which leaves the 0.1 ns
+reserve. The partition's clock check judges its own share, and the flat clock check all three.
+Insertion, skew, clock pin transition and trunk layers are measured flat by the project's own
+scripts.
 
 The ``ring_clk`` tree serves only the ring node and the ring end of the crossing, near the east
 edge. Its insertion, estimated at about 1 ns, is small against the 20 ns port budgets.
