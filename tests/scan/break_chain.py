@@ -13,8 +13,10 @@ defect, source, target = sys.argv[1:]
 with open(source) as channel:
     text = channel.read()
 
-scan_data = list(re.finditer(
-    r"^ sg13g2_sdf\w+ (\S+)\s*\([^;]*?\.SCD\(([^()]*?)\s*\)", text, re.MULTILINE))
+# Spare registers join no chain, so no defect is put on them
+scan_data = [match for match in re.finditer(
+    r"^ sg13g2_sdf\w+ (\S+)\s*\([^;]*?\.SCD\(([^()]*?)\s*\)", text, re.MULTILINE)
+    if not match.group(1).lstrip("\\").startswith("spare_")]
 if len(scan_data) < 1000:
     raise SystemExit(f"break_chain: only {len(scan_data)} scan flops in {source}")
 

@@ -76,11 +76,13 @@ if [ "$level" = tracker ]; then
   models=(tests/scan/correlator_chains.sv)
 fi
 
-# Every scan flop of the netlist must sit on a reported chain
-flops=$(grep -cE '^\s*sg13g2_sdf\w+\s' "$netlist")
+# Every scan flop of the netlist must sit on a reported chain, but the
+# spare registers, which join no chain and hold their scan pins low
+spares=$(grep -cE '^\s*sg13g2_sdf\w+\s+\\?spare_' "$netlist")
+flops=$(( $(grep -cE '^\s*sg13g2_sdf\w+\s' "$netlist") - spares ))
 reported=$(awk '/^flops on chains:/ { print $4 }' "$report")
 [ "$flops" = "$reported" ] || fail "$flops scan flops in $netlist, $reported in $report"
-echo "$level: $flops scan flops, $(wc -l < "$run/chains.txt") chains, netlist $netlist"
+echo "$level: $flops scan flops and $spares spare registers, $(wc -l < "$run/chains.txt") chains, netlist $netlist"
 
 # ----------------------------------------------------------------------------
 # Build and run
