@@ -179,22 +179,24 @@ run by make outside it.
 |       |                                              |          | in folders of their own.                     | C16 in folders of their own.   |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | R21   | The views' own check applied only the        | medium   | The check fails on any hold reading of a     | The check failing on C17's     |
-|       | symmetric 0.025 ns tolerance, so it passed   |          | view above flat timing's. The output arcs    | views (run G1). The views      |
-|       | views that read 217 of 296 output hold       |          | carry a hold guard band from C17's worst     | against flat timing in run     |
-|       | readings at slow optimistic, by up to        |          | optimism with a margin: 0.015 ns at slow and | C18.                           |
-|       | 0.009 ns (C17).                              |          | 0.010 ns at fast on the data outputs, 0.004  |                                |
-|       |                                              |          | ns on the scan outputs.                      |                                |
+|       | symmetric 0.025 ns tolerance, so it passed   |          | view above flat timing's. The output arcs    | views (run G1). C18: no port   |
+|       | views that read 217 of 296 output hold       |          | carry a hold guard band from C17's worst     | optimistic in hold. Open: scan |
+|       | readings at slow optimistic, by up to 0.009  |          | optimism with a margin: 0.015 ns at slow and | outputs 0.030 ns pessimistic   |
+|       | ns (C17).                                    |          | 0.010 ns at fast on the data outputs, 0.004  | in setup in shift at slow      |
+|       |                                              |          | ns on the scan outputs.                      | (signoff/pending).             |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | R22   | The block had no spare cells, so a late      | medium   | A flow stage fixes clusters of 11 spare      | make sizes, the register to    |
-|       | functional fix would need a new placement    |          | cells (1.0% of the cell area) on a tiling of | cluster distance and sign-off  |
-|       | and full closure of a level.                 |          | each level within the 270 um reach, inputs   | with the spares in (C18).      |
-|       |                                              |          | tied through the shared ties, outputs open.  |                                |
+|       | functional fix would need a new placement    |          | cells (1.0% of the cell area) spread over    | cluster distance and sign-off  |
+|       | and full closure of a level.                 |          | each level's rows within the 270 um reach,   | with the spares in (C18: 213.0 |
+|       |                                              |          | inputs tied through the shared ties, outputs | and 267.2 um, both levels      |
+|       |                                              |          | open.                                        | SIGNOFF PASS).                 |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| R23   | The partition's own skew, 0.432 ns (C17),    | low      | The specification shares the 0.7 ns again    | The partition's clock check    |
-|       | was over its 0.3 ns share of the limit.      |          | from measured figures: 0.5 ns in a           | and the flat clock check's     |
-|       |                                              |          | partition, 0.1 ns among the partitions, the  | shares (G2 on C17, and C18).   |
-|       |                                              |          | top's registers inside the partitions' span, |                                |
-|       |                                              |          | 0.1 ns in reserve.                           |                                |
+| R23   | The partition's own skew, 0.432 ns (C17),    | low      | The specification shares the 0.7 ns again    | The clock checks' shares (G2   |
+|       | was over its 0.3 ns share of the limit.      |          | from measured figures: 0.5 ns in a           | on C17, and C18: partition     |
+|       |                                              |          | partition, 0.1 ns among the partitions, the  | 0.374 ns). Open: the top's     |
+|       |                                              |          | top's registers inside the partitions' span, | kernel SRAM clocks 0.121 ns    |
+|       |                                              |          | 0.1 ns in reserve.                           | before the span                |
+|       |                                              |          |                                              | (signoff/pending).             |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 
 2. Budgets rechecked

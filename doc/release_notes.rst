@@ -194,3 +194,72 @@ Open items: the views read the partition outputs up to 0.009 ns optimistic in ho
 0.006 ns at fast, within the own check's tolerance, which the rule for the views (Speckle
 tracker: integration notes, section 10) counts as a failure (``signoff/pending``; Shared tie cells, the outline at 52% and the
 partition's outputs, section 5).
+
+8. Release 1.3
+==============
+
+Release 1.3 changes the layout of both levels and no RTL, and the testbench is the released
+one. The release is the last commit that changes this file. Its flow, constraints and RTL are
+those of commit 2bd0dd8, and the commits after it change documents and two document generators
+(``flow/timing_table.py``, ``flow/spare_map.py``) only. Release 1.2 stays buildable from its
+commit, 5fdb404.
+
+The release was built by run C19 (Clean runs: make signoff from a checkout, section 19), one
+uninterrupted ``make signoff`` of commit 2bd0dd8 begun in a clean checkout. Both levels are
+signed off in C19, ``SIGNOFF PASS correlator: 29 passed`` and ``SIGNOFF PASS tracker: 30
+passed``, with DRC, LVS, antennas and routing clean, and the scan flush passes 32 of 32 chains.
+``make signoff`` ended with a non-zero status, because two own checks fail (below), so the design
+is not signed off as a whole. Run C18, the same flow a commit earlier, gave the same layouts and
+failed also on the scan flush's count, which commit 2bd0dd8 corrects.
+
+Changes:
+
+* Spare cells for metal-only changes in both levels (review row R22): clusters of eleven cells,
+  1.0% of each level's cell area, fixed on the rows before global placement, spread evenly over
+  them within the 270 um reach of a metal-only change, inputs held through the shared ties,
+  outputs open, joined to no chain, and counted apart by ``make sizes``.
+* The floorplan counts the spares, and the partition's outline and the die follow at 52%.
+* The views' own check fails on any hold reading above flat timing's (review row R21), and the
+  views' output arcs carry a hold guard band from release 1.2's worst optimism with a margin.
+* The skew limit is shared again from measured figures (review row R23), and the clock checks
+  judge the shares.
+
+Results of run C19, against release 1.2's run C17:
+
+==========================================  ===================  ====================  ====================
+Item                                        Limit                Run C17 (1.2)         Run C19 (1.3)
+==========================================  ===================  ====================  ====================
+partition outline                           52% utilization      1,581.60 x 695.52 um  1,587.36 x 699.30 um
+die                                         3:2                  3,243.36 x 2,162.16   3,254.88 x 2,169.72
+die area, partition and top (um2)           at most 1,150,200    1,100,034, 7,012,663  1,110,041, 7,062,178
+partition utilization                       51 to 53%            52.0%                 52.1%
+partition setup (slow), hold (fast)         0 ns                 +0.138, +0.072 ns     +0.065, +0.055 ns
+top setup (slow), hold (fast)               0 ns                 +0.069, +0.083 ns     +0.232, +0.064 ns
+flat setup (slow), hold (fast)              0 ns                 +0.069, +0.072 ns     +0.065, +0.064 ns
+flat core_clk skew, insertion               0.7 ns, 5.1 ns       0.473, 3.240 ns       0.538, 3.134 ns
+partition's own skew (share)                0.3 ns, then 0.5 ns  0.432 ns              0.374 ns
+top's sinks outside the partitions' span    0 ns (share)         0.000 ns              0.121 ns (open)
+clock-pin slew, every tree pin              0.4 ns               0.285 ns              0.286 ns
+views against flat, hold optimism           none                 0.009 ns              none
+views against flat, worst difference        0.025 ns             -0.023 ns             -0.030 ns (open)
+static drop, both levels added              2% per rail          0.141% (VSS)          0.149% (VSS)
+power, partition and top (workload)         reported             39.86, 176.80 mW      40.11, 177.31 mW
+spare clusters, partition and top           about 1% of cells    none                  23, 29
+spare cells, block                          reported             none                  1,331 (21,954.2 um2)
+worst register to cluster, partition, top   270 um reach         --                    213.0, 267.2 um
+placed cells, partition and top             reported             26,038, 29,560        26,261, 30,018
+placed cells, block, spares apart           about 86,000         133,712               135,062
+hand-off set built twice, equal sums        34 of 34             34 of 34              34 of 34
+==========================================  ===================  ====================  ====================
+
+The changes and their trials are recorded in Spare cells, the views' hold rule and the
+partition's skew share, and the runs C18 and C19 in Clean runs, sections 18 and 19.
+
+Open items (``signoff/pending``):
+
+* The views read the scan outputs in mode shift at slow up to 0.030 ns pessimistic in setup
+  (``u_corr1/scan_out[2]``), beyond the 0.025 ns tolerance: the chain's last register lies far
+  from its pin, and the views take the cell derate on that path's wire. No port reads optimistic
+  in hold.
+* The top's kernel buffer SRAM clock pins arrive 0.121 ns before the partitions' earliest
+  register, against the top's share of none; the flat skew, 0.538 ns, meets the 0.7 ns limit.

@@ -582,10 +582,11 @@ section 2 do not grow by them.
 =========================================  =============  =============
 Item                                       Partition      Top
 =========================================  =============  =============
-design cells, floorplan estimate (um2)     419,248        TOP_ESTIMATE
-clusters                                   23             TOP_CLUSTERS
-spare cells, area (um2)                    253, 4,173.1   TOP_SPARES
-their ties, area (um2)                     115, 834.6     TOP_TIES
+design cells, floorplan estimate (um2)     419,248        476,185
+clusters, floorplan's count                23             26
+clusters placed (section below)            23             29
+spare cells, area (um2)                    253, 4,173.1   319, 5,261.8
+their ties at the floorplan, area (um2)    115, 834.6     130, 943.5
 =========================================  =============  =============
 
 **Reach and pitch.** A metal-only fix joins a spare to design cells near it, so the spares must
@@ -598,17 +599,20 @@ wire beside the register's own loads of about 0.012 pF, or 277 um at the platfor
 (1.55 ns/pF, 0.4 ns at about 0.17 pF, some 900 um); the weakest spares, ``sg13g2_xor2_1`` and
 ``sg13g2_nor2_1`` rising at 12.6 ns/pF, reach 0.4 ns at about 0.029 pF (130 um) and drive the
 buffer beside them for a longer leg. The reach is therefore 270 um. At that length a leg adds
-about 0.3 ns (the register's leg) to 0.5 ns (a spare through the buffer) at the slow corner,
-which a path of the 7.407 ns period with a few hundred picoseconds of slack takes once or twice.
+about 0.3 ns (the register's leg) to 0.5 ns (a spare through the buffer) at the slow corner, so
+a fix of one or two spares fits a path that keeps about a tenth of the 7.407 ns period as slack.
 The worst distance from any point of the rows to its nearest cluster must not exceed the reach,
 and the spare stage fails if it does.
 
-**Placement.** The stage tiles the core into columns x lines of equal tiles and puts a cluster at
-the free slot nearest each tile's centre, within a quarter tile. Of the tilings that give at
-least the floorplan's count of free slots, it takes the one whose count is nearest to it and,
-among those, the one whose worst distance is least. A slot is free where two adjacent rows hold
+**Placement.** The stage spreads the clusters evenly over the rows that can hold one: it samples
+them every 10 um along every third row, places the first centre at the sample nearest the rows'
+centroid and each next one at the sample farthest from those placed, moves every centre to the
+mean of the samples nearest to it until none moves by a site (a centroidal tessellation of the
+rows), and puts each cluster on the free slot nearest its centre. Where a point of the rows
+stays beyond the reach, it adds a cluster and spreads them again, up to twice the floorplan's
+count (2% of the cell area). A slot is free where two adjacent rows hold
 the whole cluster, so that no spare lies under a macro or in a halo (rows there are cut), at least
-3 um from every upright TopMetal1 strap, whose via stacks reach Metal1, 30 um from the die edge,
+3 um from every upright TopMetal1 strap, whose via stacks reach Metal1, 45 um from the die edge,
 where the pins and the held port buffers are, and 80 um from a clock pin, beside which the
 partition's abstract leaves the trunk rule's spacing open. The spares are fixed before global
 placement rather than legalized into it afterwards: the lattice then stays exact, the placer
@@ -620,13 +624,18 @@ The clock trunks run on Metal4 and Metal5 and the spares' pins are on Metal1, an
 input is routed to its tie, which shows that the router reached it.
 
 =========================================  =============  =============
-Item                                       Partition      Top
+Item (run C18)                             Partition      Top
 =========================================  =============  =============
-tiling, columns x lines                    7 x 4          TOP_TILING
-pitch (um)                                 225.4 x 172.9  TOP_PITCH
-worst distance, row site to cluster (um)   226.1          TOP_ROWDIST
-worst distance, register to cluster (um)   PART_REGDIST   TOP_REGDIST
+mean pitch (um)                            199.9          232.7
+nearest two clusters (um)                  201.5          210.7
+worst distance, row site to cluster (um)   217.7          268.8
+worst distance, register to cluster (um)   213.0          267.2
 =========================================  =============  =============
+
+The mean pitch is the square root of the row area that one cluster serves. The top takes three
+clusters more than its floorplan's count, since its rows lie in the spine between seven macros
+and 26 clusters left a point of them 293 um from its nearest cluster; its outline follows the
+partitions, not its own cells, so the three move no outline.
 
 **Ties and chains.** Every spare input is held low except the register's reset (``RESET_B``),
 which is held high: the register's clock, data, scan enable and scan input are low and its reset
@@ -724,10 +733,14 @@ exchange data: in C17 the lanes' registers take 1.441 to 1.729 ns, the window's 
 1.814 ns and the tiles' clock pins 1.872 ns, with 98% of the registers between 1.577 and
 1.808 ns. Hold and setup are timed on the real arrivals at both levels, so the spread costs
 only the margin that the budget keeps. The top's tree is balanced to the partitions' registers by
-the flow's clock balance stage, so the top's own registers fall inside the span
+the flow's clock balance stage, so the top's own sinks are to fall inside the span
 of the partitions' registers and take no share of their own beyond it: in C17 they lie from
 2.816 to 3.137 ns, inside 2.767 to 3.240 ns. The shares add to 0.6 ns, which leaves the 0.1 ns
 reserve. The partition's clock check judges its own share, and the flat clock check all three.
+In run C18 the partition's registers span 0.374 ns and the partitions' earliest registers lie
+within 0.044 ns of each other, but the top's kernel buffer SRAM clock pins arrive 0.121 ns before
+the partitions' earliest register, so the flat clock check fails on the top's share while the flat
+skew, 0.538 ns, meets the limit. That item is open.
 Insertion, skew, clock pin transition and trunk layers are measured flat by the project's own
 scripts.
 

@@ -184,11 +184,12 @@ CLOCK_LINES = (
                              r"\(limit [0-9.]+\) over (\d+) sinks, at (\S+)")),
     ("skew", re.compile(r"(PASS|FAIL) flat clock skew (\w+)\s+(\S+) (\S+)\s+([0-9.]+) ns \(limit [0-9.]+\), "
                         r"earliest ([0-9.]+) ns at (\S+)")),
+    ("share", re.compile(r"(PASS|FAIL) flat clock share (\w+)\s+(\S+) (\S+)\s+(.*) \(share (-?[0-9.]+)\)")),
 )
 
 
 def flat_clock(path):
-    found = {"slew": [], "insertion": [], "skew": []}
+    found = {"slew": [], "insertion": [], "skew": [], "share": []}
     for line in read_text(path).splitlines():
         for kind, pattern in CLOCK_LINES:
             match = pattern.fullmatch(line.strip())
@@ -324,6 +325,11 @@ def document(levels, flat_rows, flat_clocks, runs, command):
             clock_rows.append([mode, corner, name, "skew", f"{float(skew):.3f}", f"earliest {float(earliest):.3f}",
                                verdict, run])
     lines += table(["Mode", "Corner", "Clock", "Figure", "ns", "Extent", "Verdict", "Run"], clock_rows)
+    share_rows = [[mode, corner, name, text, share, verdict, run]
+                  for clock in flat_clocks for verdict, mode, corner, name, text, share in clock["share"]]
+    if share_rows:
+        lines += ["", "The same check reads the skew limit's shares (Speckle tracker: specification, section 8.3):", ""]
+        lines += table(["Mode", "Corner", "Clock", "Reading", "Share ns", "Verdict", "Run"], share_rows)
     return "\n".join(lines) + "\n"
 
 

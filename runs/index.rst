@@ -63,6 +63,10 @@ C16    both        top ECO stage (FAIL)      +0.138     0.000      +0.072    0  
 E3     both        own checks (trial)        +0.069     0.000      +0.034    0          --     79% with macros
 E4     correlator  views, abstract check     --         --         --        --         --     6 views
 C17    both        make signoff PASS         +0.069     0.000      +0.072    0          0      52.0%, 79% top
+G1     correlator  views, abstract check     --         --         --        --         --     6 views
+G2     both        flat clock shares         --         --         --        --         --     --
+P5     correlator  final (trial, spares)     -0.822     -17.515    -0.040    0          0      52%
+C18    both        both PASS, own FAIL       +0.065     0.000      +0.055    0          0      52.1%, 79% top
 =====  ==========  ========================  =========  =========  ========  =========  =====  ==============
 
 2. Records
@@ -96,6 +100,9 @@ C17    both        make signoff PASS         +0.069     0.000      +0.072    0  
 * ``clock_entry.rst``: the partition's clock entry buffer, the top rebalanced to it, the views
   against flat timing and their output pins (E1, E2), and release 1.0 rebuilt for the sink
   arrival table (B1). C14 is in ``clean_run.rst``, section 14.
+* ``spare_cells.rst``: the views' hold rule and their guard band on C17's views (G1), the skew
+  shares on C17's clock arrivals (G2), the spare clusters at placement and global route (P5)
+  and the own checks' bad inputs. C18 is in ``clean_run.rst``, section 18.
 * ``area_recovery.rst``: the shared tie cells, the outline that follows them at 52%, the
   partition's output buffers held at their pins, and the views against flat timing after them
   (C15, C16, E3, E4). C15 to C17 are in ``clean_run.rst``, sections 15 to 17.
@@ -109,6 +116,9 @@ DRC column counts the kit deck's markers (M4.b 3, M5.b 5, M5.e 1), all at trunk 
 (C5) and +0.055 ns (C8, C9) setup and +0.067 ns hold. C4, C6 and C7 were stopped early and have
 no row (``clean_run.rst``, section 9). B1 and E1 give the top's figures from the flow's final report, since
 neither top was signed off, and E1's hold column is the flow's own reading at the fast corner.
+P5's row gives its second version's global route (setup, TNS and hold at slow), since the
+routed stages of that version are C18's. C18's row gives the partition's sign-off setup and
+hold, the top's being +0.232 ns and +0.064 ns and flat timing's +0.065 ns and +0.064 ns.
 C16's row gives its partition's sign-off figures, since its top stopped in the ECO stage, and E3's
 row the top's figures from the flow's final report.
 * ``signoff.csv``: the figures that ``signoff run --record`` wrote.

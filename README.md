@@ -16,108 +16,123 @@ record (`doc/design_review.rst`). The run records are in `runs/`.
 
 ## Status
 
-Release 1.2 (`doc/release_notes.rst`, section 7). Run C17 (`runs/clean_run.rst`, section 17)
-is one uninterrupted `make signoff` of commit 987711c, begun in a clean checkout, and the
-release commit differs from 987711c in documents only. Both levels of C17 are signed off,
-`SIGNOFF PASS correlator: 29 passed` and `SIGNOFF PASS tracker: 30 passed`, every own check
-passes, and `make signoff` ended with exit status 0, so the design is signed off by C17.
-One item stays open in `signoff/pending`: the partition views read the outputs up to 0.009 ns
-optimistic in hold at slow (0.006 ns at fast). That is within the own check's 0.025 ns
-tolerance but breaks the rule that a view must never read a port optimistic in hold
-(`doc/integration.rst`, section 10), which the check does not apply.
+Release 1.3 (`doc/release_notes.rst`, section 8). Run C19 (`runs/clean_run.rst`, section 19)
+is one uninterrupted `make signoff` of commit 2bd0dd8, begun in a clean checkout, and the
+release commit differs from 2bd0dd8 in documents and two document generators only. Both levels
+of C19 are signed off, `SIGNOFF PASS correlator: 29 passed` and `SIGNOFF PASS tracker: 30
+passed`, with DRC, LVS, antennas and routing clean and the scan flush passing 32 of 32 chains.
+**The design is not signed off as a whole:** `make signoff` ended with a non-zero status,
+because two own checks fail, and both items are open in `signoff/pending`:
 
-Changed since 1.1, which stays buildable from its commit (f91622a):
+* `abstract`: the partition views read the scan outputs in mode shift at the slow corner up to
+  0.030 ns pessimistic in setup (`u_corr1/scan_out[2]`), beyond the 0.025 ns tolerance. The
+  chain's last register lies far from its pin, about 0.76 ns of path through two repair
+  buffers, on which the views take the cell derate where flat timing takes the net derate. No
+  port of any view reads optimistic in hold.
+* `flat_clock`: the top's kernel buffer SRAM clock pins arrive 0.121 ns before the partitions'
+  earliest register (2.595 against 2.716 ns at slow), against the top's share of none. The flat
+  `core_clk` skew, 0.538 ns, meets the 0.7 ns limit.
 
-* Tie cells are shared among nearby pins by a stage after chain stitching, up to the
-  constraints' fanout bound of eight within 40 um (review row R17): the partition's ties fell
-  from 3,017 to 512 and the top's from 4,410 to 712 (`runs/area_recovery.rst`).
-* The floorplan counts the ties as they are shared, and the outline follows at 52%: the
-  partition from 1,609.92 x 714.42 um to 1,581.60 x 695.52 um (1,150,159 to 1,100,034 um2),
-  the die from 3,300.00 x 2,199.96 um to 3,243.36 x 2,162.16 um (7,259,868 to 7,012,663 um2).
-  Pins, the top's floorplan, trunks, power grids and the drop follow by query.
-* Each partition output leaves through an `sg13g2_buf_4` held on the rows at its pin, at most
-  38.98 um away (review row R19). The views now read every port within the tolerance: the
-  outputs' worst setup difference at slow fell from -0.063 to -0.023 ns and their hold
-  optimism from 0.045 to 0.009 ns.
-* Trunk nets that the detailed-routing stage's antenna round leaves without wires are routed
-  again by the trunk pass; the top lost nine so in run C16 (`runs/clean_run.rst`, section 16).
-* The release's figures come from one uninterrupted `make signoff` in a clean checkout, with
-  the trials in folders of their own (review row R20).
+Run C18, the same flow one commit earlier, gave the same layouts; its scan flush failed on the
+script's count, which took the spare registers for chain flops, and commit 2bd0dd8 corrects it.
+
+Changed since 1.2, which stays buildable from its commit (5fdb404):
+
+* Spare cells for metal-only changes in both levels (review row R22): clusters of eleven cells
+  (a scan register, two 2:1 selects, XOR, XNOR, NAND, NOR, NAND3, AOI, inverter, `sg13g2_buf_4`)
+  fixed on the rows before global placement and spread evenly over them, within the 270 um
+  reach of a metal-only change at 7.407 ns. Inputs are held through the shared ties, outputs
+  are open, and the spare registers join no chain. The partition has 23 clusters (253 cells,
+  4,173.1 um2) and the top 29 (319 cells, 5,261.8 um2), each 0.99% of its level's cell area;
+  the worst distance from a register to its nearest cluster is 213.0 um in the partition and
+  267.2 um at the top. `make sizes` counts them apart (`doc/integration.rst`, section 11;
+  maps in `doc/images/*_c18_spares.svg`).
+* The floorplan counts the spares, and the outline follows at 52%: the partition from
+  1,581.60 x 695.52 um to 1,587.36 x 699.30 um (1,100,034 to 1,110,041 um2), the die from
+  3,243.36 x 2,162.16 um to 3,254.88 x 2,169.72 um (7,012,663 to 7,062,178 um2). The plain
+  channel stays at 39.84 um.
+* The views' own check applies the rule that a view never reads a port optimistic in hold
+  (review row R21), and fails on release 1.2's views. The views' output arcs carry a hold guard
+  band from 1.2's worst optimism with a margin: 0.015 ns at slow and 0.010 ns at fast on the
+  data outputs, 0.004 ns on the scan outputs (`runs/spare_cells.rst`, section 1).
+* The skew limit is shared again from measured figures (review row R23): 0.5 ns inside a
+  partition, 0.1 ns among the partitions, the top's sinks inside the partitions' span and 0.1 ns
+  in reserve. The partition's own skew is 0.374 ns (C17: 0.432 ns).
 
 Closed:
 
-* Both levels signed off in one `make signoff`, with DRC, LVS, antennas and routing clean.
-* The partition views against flat timing, within 0.025 ns in both modes at both corners.
-* Clock trunks of both levels: every segment on Metal4/Metal5 at double width and the trunk
-  rule's spacing, 1,325 segments in the partition and 3,103 at the top.
-* `core_clk` skew over both levels' registers and SRAM clocks: 0.473 ns flat against 0.7 ns.
-* Flat timing over both levels: setup +0.069 ns, hold +0.072 ns.
-* Review row R17: the tie cells shared, with the outline at 52%.
+* Both levels signed off with the spares in, with DRC, LVS, antennas and routing clean.
+* Flat timing over both levels: setup +0.065 ns, hold +0.064 ns.
+* No port of the views optimistic in hold, in either mode at either corner (review row R21).
+* The partition's skew within its share, 0.374 ns against 0.5 ns (review row R23).
+* Spare cells in both levels (review row R22).
+* Scan flush 32 of 32 chains; clock trunks of both levels on Metal4/Metal5 at double width and
+  the trunk rule's spacing, 1,279 segments in the partition and 2,986 at the top.
 
-Still open, with its figure and cause in `signoff/pending`:
+Still open, with figures and causes in `signoff/pending`: the two own checks above.
 
-* The views read the partition outputs up to 0.009 ns optimistic in hold at slow
-  (`u_corr3/unl_energy[0]`) and 0.006 ns at fast, and no input is optimistic. The held output
-  buffers took this from 0.045 ns. Neither the buffers' distance from their pins nor the top's
-  load explains what is left, and a finer clock transition grid in the views (run E4) brought
-  the fast figure to 0.003 ns and the slow one to 0.0087 ns only. Flat timing stands as the
-  boundary's timing for hold.
-
-The partition's own `core_clk` skew is 0.432 ns against the architecture's share of 0.3 ns
-(C14: 0.381 ns). The requirements' limit is the flat figure over both levels, 0.473 ns
-against 0.7 ns, which is met, so this is not a sign-off item.
-
-The figures below come from run C17 unless another run is named (`runs/index.rst`). C17 ran
-commit 987711c, whose build inputs equal this commit's. The layout pictures are C17's.
+The figures below come from run C18, whose layouts C19 rebuilt from the same build inputs
+(`runs/clean_run.rst`, sections 18 and 19), unless another run is named (`runs/index.rst`). The
+layout pictures are C18's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Node time (sustained, just-in-time source) | 2,304 cycles | 2,304 | bench `workload`, C17 |
-| Last correlation product to result | 96 cycles | 71 | bench `workload`, C17 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | partition 29, 16; top 27, 16 | signoff `mutants`, C17 |
-| Line and branch coverage | 90% | 100%, 100% | signoff `coverage`, C17 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | C17 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | C17 |
-| Partition die area (goal) | 1,150,200 um2 | 1,100,034 um2 (1.1: 1,150,159) | C17 `goals` |
-| Top die area (goal) | 7,260,000 um2 | 7,012,663 um2 (1.1: 7,259,868) | C17 `goals` |
-| Setup, slow corner with end-of-life derates, partition | 0 ns | +0.138 ns (1.1: +0.098 ns) | C17 |
-| Hold, every corner, partition | 0 ns | +0.072 ns (fast) | C17 |
-| Partition insertion delay, skew (own check) | 5.1 ns, 0.7 ns | 1.873 ns, 0.432 ns (1.1: 1.856, 0.381 ns) | C17 `correlator-check-clock` |
-| Partition clock-pin slew, every corner and mode (own check) | 0.4 ns | 0.132 ns worst, slow | C17 `correlator-check-clock` |
-| Partition clock trunks on Metal4/Metal5 at double width and spacing (own check) | every segment | all 1,325 segments | C17 `correlator-check-clock` |
-| Partition clock pin capacitance, slow view | reported | 0.0181 pF (1.1: 0.0178 pF) | C17 views |
-| Partition utilization | 52% | 52.0% (1.1: 51.3%) | C17 |
-| Partition DRC, LVS | clean | 0, pass | C17 |
-| Partition static drop | 1% | 0.09% | C17 |
-| Partition power (workload) | reported | 39.86 mW | C17 |
-| Setup, hold at the top, every corner and mode | 0 ns | +0.069 ns (slow), +0.083 ns (fast); 1.1: +0.263, +0.038 ns | C17 sign-off |
-| Flat setup, hold over both levels (own check) | 0 ns | +0.069 ns (slow), +0.072 ns (fast); 1.1: +0.098, +0.038 ns | C17 `own-checks` |
-| Insertion delay over both levels (own check) | 5.1 ns | 3.240 ns (core_clk), 0.714 ns (ring_clk); 1.1: 2.920 ns | C17 `own-checks` |
-| Skew over both levels' registers, core_clk (own check) | 0.7 ns | 0.473 ns (ring_clk 0.045 ns); 1.1: 0.481 ns | C17 `own-checks` |
-| Clock-pin slew over both levels (own check) | 0.4 ns | 0.285 ns worst, slow (1.1: 0.220 ns) | C17 `own-checks` |
-| Skew among the four partition clock pins (sink table) | 0.1 ns | 0.040 ns (1.331 to 1.371 ns at slow) | C17 `tracker-clock-sinks` |
-| Top's own insertion delay and skew (own check) | 5.1 ns, 0.7 ns | 3.137 ns, 0.321 ns | C17 `tracker-check-clock` |
-| Top's clock-pin slew (own check) | 0.4 ns | 0.285 ns worst, slow | C17 `tracker-check-clock` |
-| Clock trunks at the top (own check) | every segment | all 3,103 segments on Metal4/Metal5 at double width and the rule's spacing | C17 `tracker-check-clock` |
-| Partition views against flat timing (own check) | 0.025 ns | every port within 0.025 ns, worst -0.023 ns (setup, `u_corr3/unl_energy[0]`, slow); 1.1: -0.063 ns; hold optimism up to 0.009 ns at slow, 0.006 ns at fast (open) | C17 `own-checks` |
-| Hand-off set built twice from the same layouts | equal SHA-256 | 34 files, equal sums (1.1: 34) | C17 `handoff-repeat` |
-| Top routing | no overflow, no DRC | 0 overflow, 0 router markers, DRC, LVS and routing pass | C17 |
-| Drop estimate at placement (own check) | 1% per rail | partition 2.16 mV, top 2.56 mV of 12 mV | C17 `ir` stage |
-| Static IR drop, both levels added (own check) | 2% per rail | 0.141% (VSS), 0.137% (VDD) | C17 `own-checks` |
-| Plain channel between partitions | 40 um | 39.84 um | C17 `own-checks` |
-| Die outline | 3:2 | 3,243.36 x 2,162.16 um (1.500) | C17 floorplan |
-| Partition size at synthesis (estimate 18,000 cells) | reported | 22,277 logic cells, 2,731 flops | C17 synthesis |
-| Top's own size at synthesis (estimate 14,000 cells) | reported | 21,876 logic cells, 3,882 flops | C17 synthesis |
-| Placed cells of the partition, final layout | reported | 26,038 (1.1: 28,528): 19,537 logic, 2,731 registers, 7 gates, 599 tree, 681 hold, 1,765 repair and 171 port buffers, 512 ties (1.1: 3,017), 35 diodes; 420,631 um2 of cells (1.1: 438,316) | C17 `make sizes` |
-| Placed cells of the top, final layout | reported | 29,560 (1.1: 33,500): 17,958 logic, 3,882 registers, 40 gates, 1,142 tree, 1,220 hold, 3,610 repair and 163 port buffers, 712 ties (1.1: 4,410), 833 diodes; 529,032 um2 of cells (1.1: 559,908) | C17 `make sizes` |
-| Placed cells of the block (estimate about 86,000) | reported | 133,712 (four partitions and the top; 1.1: 147,612), and 15 SRAMs | C17 |
+| Node time (sustained, just-in-time source) | 2,304 cycles | 2,304 | bench `workload`, C18 |
+| Last correlation product to result | 96 cycles | 71 | bench `workload`, C18 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | partition 29, 16; top 27, 16 | signoff `mutants`, C18 |
+| Line and branch coverage | 90% | 100%, 100% | signoff `coverage`, C18 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | C18 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | C18 |
+| `make signoff` as a whole | exit status 0 | non-zero: own checks `abstract` and `flat_clock` fail (open) | C18 |
+| Partition die area (goal) | 1,150,200 um2 | 1,110,041 um2 (1.2: 1,100,034) | C18 `goals` |
+| Top die area (goal) | 7,260,000 um2 | 7,062,178 um2 (1.2: 7,012,663) | C18 `goals` |
+| Setup, slow corner with end-of-life derates, partition | 0 ns | +0.065 ns (1.2: +0.138 ns) | C18 |
+| Hold, every corner, partition | 0 ns | +0.055 ns (fast) | C18 |
+| Partition insertion delay, skew (own check) | 5.1 ns, 0.7 ns | 1.857 ns, 0.374 ns (1.2: 1.873, 0.432 ns) | C18 `correlator-check-clock` |
+| Partition skew share (own check) | 0.5 ns | 0.374 ns | C18 `correlator-check-clock` |
+| Partition clock-pin slew, every corner and mode (own check) | 0.4 ns | 0.131 ns worst, slow | C18 `correlator-check-clock` |
+| Partition clock trunks on Metal4/Metal5 at double width and spacing (own check) | every segment | all 1,279 segments | C18 `correlator-check-clock` |
+| Partition clock pin capacitance, slow view | reported | 0.0179 pF (1.2: 0.0181 pF) | C18 views |
+| Partition utilization | 52% | 52.1% (1.2: 52.0%) | C18 |
+| Partition DRC, LVS | clean | 0, pass | C18 |
+| Partition static drop | 1% | 0.09% | C18 |
+| Partition power (workload) | reported | 40.11 mW | C18 |
+| Setup, hold at the top, every corner and mode | 0 ns | +0.232 ns (slow), +0.064 ns (fast); 1.2: +0.069, +0.083 ns | C18 sign-off |
+| Flat setup, hold over both levels (own check) | 0 ns | +0.065 ns (slow), +0.064 ns (fast); 1.2: +0.069, +0.072 ns | C18 `own-checks` |
+| Insertion delay over both levels (own check) | 5.1 ns | 3.134 ns (core_clk), 0.831 ns (ring_clk); 1.2: 3.240 ns | C18 `own-checks` |
+| Skew over both levels' registers, core_clk (own check) | 0.7 ns | 0.538 ns (ring_clk 0.060 ns); 1.2: 0.473 ns | C18 `own-checks` |
+| Skew shares over both levels (own check) | 0.5, 0.1, 0.0 ns | partitions 0.374 ns, among them 0.044 ns; top's sinks 0.121 ns outside the partitions' span (open) | C18 `own-checks` |
+| Clock-pin slew over both levels (own check) | 0.4 ns | 0.286 ns worst, slow (1.2: 0.285 ns) | C18 `own-checks` |
+| Skew among the four partition clock pins (sink table) | 0.1 ns | 0.043 ns (1.239 to 1.282 ns at slow) | C18 `tracker-clock-sinks` |
+| Top's own insertion delay and skew (own check) | 5.1 ns, 0.7 ns | 3.132 ns, 0.536 ns (1.2: 3.137, 0.321 ns) | C18 `tracker-check-clock` |
+| Top's clock-pin slew (own check) | 0.4 ns | 0.286 ns worst, slow | C18 `tracker-check-clock` |
+| Clock trunks at the top (own check) | every segment | all 2,986 segments on Metal4/Metal5 at double width and the rule's spacing | C18 `tracker-check-clock` |
+| Partition views against flat timing (own check) | 0.025 ns, none optimistic in hold | no port optimistic in hold; every port within 0.025 ns but `scan_out[2]` in shift at slow, -0.030 ns in setup (open); worst in func -0.017 ns (hold, slow) | C18 `own-checks` |
+| Hand-off set built twice from the same layouts | equal SHA-256 | 34 files, equal sums | C18 `handoff-repeat` |
+| Scan flush, every chain of both levels | 32 of 32 | 32 of 32 (C18's step failed on its count, corrected in 2bd0dd8) | C18 layouts, C19 |
+| Top routing | no overflow, no DRC | 0 overflow, 0 router markers, DRC, LVS and routing pass | C18 |
+| Drop estimate at placement (own check) | 1% per rail | partition 3.26 mV, top 2.68 mV of 12 mV | C18 `ir` stage |
+| Static IR drop, both levels added (own check) | 2% per rail | 0.149% (VSS), 0.143% (VDD) | C18 `own-checks` |
+| Plain channel between partitions | 40 um | 39.84 um | C18 `own-checks` |
+| Die outline | 3:2 | 3,254.88 x 2,169.72 um (1.500) | C18 floorplan |
+| Spare cells, partition and top | about 1%, at most 2% of cell area | 253 (0.99%), 319 (0.99%) in 23 and 29 clusters | C18 `make sizes` |
+| Worst distance from a register to its nearest spare cluster | 270 um reach | partition 213.0 um, top 267.2 um | C18 `make sizes` |
+| Partition size at synthesis (estimate 18,000 cells) | reported | 22,277 logic cells, 2,731 flops | C18 synthesis |
+| Top's own size at synthesis (estimate 14,000 cells) | reported | 21,876 logic cells, 3,882 flops | C18 synthesis |
+| Placed cells of the partition, final layout | reported | 26,261 (1.2: 26,038): 19,537 logic, 2,731 registers, 7 gates, 606 tree, 731 hold, 1,844 repair and 171 port buffers, 596 ties, 38 diodes; 423,194 um2 of cells; spares apart | C18 `make sizes` |
+| Placed cells of the top, final layout | reported | 30,018 (1.2: 29,560): 17,955 logic, 3,882 registers, 40 gates, 1,103 tree, 1,551 hold, 3,645 repair and 163 port buffers, 849 ties, 830 diodes; 533,951 um2 of cells; spares apart | C18 `make sizes` |
+| Placed cells of the block (estimate about 86,000) | reported | 135,062 (four partitions and the top; 1.2: 133,712), 1,331 spare cells apart, and 15 SRAMs | C18 |
 
 TopMetal2 spacing (the kit's TM2.bR, straps and rings included) is judged by sign-off's own DRC
 deck, which runs the rule on the whole GDS, so no script of the project repeats it.
 
-![Routed top (run C17): four partitions around the spine, kernel buffers west, node tables east](doc/images/tracker_c17_routed.png)
+![Routed top (run C18): four partitions around the spine, kernel buffers west, node tables east](doc/images/tracker_c18_routed.png)
 
-![Routed partition (run C17): the two search tiles on the outer edge, pins at the inner end, the clock entry buffer and the held output buffers at the south-east corner](doc/images/correlator_c17_routed.png)
+![Spare clusters of the top (run C18, red) over its registers (blue) and macros (grey)](doc/images/tracker_c18_spares.svg)
+
+![Routed partition (run C18): the two search tiles on the outer edge, pins at the inner end, the clock entry buffer and the held output buffers at the south-east corner](doc/images/correlator_c18_routed.png)
+
+![Spare clusters of the partition (run C18, red) over its registers (blue) and tiles (grey)](doc/images/correlator_c18_spares.svg)
 
 ## Tools
 
@@ -140,7 +155,7 @@ what it needs and calls it.
     make signoff            # every level to GDS, both sign-off runs, own checks, hand-off views built twice
     make correlator         # partition: synthesis to GDS, static drop, views from the routed layout
     make tracker-gds        # top to GDS, on the partition's views
-    make tracker-grt        # any level and stage: NAME-synth, -floorplan, -place, -cts, -grt, -drt, -eco, -final, -gds
+    make tracker-grt        # any level and stage: NAME-synth, -floorplan, -spares, -place, -cts, -grt, -drt, -eco, -final, -gds
                         # (the top adds -mend after -eco)
     make correlator-check-clock   # clock-pin slew, insertion, skew and trunk compliance on the final layout
     make scan-flush         # scan shift through every chain of both placed levels
@@ -150,7 +165,7 @@ what it needs and calls it.
     make handoff-manifest   # doc/handoff.rst: size and SHA-256 of every hand-off file
     make tracker-clock-sinks  # core_clk sink arrivals of the top by class, slow and fast
     make doc-timing RUN=NAME  # doc/timing.rst from the sign-off runs and the flat check
-    make sizes              # placed cells of each final layout by kind
+    make sizes              # placed cells of each final layout by kind, spares apart, and their checks
 
 `build/` holds every output. It is never committed, and a stage reruns when the content of its
 inputs changes.
