@@ -16,13 +16,15 @@ record (`doc/design_review.rst`). The run records are in `runs/`.
 
 ## Status
 
-Release 1.3 (`doc/release_notes.rst`, section 8). Run C19 (`runs/clean_run.rst`, section 19)
-is one uninterrupted `make signoff` of commit 2bd0dd8, begun in a clean checkout, and the
-release commit differs from 2bd0dd8 in documents and two document generators only. Both levels
-of C19 are signed off, `SIGNOFF PASS correlator: 29 passed` and `SIGNOFF PASS tracker: 30
-passed`, with DRC, LVS, antennas and routing clean and the scan flush passing 32 of 32 chains.
-**The design is not signed off as a whole:** `make signoff` ended with a non-zero status,
-because two own checks fail, and both items are open in `signoff/pending`:
+Release 1.3 (`doc/release_notes.rst`, section 8) is being built by run C19, one uninterrupted
+`make signoff` of commit 2bd0dd8 begun in a clean checkout at 10:30:42 UTC; its record goes to
+`runs/clean_run.rst`, section 19, when it ends. Until then the figures are those of run C18
+(section 18), the same flow one commit earlier. Both levels of C18 are signed off, `SIGNOFF
+PASS correlator: 29 passed` and `SIGNOFF PASS tracker: 30 passed`, with DRC, LVS, antennas and
+routing clean. **The design is not signed off as a whole:** C18's `make signoff` ended with
+exit status 2, on its scan flush's count (corrected in 2bd0dd8; the corrected flush passes 32
+of 32 chains on C18's layouts) and on two own checks, whose items are open in
+`signoff/pending`:
 
 * `abstract`: the partition views read the scan outputs in mode shift at the slow corner up to
   0.030 ns pessimistic in setup (`u_corr1/scan_out[2]`), beyond the 0.025 ns tolerance. The
@@ -32,9 +34,6 @@ because two own checks fail, and both items are open in `signoff/pending`:
 * `flat_clock`: the top's kernel buffer SRAM clock pins arrive 0.121 ns before the partitions'
   earliest register (2.595 against 2.716 ns at slow), against the top's share of none. The flat
   `core_clk` skew, 0.538 ns, meets the 0.7 ns limit.
-
-Run C18, the same flow one commit earlier, gave the same layouts; its scan flush failed on the
-script's count, which took the spare registers for chain flops, and commit 2bd0dd8 corrects it.
 
 Changed since 1.2, which stays buildable from its commit (5fdb404):
 
