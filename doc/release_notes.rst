@@ -208,9 +208,10 @@ The release was built by run C19 (Clean runs: make signoff from a checkout, sect
 uninterrupted ``make signoff`` of commit 2bd0dd8 begun in a clean checkout. Both levels are
 signed off in C19, ``SIGNOFF PASS correlator: 29 passed`` and ``SIGNOFF PASS tracker: 30
 passed``, with DRC, LVS, antennas and routing clean, and the scan flush passes 32 of 32 chains.
-``make signoff`` ended with a non-zero status, because two own checks fail (below), so the design
-is not signed off as a whole. Run C18, the same flow a commit earlier, gave the same layouts and
-failed also on the scan flush's count, which commit 2bd0dd8 corrects.
+``make signoff`` ended at 13:02:25 UTC after 2 h 32 min with exit status 2, because two own checks
+fail (below), so the design is not signed off as a whole. Run C18, the same flow a commit earlier, gave the same layouts, byte for
+byte in both levels' DEF and GDS, and failed also on the scan flush's count, which commit
+2bd0dd8 corrects. The figures below are read from C18's reports, which C19's equal.
 
 Changes:
 

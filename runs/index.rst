@@ -67,6 +67,7 @@ G1     correlator  views, abstract check     --         --         --        -- 
 G2     both        flat clock shares         --         --         --        --         --     --
 P5     correlator  final (trial, spares)     -0.822     -17.515    -0.040    0          0      52%
 C18    both        both PASS, own FAIL       +0.065     0.000      +0.055    0          0      52.1%, 79% top
+C19    both        both PASS, own FAIL       +0.065     0.000      +0.055    0          0      52.1%, 79% top
 =====  ==========  ========================  =========  =========  ========  =========  =====  ==============
 
 2. Records
@@ -102,7 +103,7 @@ C18    both        both PASS, own FAIL       +0.065     0.000      +0.055    0  
   arrival table (B1). C14 is in ``clean_run.rst``, section 14.
 * ``spare_cells.rst``: the views' hold rule and their guard band on C17's views (G1), the skew
   shares on C17's clock arrivals (G2), the spare clusters at placement and global route (P5)
-  and the own checks' bad inputs. C18 is in ``clean_run.rst``, section 18.
+  and the own checks' bad inputs. C18 and C19 are in ``clean_run.rst``, sections 18 and 19.
 * ``area_recovery.rst``: the shared tie cells, the outline that follows them at 52%, the
   partition's output buffers held at their pins, and the views against flat timing after them
   (C15, C16, E3, E4). C15 to C17 are in ``clean_run.rst``, sections 15 to 17.
@@ -117,7 +118,7 @@ DRC column counts the kit deck's markers (M4.b 3, M5.b 5, M5.e 1), all at trunk 
 no row (``clean_run.rst``, section 9). B1 and E1 give the top's figures from the flow's final report, since
 neither top was signed off, and E1's hold column is the flow's own reading at the fast corner.
 P5's row gives its second version's global route (setup, TNS and hold at slow), since the
-routed stages of that version are C18's. C18's row gives the partition's sign-off setup and
+routed stages of that version are C18's. C18's and C19's rows (equal layouts) give the partition's sign-off setup and
 hold, the top's being +0.232 ns and +0.064 ns and flat timing's +0.065 ns and +0.064 ns.
 C16's row gives its partition's sign-off figures, since its top stopped in the ECO stage, and E3's
 row the top's figures from the flow's final report.

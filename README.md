@@ -16,15 +16,13 @@ record (`doc/design_review.rst`). The run records are in `runs/`.
 
 ## Status
 
-Release 1.3 (`doc/release_notes.rst`, section 8) is being built by run C19, one uninterrupted
-`make signoff` of commit 2bd0dd8 begun in a clean checkout at 10:30:42 UTC; its record goes to
-`runs/clean_run.rst`, section 19, when it ends. Until then the figures are those of run C18
-(section 18), the same flow one commit earlier. Both levels of C18 are signed off, `SIGNOFF
-PASS correlator: 29 passed` and `SIGNOFF PASS tracker: 30 passed`, with DRC, LVS, antennas and
-routing clean. **The design is not signed off as a whole:** C18's `make signoff` ended with
-exit status 2, on its scan flush's count (corrected in 2bd0dd8; the corrected flush passes 32
-of 32 chains on C18's layouts) and on two own checks, whose items are open in
-`signoff/pending`:
+Release 1.3 (`doc/release_notes.rst`, section 8). Run C19 (`runs/clean_run.rst`, section 19)
+is one uninterrupted `make signoff` of commit 2bd0dd8, begun in a clean checkout, and the release
+commit differs from 2bd0dd8 in documents and two document generators only. Both levels of C19
+are signed off, `SIGNOFF PASS correlator: 29 passed` and `SIGNOFF PASS tracker: 30 passed`, with
+DRC, LVS, antennas and routing clean, and the scan flush passes 32 of 32 chains. **The design is
+not signed off as a whole:** C19's `make signoff` ended with exit status 2, because two own
+checks fail, and both items are open in `signoff/pending`:
 
 * `abstract`: the partition views read the scan outputs in mode shift at the slow corner up to
   0.030 ns pessimistic in setup (`u_corr1/scan_out[2]`), beyond the 0.025 ns tolerance. The
@@ -70,9 +68,9 @@ Closed:
 
 Still open, with figures and causes in `signoff/pending`: the two own checks above.
 
-The figures below come from run C18, whose layouts C19 rebuilt from the same build inputs
-(`runs/clean_run.rst`, sections 18 and 19), unless another run is named (`runs/index.rst`). The
-layout pictures are C18's.
+The figures below come from run C18, whose layouts C19 rebuilt byte for byte from the same
+layout inputs (`runs/clean_run.rst`, sections 18 and 19), unless another run is named
+(`runs/index.rst`). The layout pictures are C18's, and so C19's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -82,7 +80,7 @@ layout pictures are C18's.
 | Line and branch coverage | 90% | 100%, 100% | signoff `coverage`, C18 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | C18 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | C18 |
-| `make signoff` as a whole | exit status 0 | non-zero: own checks `abstract` and `flat_clock` fail (open) | C18 |
+| `make signoff` as a whole | exit status 0 | 2: own checks `abstract` and `flat_clock` fail (open) | C19 |
 | Partition die area (goal) | 1,150,200 um2 | 1,110,041 um2 (1.2: 1,100,034) | C18 `goals` |
 | Top die area (goal) | 7,260,000 um2 | 7,062,178 um2 (1.2: 7,012,663) | C18 `goals` |
 | Setup, slow corner with end-of-life derates, partition | 0 ns | +0.065 ns (1.2: +0.138 ns) | C18 |
@@ -108,7 +106,7 @@ layout pictures are C18's.
 | Clock trunks at the top (own check) | every segment | all 2,986 segments on Metal4/Metal5 at double width and the rule's spacing | C18 `tracker-check-clock` |
 | Partition views against flat timing (own check) | 0.025 ns, none optimistic in hold | no port optimistic in hold; every port within 0.025 ns but `scan_out[2]` in shift at slow, -0.030 ns in setup (open); worst in func -0.017 ns (hold, slow) | C18 `own-checks` |
 | Hand-off set built twice from the same layouts | equal SHA-256 | 34 files, equal sums | C18 `handoff-repeat` |
-| Scan flush, every chain of both levels | 32 of 32 | 32 of 32 (C18's step failed on its count, corrected in 2bd0dd8) | C18 layouts, C19 |
+| Scan flush, every chain of both levels | 32 of 32 | 32 of 32 (C18's step failed on its count, corrected in 2bd0dd8) | C19 |
 | Top routing | no overflow, no DRC | 0 overflow, 0 router markers, DRC, LVS and routing pass | C18 |
 | Drop estimate at placement (own check) | 1% per rail | partition 3.26 mV, top 2.68 mV of 12 mV | C18 `ir` stage |
 | Static IR drop, both levels added (own check) | 2% per rail | 0.149% (VSS), 0.143% (VDD) | C18 `own-checks` |
