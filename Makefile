@@ -63,6 +63,7 @@ tracker_FLOORPLAN_FILES := flow/top_floorplan.py
 tracker_FLOORPLAN_AFTER  = $() && $(call session,tracker,slow) OUTPUT=$(BUILD)/tracker/floorplan.odb \
   REPORT=$(BUILD)/tracker/floorplan.txt TOP_CLOCK_PORTS="core_clk ring_clk" $(OPENROAD_PYTHON) flow/top_floorplan.py
 tracker_CTS_FILES       := flow/top_clock.tcl flow/top_balance.tcl
+tracker_ECO_SPAN        = SPAN_REPORT=$(BUILD)/tracker/eco_span.txt
 correlator_CTS_FILES    := flow/clock_entry.tcl
 tracker_GRT_FILES       := flow/top_antennas.tcl flow/top_route_repair.tcl
 
@@ -209,9 +210,10 @@ $(call stage,$(1),drt,$(BUILD)/$(1)/route.odb,\
 $(call stage,$(1),eco,$(BUILD)/$(1)/eco.odb,\
   $(BUILD)/$(1)/route.odb $($(1)_SDC) $(filter $(BUILD)/%,$($(1)_LIBERTY_fast)) \
   flow/eco_rounds.sh flow/eco.tcl flow/eco_route.tcl flow/trunk_mend.sh flow/trunk_keepout.tcl flow/trunk_route.tcl flow/trunk_wiring.py flow/check_open.py \
-  flow/rcx.tcl flow/extract.tcl flow/corners.tcl flow/route.mk flow/cts.mk flow/final.mk flow/eco.mk flow/mend.mk,\
+  flow/rcx.tcl flow/extract.tcl flow/corners.tcl flow/route.mk flow/cts.mk flow/final.mk flow/eco.mk flow/mend.mk flow/top_balance.tcl flow/clock_sinks.tcl,\
   $(call corners,$(1)) INPUT=$(BUILD)/$(1)/route.odb OUTPUT=$(BUILD)/$(1)/eco.odb \
-  REPORT_DIR=$(BUILD)/$(1) MAX_UTILIZATION=$($(1)_MAX_UTILIZATION) OPENROAD="$(OPENROAD)" bash flow/eco_rounds.sh)
+  REPORT_DIR=$(BUILD)/$(1) MAX_UTILIZATION=$($(1)_MAX_UTILIZATION) $($(1)_ECO_SPAN) \
+  OPENROAD="$(OPENROAD)" bash flow/eco_rounds.sh)
 
 $(call stage,$(1),final,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.spef \
   $(BUILD)/$(1)/final_slow.spef $(BUILD)/$(1)/final_fast.spef,\
@@ -245,7 +247,7 @@ $(eval $(call stage,tracker,mend,$(BUILD)/tracker/mend.odb,\
   $(BUILD)/tracker/eco.odb $(tracker_SDC) $(filter $(BUILD)/%,$(tracker_LIBERTY_fast)) \
   flow/mend.tcl flow/mend_gates.tcl flow/mend.mk flow/eco_rounds.sh flow/eco.tcl flow/eco_route.tcl flow/trunk_mend.sh flow/trunk_keepout.tcl flow/trunk_route.tcl \
   flow/trunk_wiring.py flow/check_open.py flow/rcx.tcl flow/extract.tcl flow/corners.tcl \
-  flow/route.mk flow/cts.mk flow/final.mk flow/eco.mk,\
+  flow/route.mk flow/cts.mk flow/final.mk flow/eco.mk flow/top_balance.tcl flow/clock_sinks.tcl,\
   mkdir -p $(BUILD)/tracker/mend && \
   $(call corners,tracker) INPUT=$(BUILD)/tracker/eco.odb SPEF=$(BUILD)/tracker/mend/mend.spef \
   $(OPENROAD) flow/rcx.tcl && \
@@ -262,7 +264,7 @@ $(eval $(call stage,tracker,mend,$(BUILD)/tracker/mend.odb,\
   ECO_REPORT=$(BUILD)/tracker/mend/mend.txt OPENROAD="$(OPENROAD)" bash flow/trunk_mend.sh && \
   $(call corners,tracker) INPUT=$(BUILD)/tracker/mend/mend.odb OUTPUT=$(BUILD)/tracker/mend.odb \
   REPORT_DIR=$(BUILD)/tracker/mend MAX_UTILIZATION=$(tracker_MAX_UTILIZATION) ECO_ROUNDS=$(MEND_ROUNDS) \
-  OPENROAD="$(OPENROAD)" bash flow/eco_rounds.sh))
+  SPAN_REPORT=$(BUILD)/tracker/mend_span.txt SPAN_FAIL=1 OPENROAD="$(OPENROAD)" bash flow/eco_rounds.sh))
 
 # core_clk sink arrivals of the top by class, at the slow and fast corners
 .PHONY: tracker-clock-sinks

@@ -39,19 +39,6 @@ proc eco_summary {title} {
 eco_summary "routed"
 report_checks -path_delay min -scenes [sta::find_scene fast] -group_path_count 5 -format end -digits 3 >> $report
 
-# A second detailed route rewrites the clock trunks, and in run R3 it left
-# 38 trunk nets open without a marker. The routed layout is therefore kept
-# as it is whenever it has nothing to repair.
-set misses [expr {[corner_slack slow max] < 0 || [corner_slack fast max] < 0 ||
-                  [corner_slack slow min] < 0 || [corner_slack fast min] < 0 ||
-                  [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
-if {!$misses} {
-  set channel [open $report a]
-  puts $channel "nothing to repair: the routed layout is kept"
-  close $channel
-  exit
-}
-
 # Connections and masters of every net, to find the wires that the repair
 # leaves stale
 proc net_signatures {} {
@@ -67,6 +54,39 @@ proc net_signatures {} {
   return $signatures
 }
 set before [net_signatures]
+
+# ----------------------------------------------------------------------------
+# Top's clock balance on the routed tree
+# ----------------------------------------------------------------------------
+
+# Ahead of the repairs, so that hold and setup are mended on the new
+# arrivals
+set balance_needed 0
+if {$::env(LEVEL_KIND) eq "top"} {
+  set ::balance_routed 1
+  source flow/top_balance.tcl
+  read_routed_tree
+  set balance_needed [expr {$::top_first < $::balance_low}]
+  set channel [open $report a]
+  puts $channel [format "clock balance: partitions' registers %.3f to %.3f ns, top sinks %.3f to %.3f ns, window %.3f to %.3f ns" \
+    $::partition_first $::partition_last $::top_first $::top_latest $::balance_low $::balance_high]
+  close $channel
+}
+
+# A second detailed route rewrites the clock trunks, and in run R3 it left
+# 38 trunk nets open without a marker. The routed layout is therefore kept
+# as it is whenever it has nothing to repair.
+set misses [expr {[corner_slack slow max] < 0 || [corner_slack fast max] < 0 ||
+                  [corner_slack slow min] < 0 || [corner_slack fast min] < 0 ||
+                  [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0
+                  || $balance_needed}]
+if {!$misses} {
+  set channel [open $report a]
+  puts $channel "nothing to repair: the routed layout is kept"
+  close $channel
+  exit
+}
+
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -88,6 +108,17 @@ foreach inst [$block getInsts] {
 # timer could not see. Hold buffers sit next to their sinks.
 set_dont_use $::env(CTS_DONT_USE)
 global_route -start_incremental
+
+# Early top sinks get one clock buffer a round
+if {$balance_needed} {
+  set added [balance_routed_tree]
+  set channel [open $report a]
+  puts $channel "clock balance buffers      [llength $added]"
+  foreach inst $added {
+    puts $channel "  [$inst getName] ([[$inst getMaster] getName]) driving [[[$inst findITerm X] getNet] getName]"
+  }
+  close $channel
+}
 
 # A macro output over its load limit at sign-off parasitics gets a buffer
 # beside it. The resizer reads the load on its own wire estimate, finds it

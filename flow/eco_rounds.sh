@@ -45,5 +45,15 @@ if [ -n "$repaired" ]; then
   INPUT=$input SPEF=$spef $OPENROAD flow/rcx.tcl
   INPUT=$input SPEF=$spef REPORT=$REPORT_DIR/eco_$repaired.txt $openroad_python flow/check_open.py
 fi
+
+# The top's sinks against the partitions' span, on the last extraction
+if [ -n "$SPAN_REPORT" ]; then
+  LIBERTY="$LIBERTY_SLOW" INPUT=$input SPEF=$(dirname "$spef")/$(basename "$spef" .spef)_slow.spef \
+    REPORT=$SPAN_REPORT $OPENROAD flow/clock_sinks.tcl
+  tail -n1 "$SPAN_REPORT"
+  if [ "$SPAN_FAIL" = 1 ] && grep -q '^FAIL' "$SPAN_REPORT"; then
+    exit 1
+  fi
+fi
 cp "$input" "$OUTPUT.tmp"
 mv "$OUTPUT.tmp" "$OUTPUT"

@@ -16,6 +16,13 @@ set balance_step    0.25
 set balance_fanout  $::env(CTS_CLUSTER_SIZE)
 set late_derate     [expr {1.05 * 1.07}]
 
+# On the routed tree the window is the partitions' span itself, narrowed by
+# a guard for the rerouting of the nets that a pass touches
+set balance_guard   0.020
+if {![info exists ::balance_routed]} {
+  set ::balance_routed 0
+}
+
 # ----------------------------------------------------------------------------
 # Partition clock tree paths
 # ----------------------------------------------------------------------------
@@ -263,9 +270,11 @@ proc balance_branch {net} {
 # their extracted arrivals on average, where the platform's clock setting
 # put them 0.44 to 0.65 ns behind and apart by class.
 proc estimate_clock_sinks {} {
-  source $::env(RC_SETTINGS)
-  set_wire_rc -clock -layer Metal4
-  estimate_parasitics -placement
+  if {!$::balance_routed} {
+    source $::env(RC_SETTINGS)
+    set_wire_rc -clock -layer Metal4
+    estimate_parasitics -placement
+  }
   set ::arrivals [clock_sink_arrivals]
   set ::subtree [dict create]
   lassign [arrival_range [dict keys $::arrivals] partition] ::partition_first ::partition_last
@@ -281,8 +290,13 @@ proc estimate_clock_sinks {} {
     set last
   }]]
   set ::top_last [lindex $lates [expr {int(0.995 * ([llength $lates] - 1))}]]
-  set ::balance_low  [expr {$::partition_last - $::balance_margin}]
-  set ::balance_high [expr {$::partition_first + $::balance_margin}]
+  if {$::balance_routed} {
+    set ::balance_low  [expr {$::partition_first + $::balance_guard}]
+    set ::balance_high [expr {$::partition_last - $::balance_guard}]
+  } else {
+    set ::balance_low  [expr {$::partition_last - $::balance_margin}]
+    set ::balance_high [expr {$::partition_first + $::balance_margin}]
+  }
   puts [format "top_balance: partitions' registers %.3f to %.3f ns, top sinks %.3f to %.3f ns (%.3f at 99.5%%), window %.3f to %.3f ns" \
     $::partition_first $::partition_last $::top_first $::top_latest $::top_last $::balance_low $::balance_high]
 }
@@ -310,4 +324,68 @@ proc balance_clock_sinks {} {
   source $::env(RC_SETTINGS)
 }
 
-balance_clock_sinks
+# One pass on the routed tree at extracted parasitics, from the repair
+# rounds. The estimate at the tree stage put the kernel buffers' SRAM clocks
+# 0.29 ns later than extraction found them on run C18's routed top, against
+# about 0.13 ns for the other sinks, because it takes the clock wires at
+# Metal4's minimum width. The touched nets have no parasitics until the
+# next round's extraction, so each round adds one stage at most.
+proc read_routed_tree {} {
+  set block [ord::get_db_block]
+  set ::clock_buffers {}
+  set ::tap_net ""
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || ![sta::is_clock [iterm_pin $output]]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match *_buf_* $master] && $master ni $::clock_buffers} {
+      lappend ::clock_buffers $master
+    }
+    if {[regexp {^clock_tap\d+$} [$inst getName]]} {
+      set ::tap_net [[$output getNet] getName]
+    }
+  }
+  if {$::tap_net eq ""} {
+    error "top_balance: no clock_tap buffer on the routed tree"
+  }
+  set ::clock_buffers [lsort $::clock_buffers]
+  set_propagated_clock [all_clocks]
+  estimate_clock_sinks
+}
+
+proc balance_routed_tree {} {
+  set block [ord::get_db_block]
+  set ::balance_buffers 0
+  set before [lmap inst [$block getInsts] {$inst getName}]
+  balance_branch [$block findNet $::tap_net]
+  set added {}
+  foreach inst [$block getInsts] {
+    if {[string match clock_balance* [$inst getName]] && [$inst getName] ni $before} {
+      lappend added $inst
+    }
+  }
+
+  # Nets that now drive tree buffers alone take the trunk rule, as at the
+  # tree stage, so that the trunk pass routes them
+  set rule [$block findNonDefaultRule clock_trunk]
+  set masters [lmap name $::clock_buffers {[ord::get_db] findMaster $name}]
+  foreach inst $added {
+    foreach iterm [list [$inst findITerm A] [$inst findITerm X]] {
+      set net [$iterm getNet]
+      set trunk 1
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[$load getInst] getMaster] ni $masters} {
+          set trunk 0
+        }
+      }
+      $net setNonDefaultRule [expr {$trunk ? $rule : "NULL"}]
+    }
+  }
+  return $added
+}
+
+if {!$::balance_routed} {
+  balance_clock_sinks
+}
