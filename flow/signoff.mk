@@ -117,13 +117,17 @@ handoff-manifest: handoff
 # the partition ports. A model named here replaces the hand-off's.
 ABSTRACT_OUT        ?= $(OWN)/abstract
 ABSTRACT_MODEL_slow ?=
+ABSTRACT_MODEL_typ  ?=
 ABSTRACT_MODEL_fast ?=
 
+# Library, corner name and role of each corner, for the flat and abstract checks
+own_corners = $(foreach corner,slow typ fast,LIBERTY_$(corner)="$(CELL_LIB_$(corner)) $(SRAM_LIB_$(corner))" \
+  CORNER_$(corner)=$(CORNER_$(corner)) ROLE_$(corner)=$(ROLE_$(corner)))
+
 abstract_compare = $(MAKE) --no-print-directory \
-    $(foreach corner,slow fast,$(HANDOFF)/$(PARTITION)/$(PARTITION)_$(corner).lib $(HANDOFF)/$(PARTITION)/$(PARTITION)_shift_$(corner).lib) && \
-  LIBERTY_slow="$(CELL_LIB_slow) $(SRAM_LIB_slow)" LIBERTY_fast="$(CELL_LIB_fast) $(SRAM_LIB_fast)" \
-  CORNER_slow=$(CORNER_slow) CORNER_fast=$(CORNER_fast) PARTITION_INSTANCES="$(PARTITION_INSTANCES)" \
-  MODEL_slow=$(ABSTRACT_MODEL_slow) MODEL_fast=$(ABSTRACT_MODEL_fast) \
+    $(foreach corner,slow typ fast,$(HANDOFF)/$(PARTITION)/$(PARTITION)_$(corner).lib $(HANDOFF)/$(PARTITION)/$(PARTITION)_shift_$(corner).lib) && \
+  $(own_corners) PARTITION_INSTANCES="$(PARTITION_INSTANCES)" \
+  MODEL_slow=$(ABSTRACT_MODEL_slow) MODEL_typ=$(ABSTRACT_MODEL_typ) MODEL_fast=$(ABSTRACT_MODEL_fast) \
   bash tests/flat/abstract.sh $(ABSTRACT_OUT) $(HANDOFF)/tracker/tracker $(HANDOFF)/$(PARTITION)/$(PARTITION) $(OWN)/flat
 
 .PHONY: abstract-compare
@@ -149,13 +153,12 @@ own-checks:
 	@$(call own_check,flat_timing,\
 	  $(call need,$(call final_of,correlator).odb) && $(call need,$(call final_of,tracker).odb) && \
 	  $(MAKE) --no-print-directory $(foreach name,correlator tracker,$(HANDOFF)/$(name)/$(name).v \
-	    $(foreach corner,slow fast,$(HANDOFF)/$(name)/$(name)_$(corner).spef)) && \
-	  LIBERTY_slow="$(CELL_LIB_slow) $(SRAM_LIB_slow)" LIBERTY_fast="$(CELL_LIB_fast) $(SRAM_LIB_fast)" \
-	  CORNER_slow=$(CORNER_slow) CORNER_fast=$(CORNER_fast) PARTITION_INSTANCES="$(PARTITION_INSTANCES)" \
+	    $(foreach corner,slow typ fast,$(HANDOFF)/$(name)/$(name)_$(corner).spef)) && \
+	  $(own_corners) PARTITION_INSTANCES="$(PARTITION_INSTANCES)" \
 	  bash tests/flat/run.sh $(OWN)/flat $(HANDOFF)/tracker/tracker $(HANDOFF)/$(PARTITION)/$(PARTITION))
 	@$(call own_check,abstract,$(abstract_compare))
 	@$(call own_check,flat_clock,\
-	  for report in $(foreach mode,func shift,$(foreach corner,slow fast,$(OWN)/flat/$(mode)_$(CORNER_$(corner))_clock.txt)); do \
+	  for report in $(foreach mode,func shift,$(foreach corner,slow typ fast,$(OWN)/flat/$(mode)_$(CORNER_$(corner))_clock.txt)); do \
 	    $(call need,$$report) || exit 1; done && \
 	  { grep -h '^PASS' $(OWN)/flat/*_clock.txt; grep -h '^FAIL' $(OWN)/flat/*_clock.txt; true; } && \
 	  ! grep -q '^FAIL' $(OWN)/flat/*_clock.txt)

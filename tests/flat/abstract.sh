@@ -3,9 +3,9 @@
 # abstract.sh : partition models against flat timing at the ports
 # ============================================================================
 # Usage: tests/flat/abstract.sh OUT TOP_STEM MODEL_STEM FLAT_DIR
-# The models are MODEL_STEM_slow.lib and MODEL_STEM_fast.lib in func mode
-# and MODEL_STEM_shift_slow.lib and MODEL_STEM_shift_fast.lib in shift mode,
-# unless MODEL_slow or MODEL_fast names another file for both.
+# The models are MODEL_STEM_CORNER.lib in func mode and
+# MODEL_STEM_shift_CORNER.lib in shift mode, at the slow, typ and fast
+# corners, unless MODEL_CORNER names another file for both modes.
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -20,19 +20,22 @@ mkdir -p "$out"
 # One session a mode and corner
 # ----------------------------------------------------------------------------
 failed=()
+sessions=0
 worst=
 worst_magnitude=0
 for mode in func shift; do
-  for corner in slow fast; do
+  for corner in slow typ fast; do
     liberty=LIBERTY_$corner
     name=CORNER_$corner
+    role=ROLE_$corner
     override=MODEL_$corner
     report=$out/${mode}_${!name}_compare.txt
+    sessions=$((sessions + 1))
     rm -f "$report" "$out/${mode}_${!name}_ports.txt"
     view=$corner
     [ $mode = shift ] && view=shift_$corner
     LIBERTY="${!liberty}" MODEL="${!override:-${model}_$view.lib}" \
-      SIGNOFF_MODE=$mode SIGNOFF_CORNER="${!name}" SIGNOFF_ROLE=$corner \
+      SIGNOFF_MODE=$mode SIGNOFF_CORNER="${!name}" SIGNOFF_ROLE="${!role}" \
       TOP_NETLIST=$top.v TOP_SPEF=${top}_$corner.spef FLAT_PORTS="$flat/${mode}_${!name}_ports.txt" \
       FLAT_REFERENCE="$flat/${mode}_${!name}_reference.txt" \
       DESIGN_NAME=$(basename "$top") SDC_FILE=constraints/$(basename "$top")_$mode.sdc REPORT_DIR="$out" \
@@ -59,7 +62,7 @@ done
 # Verdict
 # ----------------------------------------------------------------------------
 if [ ${#failed[@]} -ne 0 ]; then
-  echo "FAIL abstract: ${#failed[@]} of 4 sessions beyond the tolerance or optimistic in hold, worst ${worst:-not found}"
+  echo "FAIL abstract: ${#failed[@]} of $sessions sessions beyond the tolerance or optimistic in hold, worst ${worst:-not found}"
   exit 1
 fi
-echo "PASS abstract: every port within the tolerance and none optimistic in hold, in both modes at both corners, worst $worst"
+echo "PASS abstract: every port within the tolerance and none optimistic in hold, in both modes at three corners, worst $worst"

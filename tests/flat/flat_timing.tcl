@@ -52,10 +52,23 @@ foreach instance $instances {
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-read_spef $::env(TOP_SPEF)
+
+# Read under -path, each partition's port net is merged into the top's net.
+# A coupling cap that the reader grounds is then dropped on the port node,
+# whose net it takes for the top's, so coupling is kept and left for the
+# delay calculator to ground. Run C19 lost 0.384 pF so on 200 of the 632
+# boundary nets at slow, up to 0.006 pF a net.
+read_spef -keep_capacitive_coupling $::env(TOP_SPEF)
 foreach instance $instances {
-  read_spef -path $instance $::env(PARTITION_SPEF)
+  read_spef -keep_capacitive_coupling -path $instance $::env(PARTITION_SPEF)
 }
+
+# ----------------------------------------------------------------------------
+# Boundary nets
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] boundary_caps.tcl]
+lassign [boundary_caps $instances $::env(TOP_SPEF) $::env(PARTITION_SPEF) ${report}_boundary.txt 0.0001] \
+  boundary_over boundary_summary
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -114,12 +127,16 @@ set negative {}
 if {$partial} {
   lappend negative "$partial drivers with partial parasitics"
 }
+if {$boundary_over} {
+  lappend negative $boundary_summary
+}
 
 set channel [open $report.txt w]
 puts $channel "flat $::env(DESIGN_NAME) with $instances, mode $mode, corner $corner, propagated clocks"
 puts $channel "top        $::env(TOP_NETLIST) $::env(TOP_SPEF)"
 puts $channel "partition  $::env(PARTITION_NETLIST) $::env(PARTITION_SPEF)"
 puts $channel [string trim $annotation]
+puts $channel $boundary_summary
 puts $channel ""
 puts $channel [format "%-6s %10s %10s %10s" check "WNS (ns)" "TNS (ns)" endpoints]
 foreach {check side} {setup max hold min} {

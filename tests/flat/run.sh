@@ -1,9 +1,9 @@
 #!/bin/bash
 # ============================================================================
-# run.sh : flat timing in both modes at the slow and fast corners
+# run.sh : flat timing in both modes at three corners
 # ============================================================================
 # Usage: tests/flat/run.sh OUT TOP_STEM PARTITION_STEM
-# A stem names STEM.v and STEM_slow.spef, STEM_fast.spef.
+# A stem names STEM.v and STEM_slow.spef, STEM_typ.spef, STEM_fast.spef.
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -18,12 +18,13 @@ mkdir -p "$out"
 # ----------------------------------------------------------------------------
 failed=()
 for mode in func shift; do
-  for corner in slow fast; do
+  for corner in slow typ fast; do
     liberty=LIBERTY_$corner
     name=CORNER_$corner
+    role=ROLE_$corner
     report=$out/${mode}_${!name}.txt
     rm -f "$report" "$out/${mode}_${!name}_clock.txt" "$out/${mode}_${!name}_ports.txt"
-    LIBERTY="${!liberty}" SIGNOFF_MODE=$mode SIGNOFF_CORNER="${!name}" SIGNOFF_ROLE=$corner \
+    LIBERTY="${!liberty}" SIGNOFF_MODE=$mode SIGNOFF_CORNER="${!name}" SIGNOFF_ROLE="${!role}" \
       TOP_NETLIST=$top.v TOP_SPEF=${top}_$corner.spef \
       PARTITION_NETLIST=$partition.v PARTITION_SPEF=${partition}_$corner.spef \
       DESIGN_NAME=$(basename "$top") SDC_FILE=constraints/$(basename "$top")_$mode.sdc REPORT_DIR="$out" \
@@ -45,4 +46,4 @@ if [ ${#failed[@]} -ne 0 ]; then
   echo "FAIL flat_timing: ${failed[*]}"
   exit 1
 fi
-echo "PASS flat_timing: setup and hold met in both modes at both corners"
+echo "PASS flat_timing: setup and hold met and boundary nets whole in both modes at three corners"
