@@ -299,16 +299,18 @@ view_ignored_shift := core_rst_n
 view_bound_func    := 0
 view_bound_shift   := 40.0
 
-# A hold guard band on the output arcs (review row R21), from the worst hold
-# optimism that run C17's views read against flat timing, with a margin:
-# 0.0093 ns at slow and 0.0058 ns at fast on the buffered data outputs, none
-# beyond 0.0008 ns on the scan outputs. The bands are bounded by the 0.025 ns
-# tolerance on the pessimistic side (the run records' spare-cell record,
-# section 1.4, and the integration notes' timing section). The typical
-# view, which no check compares, takes the slow corner's bands.
-VIEW_HOLD_GUARD_slow := 'unl_*=0.015' 'scan_out=0.004'
-VIEW_HOLD_GUARD_typ  := $(VIEW_HOLD_GUARD_slow)
-VIEW_HOLD_GUARD_fast := 'unl_*=0.010' 'scan_out=0.004'
+# A hold guard band on the output arcs (review rows R21 and R24), from the
+# worst hold optimism that run C19's views read without a band against flat
+# timing with the partitions' port coupling kept, plus 0.0015 ns: 0.0014,
+# 0.0033 and 0.0034 ns on the buffered data outputs at slow, typical and
+# fast, 0.0003 ns on the scan outputs at fast and none at slow or typical.
+# The arc's cell derate scales a band: it lifts the hold readings of its
+# ports by 0.95 times the band and moves their setup readings, in the
+# optimistic sense, by up to 1.12 times it at slow, within the 0.025 ns
+# tolerance.
+VIEW_HOLD_GUARD_slow := 'unl_*=0.003' 'scan_out=0'
+VIEW_HOLD_GUARD_typ  := 'unl_*=0.005' 'scan_out=0'
+VIEW_HOLD_GUARD_fast := 'unl_*=0.005' 'scan_out=0.002'
 
 # $(1) corner, $(2) mode
 abstract = $(call session,$(PARTITION),$(1)) TIMING_VIEW=1 CORNER=$(1) \

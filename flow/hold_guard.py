@@ -12,7 +12,8 @@
 # band moves setup readings by the same amount, in the optimistic sense,
 # which the views' tolerance must hold. Transitions are kept. An output
 # matched by no pattern, or a pattern that matches no output, stops the
-# script, and so does an output arc that it cannot parse.
+# script, and so does an output arc that it cannot parse. A band of 0 marks
+# outputs that need none.
 
 import fnmatch
 import re
@@ -94,7 +95,7 @@ for match in re.finditer(r'pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', text):
     if not arcs:
         sys.exit(f"hold_guard: output {name} has no clock-to-output arc")
     # Replaced from the last, so that earlier offsets stay valid
-    for arc_end, arc in reversed(arcs):
+    for arc_end, arc in reversed(arcs if band[1] > 0 else []):
         copy = shifted(arc, band[1])
         copy = copy.replace("timing() {", f"timing() {{\n        /* hold guard band: delays less {band[1]:.4f} ns (flow/hold_guard.py) */", 1)
         new_body = new_body[:arc_end - len(arc)] + copy + new_body[arc_end:]
