@@ -75,7 +75,8 @@ close $channel
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(CTS_HOLD_SETUP_MARGIN) \
+  -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement
 
 # Setup repair strings rebuffer chains of up to 70 buf_1 cells, stacked on one
@@ -94,7 +95,8 @@ if {[llength $chained]} {
 }
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION) -skip_buffering
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(CTS_HOLD_SETUP_MARGIN) \
+  -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement
 set channel [open $repair_file a]
 puts $channel "chained rebuffers removed  [llength $chained]"
