@@ -191,7 +191,7 @@ $(call stage,$(1),cts,$(BUILD)/$(1)/cts.odb,\
   flow/cts.tcl flow/clock_fanout.tcl flow/corners.tcl flow/cts.mk flow/place.mk $($(1)_CTS_FILES),\
   $(call corners,$(1)) INPUT=$(BUILD)/$(1)/place.odb OUTPUT=$(BUILD)/$(1)/cts.odb \
   REPORT_DIR=$(BUILD)/$(1) MAX_UTILIZATION=$($(1)_MAX_UTILIZATION) \
-  $(OPENROAD) flow/cts.tcl)
+  CTS_HOLD_SETUP_MARGIN=$($(1)_CTS_HOLD_SETUP_MARGIN) $(OPENROAD) flow/cts.tcl)
 
 $(call stage,$(1),grt,$(BUILD)/$(1)/grt.odb,\
   $(BUILD)/$(1)/cts.odb $($(1)_SDC) flow/global_route.tcl flow/corners.tcl flow/route.mk $($(1)_GRT_FILES),\
@@ -301,16 +301,17 @@ view_bound_shift   := 40.0
 
 # A hold guard band on the output arcs (review rows R21 and R24), from the
 # worst hold optimism that run C19's views read without a band against flat
-# timing with the partitions' port coupling kept, plus 0.0015 ns: 0.0014,
-# 0.0033 and 0.0034 ns on the buffered data outputs at slow, typical and
-# fast, 0.0003 ns on the scan outputs at fast and none at slow or typical.
-# The arc's cell derate scales a band: it lifts the hold readings of its
-# ports by 0.95 times the band and moves their setup readings, in the
-# optimistic sense, by up to 1.12 times it at slow, within the 0.025 ns
-# tolerance.
-VIEW_HOLD_GUARD_slow := 'unl_*=0.003' 'scan_out=0'
-VIEW_HOLD_GUARD_typ  := 'unl_*=0.005' 'scan_out=0'
-VIEW_HOLD_GUARD_fast := 'unl_*=0.005' 'scan_out=0.002'
+# timing with the partitions' port coupling kept: 0.0014, 0.0033 and 0.0034
+# ns on the buffered data outputs at slow, typical and fast, and 0.0003 ns on
+# the scan outputs at fast. Each band is about twice its residue, and the
+# scan outputs take 0.002 ns at every corner, since the chain order changes
+# their last wires. The arc's cell derate scales a band: it lifts the hold
+# readings of its ports by 0.95 times the band and moves their setup
+# readings, in the optimistic sense, by up to 1.12 times it at slow, within
+# the 0.025 ns tolerance.
+VIEW_HOLD_GUARD_slow := 'unl_*=0.003' 'scan_out=0.002'
+VIEW_HOLD_GUARD_typ  := 'unl_*=0.007' 'scan_out=0.002'
+VIEW_HOLD_GUARD_fast := 'unl_*=0.007' 'scan_out=0.002'
 
 # $(1) corner, $(2) mode
 abstract = $(call session,$(PARTITION),$(1)) TIMING_VIEW=1 CORNER=$(1) \

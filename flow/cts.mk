@@ -29,8 +29,10 @@ export CTS_SETUP_MARGIN := 0.0
 # Hold repair leaves this much setup slack on a path it delays. Without it,
 # the repair lifted g_lane[6]'s low accumulator bit at fast from 0.079 to
 # the 0.08 ns margin with a delay cell that also drives the carry chain, and
-# the lane's setup slack at slow fell from 0.637 to 0.063 ns (run C18).
-export CTS_HOLD_SETUP_MARGIN := 0.2
+# the lane's setup slack at slow fell from 0.637 to 0.063 ns (run C18). The
+# top keeps the stock behaviour, since no such path limits it.
+correlator_CTS_HOLD_SETUP_MARGIN := 0.2
+tracker_CTS_HOLD_SETUP_MARGIN    := 0.0
 
 # The flat design's mean clock arrival takes in the partitions' registers and
 # lay 0.102 ns after the top's own in run T12 (3.003 against 2.901 ns), so a
