@@ -12,6 +12,7 @@ export SCAN_OUT_PORT    := scan_out
 correlator_SCAN_CHAINS := core_clk:0-5
 tracker_SCAN_CHAINS    := core_clk:24-30 ring_clk:31
 
-# Flops are ordered in bands of this height, alternating direction, and the
-# order is cut into chains of equal length
+# A domain's flops are cut by bearing about its scan ports into one wedge a
+# chain, of equal lengths, and each wedge is walked out and back in rings of
+# this width. A chain starts and ends at the flops nearest its ports.
 export SCAN_BAND_HEIGHT := 20
