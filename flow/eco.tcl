@@ -155,6 +155,41 @@ set channel [open $report a]
 puts $channel "macro outputs buffered     $macro_buffers"
 close $channel
 
+# A macro input over its slew limit at sign-off parasitics gets a buffer
+# beside it too, for the same reason: in run C20 the tile SRAM's A_DIN[45]
+# read 0.5968 ns against its 0.5952 ns limit through all three rounds, and
+# the partition's sign-off failed on it.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set input_buffers 0
+foreach line [split $text \n] {
+  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set box [$iterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set inserted [insert_buffer -buffer_cell $::env(MEND_BUFFER) -net [get_full_name [get_nets -of_objects $pin]] \
+    -load_pins [list $name] -location $location -buffer_name eco_macro_input -net_name eco_macro_input_net]
+  incr input_buffers
+  set channel [open $report a]
+  puts $channel [format "macro input over its slew limit: %s, buffer %s (%s) at (%.1f %.1f)" $name \
+    [get_full_name $inserted] $::env(MEND_BUFFER) {*}$location]
+  close $channel
+}
+set channel [open $report a]
+puts $channel "macro inputs buffered      $input_buffers"
+close $channel
+
 repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
   -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
