@@ -10,8 +10,8 @@ changes, and the budgets through concrete cases. The second round (rows S) revie
 corrected architecture in the same way. A third round (rows R11 to R15) read the layouts and run
 records of the first full pass, and its last column names the runs. A fourth round (rows R16 to
 R18) read release 1.0 at its release commit, with one ``make signoff`` from a clean checkout of
-that commit, a fifth (rows R19 and R20) read release 1.1's documents and records, and a sixth (rows R21
-to R23) read release 1.2's. Every fault below was shown with its failing case and is
+that commit, a fifth (rows R19 and R20) read release 1.1's documents and records, a sixth (rows R21
+to R23) read release 1.2's, and a seventh (rows R24 to R27) read release 1.3's. Every fault below was shown with its failing case and is
 fixed in the specification and the interface datasheet. The last column names the testbench run
 (``+test=NAME``) or the flow check that covers it. The ``long512`` run is too long for CI and is
 run by make outside it.
@@ -180,23 +180,55 @@ run by make outside it.
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | R21   | The views' own check applied only the        | medium   | The check fails on any hold reading of a     | The check failing on C17's     |
 |       | symmetric 0.025 ns tolerance, so it passed   |          | view above flat timing's. The output arcs    | views (run G1). C18: no port   |
-|       | views that read 217 of 296 output hold       |          | carry a hold guard band from C17's worst     | optimistic in hold. Open: scan |
+|       | views that read 217 of 296 output hold       |          | carry a hold guard band from C17's worst     | optimistic in hold, scan       |
 |       | readings at slow optimistic, by up to 0.009  |          | optimism with a margin: 0.015 ns at slow and | outputs 0.030 ns pessimistic   |
-|       | ns (C17).                                    |          | 0.010 ns at fast on the data outputs, 0.004  | in setup in shift at slow      |
-|       |                                              |          | ns on the scan outputs.                      | (signoff/pending).             |
+|       | ns (C17).                                    |          | 0.010 ns at fast on the data outputs, 0.004  | in setup in shift at slow.     |
+|       |                                              |          | ns on the scan outputs.                      | C21: every port within 0.025   |
+|       |                                              |          |                                              | ns and none optimistic in hold |
+|       |                                              |          |                                              | (R24, R26).                    |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | R22   | The block had no spare cells, so a late      | medium   | A flow stage fixes clusters of 11 spare      | make sizes, the register to    |
 |       | functional fix would need a new placement    |          | cells (1.0% of the cell area) spread over    | cluster distance and sign-off  |
 |       | and full closure of a level.                 |          | each level's rows within the 270 um reach,   | with the spares in (C18: 213.0 |
 |       |                                              |          | inputs tied through the shared ties, outputs | and 267.2 um, both levels      |
-|       |                                              |          | open.                                        | SIGNOFF PASS).                 |
+|       |                                              |          | open.                                        | SIGNOFF PASS). C21: top 272.9  |
+|       |                                              |          |                                              | um, 2.9 um beyond the reach    |
+|       |                                              |          |                                              | (signoff/pending).             |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | R23   | The partition's own skew, 0.432 ns (C17),    | low      | The specification shares the 0.7 ns again    | The clock checks' shares (G2   |
 |       | was over its 0.3 ns share of the limit.      |          | from measured figures: 0.5 ns in a           | on C17, and C18: partition     |
-|       |                                              |          | partition, 0.1 ns among the partitions, the  | 0.374 ns). Open: the top's     |
-|       |                                              |          | top's registers inside the partitions' span, | kernel SRAM clocks 0.121 ns    |
-|       |                                              |          | 0.1 ns in reserve.                           | before the span                |
-|       |                                              |          |                                              | (signoff/pending).             |
+|       |                                              |          | partition, 0.1 ns among the partitions, the  | 0.374 ns, the top's kernel     |
+|       |                                              |          | top's registers inside the partitions' span, | SRAM clocks 0.121 ns before    |
+|       |                                              |          | 0.1 ns in reserve.                           | the span). C21: all three      |
+|       |                                              |          |                                              | shares pass (R25).             |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R24   | At u_corr3/unl_energy[0] at slow the view's  | medium   | Flat timing was wrong: it dropped the        | The boundary-net check failing |
+|       | pin and the top's net held 0.0133 pF of wire |          | partition's coupling on the port node of 192 | on C19's reading (V1). C21: 0  |
+|       | and flat timing read 0.0090 pF, and release  |          | of 632 boundary nets (run V1). It keeps      | of 631 nets beyond 0.0001 pF,  |
+|       | 1.3 covered the difference with a hold guard |          | coupling and checks every boundary net       | every port within 0.025 ns at  |
+|       | band that also moved every output's setup    |          | against its two extractions. The band is cut | three corners, none optimistic |
+|       | reading by 0.015 ns.                         |          | to about twice the measured residue. The     | in hold.                       |
+|       |                                              |          | typical view is compared too.                |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R25   | The top's balance was judged on a placement  | medium   | Each repair round of the routed top reads    | The span check failing on      |
+|       | estimate, and on the routed top of C18 the   |          | its extraction and adds a clock buffer to    | C19's routed top (B2). C21:    |
+|       | kernel buffers' SRAM clocks arrived 0.121 ns |          | any top sink before the span; the mend stage | top sinks inside the span, the |
+|       | before the partitions' span; the top's own   |          | fails if one is left outside. The estimate   | flat shares passing, top skew  |
+|       | skew rose to 0.536 ns.                       |          | against routed arrivals is tabled in run B2. | 0.275 ns, flat skew 0.425 ns.  |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R26   | Chains ended wherever their slice of the     | low      | Each chain ends at the register nearest its  | N1's distances. C21: last      |
+|       | walk ended, and C18's scan_out[2] was        |          | scan_out pin and begins at the one nearest   | registers 13.8 to 29.8 um from |
+|       | reached over 0.76 ns of path from a register |          | its scan_in pin, with lengths kept (run N1). | their pins, scan flush 32 of   |
+|       | 1,348 um away, 0.030 ns pessimistic in the   |          |                                              | 32, scan outputs -0.0175 ns at |
+|       | views in shift at slow.                      |          |                                              | worst in setup in shift at     |
+|       |                                              |          |                                              | slow.                          |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R27   | The partition's setup slack fell from +0.138 | low      | The cause was a hold delay cell on lane 6's  | H3 (+0.137 ns routed). C21:    |
+|       | ns (C17) to +0.065 ns (C18) with the spares  |          | carry chain, put in at the tree for 0.001 ns | the partition's sign-off setup |
+|       | in, and no record named the cause.           |          | of hold, and not the clusters (runs H1 to    | +0.131 ns.                     |
+|       |                                              |          | H3). Hold repair after the partition's tree  |                                |
+|       |                                              |          | keeps 0.2 ns of setup slack on the paths it  |                                |
+|       |                                              |          | delays.                                      |                                |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 
 2. Budgets rechecked

@@ -264,3 +264,91 @@ Open items (``signoff/pending``):
   in hold.
 * The top's kernel buffer SRAM clock pins arrive 0.121 ns before the partitions' earliest
   register, against the top's share of none; the flat skew, 0.538 ns, meets the 0.7 ns limit.
+
+9. Release 1.4
+==============
+
+Release 1.4 changes the flow and the layout of both levels and no RTL, and the testbench is the
+released one. The release is the last commit that changes this file. Its flow, constraints and
+RTL are those of commit 30af953, and the commits after it change documents, two document
+generators (``flow/timing_table.py``, which now passes over the flat check's boundary reports,
+and ``flow/handoff_manifest.py``, which now says how the models are read) and one comment of
+``tests/flat/flat_timing.tcl`` only. Release 1.3 stays buildable from its
+commit, bfd1e39.
+
+The release was built by run C21 (Clean runs: make signoff from a checkout, section 21), one
+uninterrupted ``make signoff`` of commit 30af953 begun in a clean checkout with an empty
+``build/``, from 15:31:53 to 17:22:20 UTC (1 h 50 min), with exit status 0. Both levels are
+signed off, ``SIGNOFF PASS correlator: 29 passed`` and ``SIGNOFF PASS tracker: 30 passed``, with
+DRC, LVS, antennas and routing clean, and every own check passes, so the design is signed off
+as a whole. Run C20, one commit earlier, failed the partition's sign-off on one SRAM input's
+slew, which commit 30af953 mends in the repair rounds.
+
+Changes:
+
+* The top's clock is balanced again on the routed tree (review row R25). Each repair round of
+  the top reads its extraction and gives one clock buffer to any top sink before the
+  partitions' span, narrowed by 0.020 ns, and the mend stage fails if a top sink is left
+  outside the span on its last extraction.
+* The scan chains end at the registers nearest their ``scan_out`` pins and begin at those
+  nearest their ``scan_in`` pins, with the chain lengths kept (review row R26).
+* Flat timing keeps the partitions' coupling capacitance on their port nodes, which the
+  reader had dropped on 192 of 632 boundary nets, and checks every boundary net against its two
+  extractions (review row R24). The flat and views checks run at the typical corner as well.
+* The views' hold guard band is cut to about twice the residue that C19's views read against
+  the corrected flat timing: 0.003 ns at slow and 0.007 ns at typical and fast on the data
+  outputs, 0.002 ns on the scan outputs at every corner.
+* Hold repair after the partition's tree keeps 0.2 ns of setup slack on every path it delays
+  (review row R27).
+* The repair rounds give a macro input over its slew limit at sign-off parasitics a buffer
+  beside its pin.
+
+Results of run C21, against release 1.3's run C19:
+
+==========================================  ===================  ====================  ====================
+Item                                        Limit                Run C19 (1.3)         Run C21 (1.4)
+==========================================  ===================  ====================  ====================
+``make signoff``                            exit status 0        2                     0
+partition outline                           52% utilization      1,587.36 x 699.30 um  1,587.36 x 699.30 um
+die area, partition and top (um2)           at most 1,150,200    1,110,041, 7,062,178  1,110,041, 7,062,178
+partition utilization                       51 to 53%            52.14%                52.15%
+partition setup (slow), hold (fast)         0 ns                 +0.065, +0.055 ns     +0.131, +0.059 ns
+top setup (slow), hold (fast)               0 ns                 +0.232, +0.064 ns     +0.059, +0.069 ns
+flat setup (slow), hold (fast)              0 ns                 +0.065, +0.064 ns     +0.059, +0.064 ns
+flat core_clk skew, insertion               0.7 ns, 5.1 ns       0.538, 3.134 ns       0.425, 3.121 ns
+partition's own skew (share)                0.5 ns               0.374 ns              0.378 ns
+partitions' earliest registers (share)      0.1 ns               0.044 ns              0.047 ns
+top's sinks outside the partitions' span    0 ns (share)         0.121 ns              0.000 ns
+top's own skew                              0.7 ns               0.536 ns              0.275 ns
+partition clock pins, among them            0.1 ns               0.043 ns              0.046 ns
+clock-pin slew, every tree pin              0.4 ns               0.286 ns              0.317 ns
+views against flat, hold optimism           none                 none                  none
+views against flat, worst difference        0.025 ns             -0.030 ns             -0.0247 ns
+boundary nets against their extractions     0.0001 pF            not checked           0 of 631 beyond
+last register to scan_out, partition        reported             579.7 to 1,498.7 um   13.8 to 29.8 um
+static drop, both levels added              2% per rail          0.149% (VSS)          0.152% (VSS)
+power, partition and top (workload)         reported             40.11, 177.31 mW      40.04, 177.21 mW
+spare cells, block                          about 1% of cells    1,331                 1,331
+worst register to cluster, partition, top   270 um reach         213.0, 267.2 um       213.0, 272.9 um
+placed cells, partition and top             reported             26,261, 30,018        26,282, 29,930
+placed cells, block, spares apart           about 86,000         135,062               135,058
+hand-off set built twice, equal sums        34 of 34             34 of 34              34 of 34
+==========================================  ===================  ====================  ====================
+
+The changes and their trials are recorded in the run records B2 (the top's balance on the
+routed tree), N1 (the chain order), V1 (the boundary nets), H1 to H3 (the partition's setup
+margin) and in Clean runs, sections 20 and 21.
+
+Open items (``signoff/pending``):
+
+* The top's worst register lies 272.9 um from its nearest spare cluster, 2.9 um beyond the
+  270 um reach. The spare stage judges the reach on points sampled every 10 um on every third
+  row, whose worst is 268.8 um, and the register lies between them.
+
+Known narrow margins, though passing:
+
+* The views read ``u_corr1/scan_out[4]`` in mode shift at slow 0.0247 ns pessimistic in hold,
+  against the 0.025 ns tolerance, and 0.0019 ns of that is the scan outputs' guard band at
+  slow, for which C19's views showed no residue.
+* The top's setup slack at slow is +0.059 ns, on the normalizer's path from ``window_1[2]`` to
+  ``exponent_2[5]``, which its stage gates 1 and 2 clock 0.58 ns apart against it.

@@ -632,6 +632,10 @@ worst distance, row site to cluster (um)   217.7          268.8
 worst distance, register to cluster (um)   213.0          267.2
 =========================================  =============  =============
 
+Run C21 keeps C18's clusters, and its top's placement puts one register
+(``u_reference_broadcast.capture[12]``) 272.9 um from its nearest cluster, 2.9 um beyond the
+reach, between the points that the stage samples. That item is open.
+
 The mean pitch is the square root of the row area that one cluster serves. The top takes three
 clusters more than its floorplan's count, since its rows lie in the spine between seven macros
 and 26 clusters left a point of them 293 um from its nearest cluster; its outline follows the
@@ -641,8 +645,8 @@ partitions, not its own cells, so the three move no outline.
 which is held high: the register's clock, data, scan enable and scan input are low and its reset
 is inactive. The ties stage shares these pins with the design's ties, within its fanout bound of
 eight and its 40 um radius. Outputs are left open. The spare register joins no scan chain: the
-stitching stage leaves out every ``spare_*`` register, so the 32 chains are those of release 1.2,
-and a fix that uses a spare register joins it to a chain or holds its scan pins as they are.
+stitching stage leaves out every ``spare_*`` register, so the 32 chains hold the registers of
+release 1.2, and a fix that uses a spare register joins it to a chain or holds its scan pins as they are.
 The stage checks list the spare registers' unclocked pins apart from the design's.
 
 **Counting.** ``make sizes`` counts the spares apart from the design's cells, gives their share
@@ -737,10 +741,15 @@ the flow's clock balance stage, so the top's own sinks are to fall inside the sp
 of the partitions' registers and take no share of their own beyond it: in C17 they lie from
 2.816 to 3.137 ns, inside 2.767 to 3.240 ns. The shares add to 0.6 ns, which leaves the 0.1 ns
 reserve. The partition's clock check judges its own share, and the flat clock check all three.
-In run C18 the partition's registers span 0.374 ns and the partitions' earliest registers lie
-within 0.044 ns of each other, but the top's kernel buffer SRAM clock pins arrive 0.121 ns before
-the partitions' earliest register, so the flat clock check fails on the top's share while the flat
-skew, 0.538 ns, meets the limit. That item is open.
+The tree stage balances the top on a placement estimate, which on C18's routed top put the
+kernel buffers' SRAM clocks 0.29 ns later than the extraction did and the other sinks 0.08 to
+0.15 ns later, so the kernel buffers came 0.121 ns before the partitions' span. Each repair
+round of the routed top therefore reads the sinks at its own extraction and gives one clock
+buffer to any top sink before the span, narrowed by 0.020 ns at each end, and the mend stage
+fails if a top sink lies outside the span on its last extraction. In run C21 the partition's
+registers span 0.378 ns, the partitions' earliest registers lie within 0.047 ns of each other,
+and the top's sinks lie from 2.736 to 3.011 ns, inside the partitions' 2.696 to 3.121 ns, so
+the top takes no share of its own. The flat skew is 0.425 ns.
 Insertion, skew, clock pin transition and trunk layers are measured flat by the project's own
 scripts.
 
@@ -788,3 +797,10 @@ latches, and hold at most 600 flops each. Each partition has 6 chains, about 2,6
 flops each. The top has 7 ``core_clk`` chains, room for 4,200 flops, and one ``ring_clk`` chain.
 The chains map to the scan ports as given in the interface datasheet, section 10. In mode shift
 both clocks run at 40 ns with ``scan_en`` and ``test_mode`` held at 1 by case analysis.
+
+Chains are ordered by placement. Each chain ends at the register nearest its ``scan_out`` pin
+that is not a first synchronizer stage, and begins at the register nearest its ``scan_in`` pin.
+The other registers of a clock domain are cut by bearing about the level's scan ports into one
+group a chain and walked out and back in 20 um rings, so that the chain returns to its pins. A
+domain's chains have equal lengths, the remainder in the last. The scan outputs then leave
+through their port buffers alone, and the views and flat timing read the same short wire.

@@ -209,7 +209,7 @@ def flat_results(folder):
     for mode in MODES:
         for prefix in FLAT_CORNERS:
             reports = sorted(path for path in folder.glob(f"{mode}_{prefix}_*.txt")
-                             if not path.stem.endswith(("_clock", "_derates", "_ports", "_reference")))
+                             if not path.stem.endswith(("_boundary", "_clock", "_derates", "_ports", "_reference")))
             if len(reports) != 1:
                 raise Unreadable(f"{folder} holds {len(reports)} flat reports of mode {mode} at {prefix}, not one")
             stem = reports[0].with_suffix("")

@@ -68,6 +68,14 @@ G2     both        flat clock shares         --         --         --        -- 
 P5     correlator  final (trial, spares)     -0.822     -17.515    -0.040    0          0      52%
 C18    both        both PASS, own FAIL       +0.065     0.000      +0.055    0          0      52.1%, 79% top
 C19    both        both PASS, own FAIL       +0.065     0.000      +0.055    0          0      52.1%, 79% top
+B2     tracker     final (trial, balance)    +0.250     0.000      +0.024    0          0      79% with macros
+H1     correlator  clock tree (no spares)    +0.155     --         --        --         --     52%
+H2     correlator  global route (lattice)    -0.339     --         --        --         --     52%
+H3     correlator  final (hold guard)        +0.137     --         +0.023    0          --     52%
+V1     both        views, flat check         --         --         --        --         --     6 views
+N1     correlator  views (chain order)       --         --         +0.169    --         --     52%
+C20    both        part FAIL, top levels     +0.131     0.000      +0.059    0          0      52.2%, 79% top
+C21    both        make signoff PASS         +0.131     0.000      +0.059    0          0      52.2%, 79% top
 =====  ==========  ========================  =========  =========  ========  =========  =====  ==============
 
 2. Records
@@ -85,7 +93,7 @@ C19    both        both PASS, own FAIL       +0.065     0.000      +0.055    0  
 * ``tracker_closure.rst``: the top's RTL match, the mend stage for the last slews and clock pins,
   the clock balancing, the per-clock and flat clock checks, and the skew trims on the routed top
   (T7 to T10).
-* ``clean_run.rst``: ``make signoff`` from a clean checkout (C1, C2, C3, C4 to C17).
+* ``clean_run.rst``: ``make signoff`` from a clean checkout (C1, C2, C3, C4 to C21).
 * ``drop_estimate.rst``: why the drop estimate at placement read twenty times sign-off's drop,
   and its fix (D1).
 * ``handoff_views.rst``: the hand-off set and the partition's views against flat timing (A1),
@@ -107,6 +115,14 @@ C19    both        both PASS, own FAIL       +0.065     0.000      +0.055    0  
 * ``area_recovery.rst``: the shared tie cells, the outline that follows them at 52%, the
   partition's output buffers held at their pins, and the views against flat timing after them
   (C15, C16, E3, E4). C15 to C17 are in ``clean_run.rst``, sections 15 to 17.
+* ``routed_balance.rst``: the top's clock sinks on the estimate against the routed tree, and
+  the balance repeated in the repair rounds of the routed top (B2).
+* ``setup_margin.rst``: the partition's setup loss with the spares in, traced to a hold delay
+  cell on a carry chain, and the hold repair's setup guard (H1 to H3).
+* ``boundary_net.rst``: the boundary nets' capacitance in flat timing and in the views, the
+  coupling that flat timing dropped, and the guard band cut to the residue (V1).
+* ``scan_order.rst``: scan chains ended at their pins, with distances and timing before and
+  after (N1). C20 and C21 are in ``clean_run.rst``, sections 20 and 21.
 
 R7 and R8 are sign-off runs of R5's partition layout against the limits with the
 ``die_area_um2`` goals, R7 on the RTL before the result buffer's change and R8 on the RTL after
@@ -121,5 +137,10 @@ P5's row gives its second version's global route (setup, TNS and hold at slow), 
 routed stages of that version are C18's. C18's and C19's rows (equal layouts) give the partition's sign-off setup and
 hold, the top's being +0.232 ns and +0.064 ns and flat timing's +0.065 ns and +0.064 ns.
 C16's row gives its partition's sign-off figures, since its top stopped in the ECO stage, and E3's
-row the top's figures from the flow's final report.
+row the top's figures from the flow's final report. B2's row gives the top's figures from the
+flow's final report, H1's and H2's the worst setup at the stage reached, and H3's its routed
+figures from the flow. N1's hold column is the partition's worst hold in mode shift after
+routing. C20's and C21's rows give the partition's sign-off setup and hold (C20's sign-off
+failed on one slew); the tops signed off at +0.063 and +0.038 ns (C20) and +0.059 and +0.069 ns
+(C21), and C21's flat timing reads +0.059 and +0.064 ns.
 * ``signoff.csv``: the figures that ``signoff run --record`` wrote.

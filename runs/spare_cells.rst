@@ -98,7 +98,8 @@ scan outputs, slow            none (-0.0003)   0.004      0.0043          0.0184
 scan outputs, fast            0.0008           0.004      0.0032          0.0186
 ============================  ===============  =========  ==============  =====================
 
-The typical view, which no check compares, takes the slow bands. ``flow/hold_guard.py`` applies
+The typical view, which no check compared in release 1.3, takes the slow bands (from release 1.4
+it is compared like the others, ``boundary_net.rst``). ``flow/hold_guard.py`` applies
 the bands in the abstract stage, after the grid is joined, and fails on an output that no band
 names. On C17's views with the bands (the same views, guarded by the script), the check passes
 in all four sessions:

@@ -162,7 +162,7 @@ twice the minimum width, or a Metal5 landing above the pin, removes them was not
 with this change.
 
 7. Run K5: narrowed pieces and the trunks' spacing
-=================================================
+==================================================
 
 Two faults remained after K4, and both were traced on run C5 (commit 57a40fc), whose routed
 databases were read by hand.
@@ -243,7 +243,7 @@ top sign-off runs' routing and DRC checks found no spacing marker beside a trunk
 marker lay between a widened feed piece and a partition's edge, and C9 has none.
 
 8. Run K6: the clock pin's opening
-=================================
+==================================
 
 The four to five narrow pieces of C5 to C9 are the router's taper at the partition's clock pin.
 The partition's abstract (``write_abstract_lef -bloat_occupied_layers``) covers Metal4 with one

@@ -56,7 +56,7 @@ foreach instance $instances {
 # Read under -path, each partition's port net is merged into the top's net.
 # A coupling cap that the reader grounds is then dropped on the port node,
 # whose net it takes for the top's, so coupling is kept and left for the
-# delay calculator to ground. Run C19 lost 0.384 pF so on 200 of the 632
+# delay calculator to ground. Run C19 lost 0.384 pF so on 192 of the 632
 # boundary nets at slow, up to 0.006 pF a net.
 read_spef -keep_capacitive_coupling $::env(TOP_SPEF)
 foreach instance $instances {
