@@ -23,8 +23,9 @@ Both levels are signed off, `SIGNOFF PASS correlator: 29 passed` and `SIGNOFF PA
 passed`, with DRC, LVS, antennas and routing clean, and every own check passes: flat timing,
 the views against flat timing, the flat clock check with its shares, the clock checks of both
 levels, the scan flush (32 of 32 chains), the summed static drop, the placement drop, the
-channels and the sizes. The release commit differs from 30af953 in documents, two document
-generators and one comment of the flat timing check only.
+channels and the sizes. One figure of the specification that no check judges stays open: a
+top register lies 2.9 um beyond the spare cells' reach (below). The release commit differs from
+30af953 in documents, two document generators and one comment of the flat timing check only.
 
 Changed since 1.3, which stays buildable from its commit (bfd1e39):
 
