@@ -400,3 +400,6 @@ ci-floorplan: correlator-place
 # Own checks, hand-off views and the whole sign-off
 # ----------------------------------------------------------------------------
 include flow/signoff.mk
+
+# Metal-only changes on a frozen level
+include eco/eco1/eco.mk

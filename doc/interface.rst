@@ -235,7 +235,7 @@ addresses read 0 and ignore writes, and unused bits of a defined register read 0
 ===================  ============  =======  ==========  ===================================================
 Address              Name          Access   Reset       Content
 ===================  ============  =======  ==========  ===================================================
-0x0000               VERSION       R        0x00010000  design version
+0x0000               VERSION       R        0x00010001  design version (section 6.5)
 0x0001               CONTROL       W, R     0           bit 0 START (command, reads 0), bit 1 START_PASS
 0x0002               NODE_COUNT    RW       1           bits 9:0, nodes per frame, 1..512
 0x0003               CYCLE_FRAMES  RW       1           bits 9:0, frames per cardiac cycle N, 1..1023
@@ -255,7 +255,7 @@ set is a START command that uses the START_PASS value written with it.
 6.2 STATUS
 ----------
 
-Bits 2 to 5 are sticky and are cleared by writing 1. An event in the same cycle as the clear
+Bits 2 to 6 are sticky and are cleared by writing 1. An event in the same cycle as the clear
 wins, so no event is lost. Writes to bits 0 and 1 are ignored.
 
 =====  ===================  =============================================================
@@ -272,7 +272,18 @@ Bit    Name                 Set when
                             that it has performed (section 8.2)
 5      cut before perform   a ring reset reaches the core end while it holds a request that
                             it has not performed, which is then discarded (section 8.2)
+6      low confidence seen  a result whose bit 63 is 1 is accepted at the result port
 =====  ===================  =============================================================
+
+Bit 6 lets the console find out whether any result of a frame came back with low confidence
+(section 4.2) without reading every result word. It is set at the rising edge of ``core_clk``
+at which ``res_valid``, ``res_ready`` and ``res_data[63]`` are all high, which is the edge that
+transfers the result (section 4.1). A result that is presented but not accepted, and an
+accepted result with bit 63 at 0, leave the bit as it is. A write with bit 6 set clears it at
+the edge at which the write is performed, unless a low-confidence result is accepted at that
+same edge, in which case the bit stays set. A STATUS read performed at any later edge reads 1.
+The core reset clears the bit, a ring reset alone leaves it as it is, and a START does not
+clear it.
 
 6.3 LOADER
 ----------
@@ -310,6 +321,14 @@ Bits       Field          Content
 Slice k at address 0x2000 + 4n + k holds state bits 32k + 31 to 32k. Slice 3 holds bits 125:96
 in its bits 29:0, and its bits 31:30 read 0. The node tables are memories and are not cleared
 by either reset.
+
+6.5 Die versions
+----------------
+
+Two dies share the register map. The release 1.5 die, which this datasheet describes, reads
+VERSION 0x00010001 and has STATUS bit 6. The release 1.4 die reads VERSION 0x00010000, and its
+STATUS bit 6 always reads 0 and ignores writes. Every other register, field and timing is the
+same on both.
 
 7. Runs
 =======
