@@ -36,6 +36,14 @@ MASTERS = (
 
 dbu = block.getDbUnitsPerMicron()
 spare_prefix = os.environ["SPARE_PREFIX"]
+
+# Spares that a metal-only change has used, listed by its script, are
+# counted apart and are the only ones that may drive a net
+used_names = set()
+if os.environ.get("SPARES_USED"):
+    used_names = set(open(os.environ["SPARES_USED"]).read().split())
+    if not used_names:
+        sys.exit(f"cell_count: {os.environ['SPARES_USED']} lists no spare")
 counts = Counter()
 areas = Counter()
 clusters = {}
@@ -52,6 +60,14 @@ for inst in block.getInsts():
 
     # Spares are counted apart from the design's cells. Each must stay fixed,
     # with every input on a net that a tie cell drives and its output open.
+    if name in used_names:
+        counts["spare cells used"] += 1
+        areas["spare cells used"] += master.getWidth() * master.getHeight() / dbu / dbu
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
+            faults.append(f"{name} is {inst.getPlacementStatus()}")
+        if not any(iterm.isOutputSignal() and iterm.getNet() is not None for iterm in inst.getITerms()):
+            faults.append(f"{name} is listed as used but drives no net")
+        continue
     if name.startswith(spare_prefix):
         counts["spare cells"] += 1
         areas["spare cells"] += master.getWidth() * master.getHeight() / dbu / dbu
@@ -109,12 +125,17 @@ worst, worst_name = max((min(abs(x - cx) + abs(y - cy) for cx, cy in centres), n
                         for name, (x, y) in registers)
 lines.append(f"{'spare cells':<20s} {counts['spare cells']:>8,d} {areas['spare cells']:>12,.1f}"
              f"  in {len(clusters)} clusters, {100 * areas['spare cells'] / placed_area:.2f}% of the placed cells' area")
+if used_names:
+    lines.append(f"{'spare cells used':<20s} {counts['spare cells used']:>8,d} {areas['spare cells used']:>12,.1f}"
+                 f"  by the metal-only change, apart from the {counts['spare cells']:,d} left")
+    if counts["spare cells used"] != len(used_names):
+        faults.append(f"{len(used_names)} spares listed as used, {counts['spare cells used']} found")
 lines.append(f"worst distance from a register to its nearest spare cluster {worst:.1f} um, at {worst_name}")
 
 # Clearances: every spare input that the router reached on its tie net, the
 # spares' distance from the TopMetal1 straps' via stacks and from the clock
 # trunks' buffers (trunk nets carry the clock_trunk rule)
-spares = [inst for inst in block.getInsts() if inst.getName().startswith(spare_prefix)]
+spares = [inst for inst in block.getInsts() if inst.getName().startswith(spare_prefix) and inst.getName() not in used_names]
 inputs = [iterm for inst in spares for iterm in inst.getITerms()
           if iterm.getSigType() not in ("POWER", "GROUND") and iterm.isInputSignal()]
 routed = sum(1 for iterm in inputs if iterm.getNet() is not None and iterm.getNet().getWire() is not None)

@@ -16,9 +16,9 @@ gds   = "build/tracker_eco1/final.gds"
 [frozen]
 start  = "build/tracker/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
-except = ["spare_*"]
-reason = "the change uses spare cells already placed; the flag register joins a leaf of the register block's tree"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_13_sdfrbpq_1_0"]
+reason = "the spare register becomes the low-confidence flag and a new sink of the register block's clock leaf"
 
 [[goal]]
 figure = "cells_added"

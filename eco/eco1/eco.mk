@@ -46,11 +46,13 @@ $(eval $(call stage,$(ECO1),synth,$(BUILD)/$(ECO1)/synth.v,\
 
 # Spare inputs and every joined net lose their wires and are routed again.
 # No diode is added: a net that breaks the antenna rule fails the stage.
-$(eval $(call stage,$(ECO1),eco,$(BUILD)/$(ECO1)/eco.odb,\
-  $(BUILD)/tracker/final.odb eco/eco1/eco.py eco/eco1/eco.mk flow/eco_route.tcl flow/trunk_keepout.tcl \
+$(eval $(call stage,$(ECO1),eco,$(BUILD)/$(ECO1)/eco.odb $(BUILD)/$(ECO1)/scan_chains.txt $(BUILD)/$(ECO1)/spares_used.txt,\
+  $(BUILD)/tracker/final.odb $(BUILD)/tracker/scan_chains.txt eco/eco1/eco.py eco/eco1/eco.mk flow/eco_route.tcl flow/trunk_keepout.tcl \
   flow/trunk_mend.sh flow/trunk_route.tcl flow/trunk_wiring.py flow/route.mk flow/corners.tcl,\
   $(call session,tracker,slow) LIBERTY= INPUT=$(BUILD)/tracker/final.odb OUTPUT=$(BUILD)/$(ECO1)/eco_edit.odb \
-  REPORT=$(BUILD)/$(ECO1)/eco_plan.txt CELL_LIBERTY=$(CELL_LIB_slow) $(OPENROAD_PYTHON) eco/eco1/eco.py && \
+  REPORT=$(BUILD)/$(ECO1)/eco_plan.txt CELL_LIBERTY=$(CELL_LIB_slow) CHAIN_REPORT_IN=$(BUILD)/tracker/scan_chains.txt \
+  CHAIN_REPORT=$(BUILD)/$(ECO1)/scan_chains.txt SPARES_USED=$(BUILD)/$(ECO1)/spares_used.txt \
+  $(OPENROAD_PYTHON) eco/eco1/eco.py && \
   $(call corners,tracker) INPUT=$(BUILD)/$(ECO1)/eco_edit.odb OUTPUT=$(BUILD)/$(ECO1)/eco.odb \
   REPORT_DIR=$(BUILD)/$(ECO1) ECO_REPORT=$(BUILD)/$(ECO1)/eco_route.txt ROUTE_ANTENNA_ROUNDS=0 \
   $(OPENROAD) flow/eco_route.tcl && \
@@ -73,3 +75,32 @@ $(eval $(call stage,$(ECO1),gds,$(BUILD)/$(ECO1)/final.gds,\
 
 .PHONY: eco1
 eco1: $(BUILD)/$(ECO1)/synth.v $(BUILD)/$(ECO1)/final.gds
+
+# ----------------------------------------------------------------------------
+# Own checks on the changed top
+# ----------------------------------------------------------------------------
+.PHONY: $(ECO1)-check-clock eco1-scan-flush eco1-xcheck eco1-sizes
+$(ECO1)-check-clock: $(BUILD)/$(ECO1)/final.odb $(BUILD)/$(ECO1)/final_slow.spef $(BUILD)/$(ECO1)/final_fast.spef
+	@rm -f $(BUILD)/$(ECO1)/check_clock.txt $(BUILD)/$(ECO1)/logs/check_clock.log
+	@$(foreach mode,func shift,$(foreach corner,slow fast,\
+	  $(call session,tracker,$(corner)) SDC_FILE=constraints/tracker_$(mode).sdc SIGNOFF_MODE=$(mode) \
+	  INPUT=$(BUILD)/$(ECO1)/final.odb SPEF=$(BUILD)/$(ECO1)/final_$(corner).spef CORNER=$(corner) \
+	  REPORT=$(BUILD)/$(ECO1)/check_clock.txt $(OPENROAD) flow/check_clock.tcl >> $(BUILD)/$(ECO1)/logs/check_clock.log 2>&1;))
+	@INPUT=$(BUILD)/$(ECO1)/final.odb REPORT=$(BUILD)/$(ECO1)/check_clock.txt \
+	  $(OPENROAD_PYTHON) flow/check_trunk.py > $(BUILD)/$(ECO1)/logs/check_trunk.log 2>&1
+	@cat $(BUILD)/$(ECO1)/check_clock.txt
+	@! grep -q '^FAIL' $(BUILD)/$(ECO1)/check_clock.txt
+
+# Every chain of the changed top, with the lengths of the change's own report
+eco1-scan-flush: $(BUILD)/$(ECO1)/final.odb $(BUILD)/$(ECO1)/scan_chains.txt
+	SCAN_OUT=$(BUILD)/scan_eco1 CHAIN_REPORT=$(BUILD)/$(ECO1)/scan_chains.txt \
+	  bash tests/scan/run.sh tracker $(BUILD)/$(ECO1)/final.odb
+
+eco1-xcheck: $(ECO1_SRC)/applied.txt
+	XCHECK_DESIGN=designs/tracker_eco1.json XCHECK_OUT=$(BUILD)/xcheck_eco1 bash tests/xcheck/run.sh
+
+eco1-sizes: $(BUILD)/$(ECO1)/final.odb $(BUILD)/$(ECO1)/spares_used.txt
+	@INPUT=$(BUILD)/$(ECO1)/final.odb REPORT=$(BUILD)/$(ECO1)/cells.txt SPARES_USED=$(BUILD)/$(ECO1)/spares_used.txt \
+	  $(OPENROAD_PYTHON) flow/cell_count.py > $(BUILD)/$(ECO1)/logs/cells.log 2>&1 \
+	  || { tail -5 $(BUILD)/$(ECO1)/logs/cells.log; exit 1; }
+	@cat $(BUILD)/$(ECO1)/cells.txt

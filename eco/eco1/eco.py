@@ -545,6 +545,56 @@ tcl("global_route -end_incremental")
 tcl("global_connect")
 report(f"nets made {len(made)}, nets rerouted {len(touched)}")
 
+# ----------------------------------------------------------------------------
+# Chain report and the spares used
+# ----------------------------------------------------------------------------
+
+# The flag register's chain is found by walking forward to its scan output,
+# and the release's chain report is rewritten with that chain one longer
+def next_link(net):
+    """The scan input or scan output port that a register's output reaches through buffers."""
+    ports = [bterm.getName() for bterm in net.getBTerms()]
+    if ports:
+        return None, ports[0]
+    for iterm in loads(net):
+        if iterm.getMTerm().getName() == "SCD":
+            return iterm.getInst(), None
+    for iterm in loads(net):
+        if is_buffer(iterm.getInst()):
+            found = next_link(iterm.getInst().findITerm("X").getNet())
+            if found != (None, None):
+                return found
+    return None, None
+
+
+step = flag
+hops = 0
+port = None
+while port is None and hops < 1000:
+    hops += 1
+    step, port = next_link(step.findITerm("Q").getNet())
+    if step is None and port is None:
+        fail(f"the chain through {flag.getName()} ends without a scan output")
+found = re.fullmatch(r"scan_out\[(\d+)\]", port or "")
+if not found:
+    fail(f"the chain through {flag.getName()} reaches {port}, not a scan output")
+chain = int(found.group(1))
+chains = []
+for line in open(env["CHAIN_REPORT_IN"]):
+    fields = line.split()
+    if fields and fields[0].isdigit() and int(fields[0]) == chain:
+        fields[2] = str(int(fields[2]) + 1)
+        line = f"{int(fields[0]):5d} {fields[1]:<12s}{int(fields[2]):5d}{line[23:]}"
+        report(f"Chain {chain} grows to {fields[2]} registers, {hops} links from the flag register to {port}")
+    elif line.startswith("flops on chains:"):
+        line = f"flops on chains: {int(line.split()[3]) + 1}\n"
+    chains.append(line)
+chains.append("spare registers on chains: 1\n")
+with open(env["CHAIN_REPORT"], "w") as channel:
+    channel.writelines(chains)
+with open(env["SPARES_USED"], "w") as channel:
+    channel.write("".join(f"{inst.getName()}\n" for inst in used))
+
 with open(env["REPORT"], "w") as channel:
     channel.write("\n".join(report_lines) + "\n")
 tcl(f"write_stage_db {env['OUTPUT']}")

@@ -9,7 +9,7 @@ cd "$(dirname "$0")/../.."
 
 level=${1:-}
 input=${2:-build/$level/place.odb}
-out=build/scan
+out=${SCAN_OUT:-build/scan}
 cell_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sram_lib=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
@@ -61,7 +61,7 @@ chains_of() {
   awk '$1 ~ /^[0-9]+$/ && $3 ~ /^[0-9]+$/ { print $1, $2, $3 }' "$1"
 }
 
-report=build/$level/scan_chains.txt
+report=${CHAIN_REPORT:-build/$level/scan_chains.txt}
 [ -s "$report" ] || fail "no chain report $report"
 chains_of "$report" > "$run/chains.txt"
 models=()
@@ -77,9 +77,11 @@ if [ "$level" = tracker ]; then
 fi
 
 # Every scan flop of the netlist must sit on a reported chain, but the
-# spare registers, which join no chain and hold their scan pins low
+# spare registers, which join no chain and hold their scan pins low, unless
+# a metal-only change has joined one to a chain and its report says so
 spares=$(grep -cE '^\s*sg13g2_sdf\w+\s+\\?spare_' "$netlist")
-flops=$(( $(grep -cE '^\s*sg13g2_sdf\w+\s' "$netlist") - spares ))
+joined=$(awk '/^spare registers on chains:/ { print $5 }' "$report")
+flops=$(( $(grep -cE '^\s*sg13g2_sdf\w+\s' "$netlist") - spares + ${joined:-0} ))
 reported=$(awk '/^flops on chains:/ { print $4 }' "$report")
 [ "$flops" = "$reported" ] || fail "$flops scan flops in $netlist, $reported in $report"
 echo "$level: $flops scan flops and $spares spare registers, $(wc -l < "$run/chains.txt") chains, netlist $netlist"

@@ -10,7 +10,7 @@ cd "$(dirname "$0")/../.."
 out=${XCHECK_OUT:-build/xcheck}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cell=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+rtl=$(python3 -c "import json; print(' '.join(json.load(open('${XCHECK_DESIGN:-design.json}'))['files']))")
 mkdir -p "$out"
 
 # Kit models, zero delay: the SRAMs in their functional view, the clock gate from the cell library
