@@ -285,6 +285,13 @@ same edge, in which case the bit stays set. A STATUS read performed at any later
 The core reset clears the bit, a ring reset alone leaves it as it is, and a START does not
 clear it.
 
+A register access reads the values held before the edge at which it is performed. Bit 6 counts
+an acceptance at the edge that transfers the result, and RESULTS and the running and done bits
+one edge later, because the result counter and the run's end register the acceptance first. A
+read performed at the edge after the acceptance therefore already reads bit 6 set, and RESULTS
+and done change for a read performed one edge after that. A START performed at the edge after
+the run's last acceptance is still ignored as arriving while running.
+
 6.3 LOADER
 ----------
 
