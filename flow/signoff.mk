@@ -200,6 +200,12 @@ signoff_step = if { $(2); } > $(SIGNOFF_OUT)/logs/$(1).log 2>&1; then verdict=PA
 signoff_run = signoff run signoff/$(1).toml --record --out $(SIGNOFF_OUT)/$(1) -j $(SIGNOFF_JOBS) && \
   tail -n1 $(SIGNOFF_OUT)/logs/signoff-$(1).log | grep -q '^SIGNOFF PASS'
 
+# Release 1.4's levels as before, then metal-only change 1 on 1.4's top,
+# signed off and checked as the product. The own checks and hand-off of
+# 1.4's top go to folders of their own, and the hand-off set is the changed
+# top with the unchanged partition.
+eco1_dirs = tracker_FINAL_DIR=$(BUILD)/$(ECO1) tracker_IR_RESULT=$(SIGNOFF_OUT)/$(ECO1)/ir
+
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)/logs
@@ -209,14 +215,38 @@ signoff:
 	@{ $(call signoff_step,signoff-correlator,$(call signoff_run,correlator)); } & \
 	  $(call signoff_step,layout-tracker,$(MAKE) --no-print-directory tracker tracker-gds); \
 	  wait
-	@$(call signoff_step,signoff-tracker,$(call signoff_run,tracker))
+	@{ $(call signoff_step,signoff-tracker,$(call signoff_run,tracker)); } & \
+	  { $(call signoff_step,layout-eco1,$(MAKE) --no-print-directory eco1) && \
+	    $(call signoff_step,signoff-$(ECO1),$(call signoff_run,$(ECO1))); }; \
+	  wait
 	@$(call signoff_step,clock-correlator,$(MAKE) --no-print-directory correlator-check-clock)
 	@$(call signoff_step,clock-tracker,$(MAKE) --no-print-directory tracker-check-clock)
+	@$(call signoff_step,clock-eco1,$(MAKE) --no-print-directory $(ECO1)-check-clock)
 	@$(call signoff_step,scan-flush,$(MAKE) --no-print-directory scan-flush)
+	@$(call signoff_step,scan-flush-eco1,$(MAKE) --no-print-directory eco1-scan-flush)
+	@$(call signoff_step,xcheck-eco1,$(MAKE) --no-print-directory eco1-xcheck)
 	@$(call signoff_step,sizes,$(MAKE) --no-print-directory sizes)
-	@$(call signoff_step,own-checks,$(MAKE) --no-print-directory own-checks)
-	@$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
-	@$(call signoff_step,handoff-repeat,$(MAKE) --no-print-directory handoff-repeat)
+	@$(call signoff_step,sizes-eco1,$(MAKE) --no-print-directory eco1-sizes)
+	@$(call signoff_step,own-checks-1.4,$(MAKE) --no-print-directory own-checks OWN=$(BUILD)/own_1.4 HANDOFF=$(BUILD)/handoff_1.4)
+	@$(call signoff_step,own-checks-eco1,$(MAKE) --no-print-directory own-checks $(eco1_dirs))
+	@$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff $(eco1_dirs))
+	@$(call signoff_step,handoff-repeat,$(MAKE) --no-print-directory handoff-repeat $(eco1_dirs))
+	@echo "== sign-off steps"
+	@cat $(SIGNOFF_OUT)/summary.txt
+	@! grep -q '^FAIL' $(SIGNOFF_OUT)/summary.txt
+
+# Metal-only change 1 alone, on a top already built and signed off
+.PHONY: signoff-eco1
+signoff-eco1:
+	@mkdir -p $(SIGNOFF_OUT)/logs
+	@rm -f $(SIGNOFF_OUT)/summary.txt
+	@$(call signoff_step,layout-eco1,$(MAKE) --no-print-directory eco1)
+	@$(call signoff_step,signoff-$(ECO1),$(call signoff_run,$(ECO1)))
+	@$(call signoff_step,clock-eco1,$(MAKE) --no-print-directory $(ECO1)-check-clock)
+	@$(call signoff_step,scan-flush-eco1,$(MAKE) --no-print-directory eco1-scan-flush)
+	@$(call signoff_step,xcheck-eco1,$(MAKE) --no-print-directory eco1-xcheck)
+	@$(call signoff_step,sizes-eco1,$(MAKE) --no-print-directory eco1-sizes)
+	@$(call signoff_step,own-checks-eco1,$(MAKE) --no-print-directory own-checks $(eco1_dirs))
 	@echo "== sign-off steps"
 	@cat $(SIGNOFF_OUT)/summary.txt
 	@! grep -q '^FAIL' $(SIGNOFF_OUT)/summary.txt
