@@ -11,8 +11,12 @@ corrected architecture in the same way. A third round (rows R11 to R15) read the
 records of the first full pass, and its last column names the runs. A fourth round (rows R16 to
 R18) read release 1.0 at its release commit, with one ``make signoff`` from a clean checkout of
 that commit, a fifth (rows R19 and R20) read release 1.1's documents and records, a sixth (rows R21
-to R23) read release 1.2's, and a seventh (rows R24 to R27) read release 1.3's. Every fault below was shown with its failing case and is
-fixed in the specification and the interface datasheet. The last column names the testbench run
+to R23) read release 1.2's, a seventh (rows R24 to R27) read release 1.3's, and an eighth (rows R28 to R30) read release
+1.4's. Rows R31 to R38 come from the review of metal-only change 1's plan, and from its bench.
+Every fault below was shown with its failing case. R28 to R30 lie in the base layers or in the
+partition's views, so they stay open through a metal-only change and go to the next release
+that lays either level out again; every other fault is fixed in the specification, the
+interface datasheet or the change's plan. The last column names the testbench run
 (``+test=NAME``) or the flow check that covers it. The ``long512`` run is too long for CI and is
 run by make outside it.
 
@@ -230,6 +234,85 @@ run by make outside it.
 |       |                                              |          | keeps 0.2 ns of setup slack on the paths it  |                                |
 |       |                                              |          | delays.                                      |                                |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R28   | The top's setup margin rests on where the    | medium   | Open: it lies in the base layers. The next   | Open. Release 1.5 keeps the    |
+|       | normalizer's stage gates split from the      |          | release that lays the top out again hangs    | path and its slack unchanged   |
+|       | tree. C21 signs off at +0.059 ns against     |          | the stage gates that exchange data from one  | (+0.0585 ns in X1).            |
+|       | +0.232 ns in C19 on the same logic: the      |          | tree buffer, or gives the capture branch     |                                |
+|       | worst path runs from window_1[2] behind      |          | useful skew after the tree, and reports the  |                                |
+|       | stage gate 1 to exponent_2[5] behind stage   |          | common clock path and the derate's share of  |                                |
+|       | gate 2, with 0.584 ns of clock against it,   |          | the worst path.                              |                                |
+|       | most of it derate on clock path that the two |          |                                              |                                |
+|       | branches do not share.                       |          |                                              |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R29   | One top register,                            | low      | Open: it lies in the base layers. The next   | Open, in signoff/pending as    |
+|       | u_reference_broadcast.capture[12], lies      |          | base-layer release measures from every       | spare_reach.                   |
+|       | 272.9 um from its nearest spare cluster in   |          | register's place, adds a cluster where one   |                                |
+|       | C21, 2.9 um beyond the 270 um reach, between |          | lies beyond the reach and lets the stage     |                                |
+|       | the points that the spare stage samples.     |          | fail on it.                                  |                                |
+|       | make sizes prints the figure and judges      |          |                                              |                                |
+|       | nothing.                                     |          |                                              |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R30   | The views read u_corr1/scan_out[4] 0.0247 ns | low      | Open: it lies in the partition's views. The  | Open. The abstract check in    |
+|       | pessimistic in hold in mode shift at slow,   |          | next release that writes them applies each   | mode shift at slow in the next |
+|       | 0.0003 ns inside the tolerance, and 0.0019   |          | band only where its residue was measured and | release that writes the views. |
+|       | ns of it is the scan outputs' 0.002 ns band  |          | finds the cause of the scan outputs' hold    |                                |
+|       | at slow, where no residue was measured. The  |          | pessimism at slow.                           |                                |
+|       | other 0.0228 ns has no recorded cause.       |          |                                              |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R31   | The change's [frozen] table listed Metal1 to | high     | The kept layers are TopVia1, TopMetal1,      | frozen on X1: 0 changes on the |
+|       | Metal5 and Via1 to Via4 as layers to keep    |          | TopVia2 and TopMetal2, and the top's clock   | four layers, cells added,      |
+|       | and left the grid's layers out, so run X1    |          | check compares trunk compliance on the       | removed and moved 0. The clean |
+|       | failed frozen on the routing layers that a   |          | changed top.                                 | run's frozen and clock checks. |
+|       | metal-only change must use, while TopMetal1  |          |                                              |                                |
+|       | and TopMetal2 went unjudged.                 |          |                                              |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R32   | The bench patch did not exist, and the       | high     | eco/eco1/bench.patch tests the change from   | The ECO bench's 12 runs,       |
+|       | frozen bench failed all 9 runs on the        |          | the datasheet's text, with the release 1.4   | coverage and mutants in the    |
+|       | patched RTL, since its cases expect VERSION  |          | runs kept, and the make rule names both      | clean run.                     |
+|       | 0x00010000. No run tested bit 6. The patch   |          | patches, so that a missing one stops the     |                                |
+|       | list used a wildcard, so a missing bench     |          | build.                                       |                                |
+|       | patch was dropped silently.                  |          |                                              |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R33   | make signoff built and signed off only       | high     | make signoff builds the change after 1.4's   | The clean run's step summary.  |
+|       | release 1.4's levels, and its scan flush,    |          | levels, signs off tracker_eco1 beside        |                                |
+|       | clock checks, own checks and hand-off ran on |          | tracker, runs the own checks on the changed  |                                |
+|       | 1.4's top.                                   |          | top and hands the changed top off. make      |                                |
+|       |                                              |          | signoff-eco1 does the change alone.          |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R34   | The scan flush read 1.4's chain report and   | high     | The change writes its own chain report, with | Scan flush 32 of 32 with chain |
+|       | failed chain 26 (533 expected, 534 on the    |          | chain 26 at 534 and 3,883 registers on       | 26 at 534 on X2 and in the     |
+|       | die), and counted no spare register on a     |          | chains. The flush takes that report and      | clean run.                     |
+|       | chain. The integration notes gave chain 26   |          | counts a spare register that it lists as     |                                |
+|       | as 533, so a tester program built from them  |          | joined. The integration notes give the 1.5   |                                |
+|       | would fail it.                               |          | die's lengths.                               |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R35   | The loads that the change adds to existing   | medium   | The plan tables every joined net's           | Run X2's table. Sign-off's     |
+|       | nets were not tabled, and the plan's claim   |          | transition and worst setup and hold slack    | electrical and slack checks.   |
+|       | that the flag's slack equals result_taken's  |          | before and after. All stay within the 0.8 ns |                                |
+|       | held only against 1.4. The res_ready path    |          | limit and positive. No fix in the layout:    |                                |
+|       | into the head entry's clock gate lost 34 ps  |          | the drivers are weak design gates 150 to 290 |                                |
+|       | (+0.384 to +0.350 ns), and the transitions   |          | um from the cluster, and a spare buffer      |                                |
+|       | on _13299_, _09316_ and _09362_ rose to      |          | beside the cluster would not shorten their   |                                |
+|       | 0.592, 0.537 and 0.505 ns.                   |          | legs.                                        |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R36   | except = ["spare_*"] excused any placement   | low      | except names the flag register alone, with   | frozen's listed item (no name  |
+|       | or tree change to every spare, where one     |          | its reason.                                  | that matches no change).       |
+|       | change needed it.                            |          |                                              |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R37   | The router rerouted three nets that the      | low      | The plan and the run record give 35 nets and | frozen's nets_rerouted figure. |
+|       | script never touched (35 nets, not 32), X1   |          | name the three. The datasheet states that an | runs/eco1.rst.                 |
+|       | had no run record, and the datasheet did not |          | access reads the values held before its      |                                |
+|       | say what a STATUS read at the same edge as a |          | edge.                                        |                                |
+|       | low-confidence acceptance returns.           |          |                                              |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R38   | The datasheet did not say that RESULTS,      | medium   | The datasheet states the one-edge            | +test=eco1_confidence_edge.    |
+|       | running and done take an acceptance one edge |          | difference, and the test locates the edge    |                                |
+|       | later than bit 6, and the bench's same-edge  |          | from bit 6's own reads.                      |                                |
+|       | test, which located the clear's edge from    |          |                                              |                                |
+|       | them, placed it one edge early and failed on |          |                                              |                                |
+|       | a design that keeps the bit.                 |          |                                              |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+
 
 2. Budgets rechecked
 ====================

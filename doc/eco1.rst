@@ -65,9 +65,38 @@ flag register SCD (``u_ring_target.state[0]``)      +6.386    +6.858    +0.473  
 ``ack_rdata[0]`` D (``tbl_node[8]``, own Q)         +1.343    +5.055    +0.705    +0.256
 ==================================================  ========  ========  ========  ========
 
-The flag's setup slack equals that of ``result_taken``, the counter's register, because both
-are limited by the same input. The long leg reaches the ``sg13g2_nor2_1`` with 0.395 ns of
-transition at the slow corner, under the 0.8 ns limit.
+The flag's setup slack equals release 1.4's figure for ``result_taken``, the counter's register,
+because both are limited by the same input. The long leg reaches the ``sg13g2_nor2_1`` with
+0.395 ns of transition at the slow corner, under the 0.8 ns limit.
+
+The change also loads existing nets. The following table gives, for each, the worst transition on
+its pins at the slow corner and the worst slack of the paths through its driver (setup at slow,
+hold at fast), on release 1.4 (run C21) and with the change (run X1).
+
+================================================  =========  =========  =========  =========  =========  =========
+Net                                               C21 slew   C21 setup  C21 hold   X1 slew    X1 setup   X1 hold
+================================================  =========  =========  =========  =========  =========  =========
+``_09316_`` (address == STATUS)                   0.122      +2.748     +0.585     0.537      +1.896     +0.463
+``_12935_`` (read qualifier)                      0.285      +4.030     +0.443     0.395      +3.763     +0.459
+``_09362_`` (address[13:2] != 0)                  0.154      +2.969     +0.395     0.505      +2.191     +0.490
+``_13299_`` (address[1:0] == 0)                   0.132      +4.016     +0.454     0.592      +3.322     +0.534
+``net10930`` (STATUS write qualifier)             0.438      +3.289     +0.477     0.508      +3.211     +0.496
+``net12415`` (not accepted)                       0.095      +0.384     +0.140     0.108      +0.350     +0.142
+``_13454_`` (bit 6 read term)                     0.370      +3.418     +0.413     0.586      +2.626     +0.547
+``net10543`` (bit 0 read term)                    0.156      +3.020     +0.408     0.372      +1.896     +0.556
+``access_wdata[6]``                               0.095      +5.788     +0.162     0.199      +5.608     +0.196
+``entry_data[63]`` (``res_data[63]``'s register)  0.086      +2.631     +0.172     0.166      +2.502     +0.199
+``net12257`` (core reset)                         0.276      +2.146     +1.521     0.449      +1.944     +1.571
+``net13530`` (scan enable)                        0.286      --         --         0.335      --         --
+``_00472_`` (chain link)                          0.119      +3.477     +0.189     0.115      +3.473     +0.166
+================================================  =========  =========  =========  =========  =========  =========
+
+The tightest is the acceptance, whose path from ``res_ready`` into the head entry's clock gate
+loses 34 ps and keeps +0.350 ns. Five nets driven by small design gates 150 to 290 um from the
+cluster rise to between 0.505 and 0.592 ns of transition, above the 0.4 ns that section 7.5 of
+the specification uses to size the reach and within the 0.8 ns limit. A spare buffer beside
+the cluster would not shorten those legs, so none is used. The top's worst setup path, in the
+normalizer, does not pass through any of these nets and keeps its slack.
 
 4. Gates
 ========
@@ -191,8 +220,11 @@ The scan flush runs every chain with the lengths of the ECO's own chain report.
 ==========================
 
 ``[frozen]`` starts from ``build/tracker/final.odb``, release 1.4's routed top, and keeps
-ports, pins and their order, outline, placement, base layers and the clock tree, with the spare
-cells under ``except`` (the flag register is a new clock sink, and spares change connections).
+ports, pins and their order, outline, placement, base layers and the clock tree. Only the flag
+register stands under ``except``, as the clock tree's new sink. The kept layers are TopVia1,
+TopMetal1, TopVia2 and TopMetal2, the grid's, and the change's wires lie on Metal1 to Metal5 and
+Via1 to Via4. The trunks are judged by the top's clock check on the changed top, which holds
+every trunk segment to Metal4 and Metal5 at the trunk rule's width and spacing.
 ``equiv`` compares the final netlist with ``files.synth``, the patched RTL synthesized by
 ``flow/synth.tcl``, and ``rtl`` with the patched RTL of ``designs/tracker_eco1.json``. Scan is
 compared in functional mode, as at release 1.4.
@@ -200,8 +232,10 @@ compared in functional mode, as at release 1.4.
 9. Runs
 =======
 
-Run X1 is the change on run C21's routed top (a copy of its database), through routing, fill
-and extraction. The router left no DRC marker and no antenna miss, and the extraction found
-every net in one piece. The top's worst setup slack at the slow corner is +0.0585 ns and hold
-at the fast corner +0.0275 ns, equal to C21's at four decimals. The release's own figures come
-from its clean run and are given in the run records.
+Run X1 is the change on a copy of run C21's build, through routing, fill, extraction and GDS,
+with the change's own checks and its sign-off configuration. The router left no DRC marker and
+no antenna miss, and the extraction found every net in one piece. The script touches 32 nets,
+and the router rerouted three more that it did not touch (``_12690_``, ``net13475`` and
+``net13725``), so ``frozen`` counts 35. The top's worst setup slack at the slow corner is
++0.0585 ns and hold at the fast corner +0.0275 ns, equal to C21's at four decimals. The
+release's own figures come from its clean run and are given in the run records.

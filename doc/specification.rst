@@ -53,7 +53,7 @@ LAST_PRODUCT_DELAY       2,319                        FIRST_PRODUCT_DELAY + NODE
 CORR_SCAN_CHAINS         6                            scan chains per partition
 TOP_SCAN_CHAINS          8                            7 on ``core_clk``, 1 on ``ring_clk``
 RING_STATION             8'h5A                        station address on the ring
-VERSION                  32'h0001_0000                VERSION register
+VERSION                  32'h0001_0001                VERSION register (32'h0001_0000 on 1.4)
 =======================  ===========================  =========================================
 
 3. Processing schedule
@@ -648,6 +648,10 @@ eight and its 40 um radius. Outputs are left open. The spare register joins no s
 stitching stage leaves out every ``spare_*`` register, so the 32 chains hold the registers of
 release 1.2, and a fix that uses a spare register joins it to a chain or holds its scan pins as they are.
 The stage checks list the spare registers' unclocked pins apart from the design's.
+
+**Use.** Release 1.5's change (Speckle tracker: metal-only change 1) uses 12 of the top's
+spares, 10 in cluster 13 and 2 in cluster 21, and joins cluster 13's register to a chain. It
+lists them for ``make sizes``, which counts them apart from the 307 left.
 
 **Counting.** ``make sizes`` counts the spares apart from the design's cells, gives their share
 of the placed cells' area and the worst distance from a design register to the centre of its
