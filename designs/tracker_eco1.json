@@ -67,15 +67,15 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=backpressure",
-      "+test=coordinates",
-      "+test=drift",
-      "+test=flat",
-      "+test=registers",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=reset_ring +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=workload"
+      "+test=eco1_backpressure",
+      "+test=eco1_coordinates",
+      "+test=eco1_drift",
+      "+test=eco1_flat",
+      "+test=eco1_registers",
+      "+test=eco1_reset_both +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=eco1_reset_core +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=eco1_reset_ring +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=eco1_workload"
     ]
   },
   "spec": "doc/specification.rst",
