@@ -68,6 +68,8 @@
     ],
     "plusargs": [
       "+test=eco1_backpressure",
+      "+test=eco1_confidence",
+      "+test=eco1_confidence_reset +verilator+rand+reset+2 +verilator+seed+9",
       "+test=eco1_coordinates",
       "+test=eco1_drift",
       "+test=eco1_flat",
