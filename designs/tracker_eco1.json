@@ -69,6 +69,7 @@
     "plusargs": [
       "+test=eco1_backpressure",
       "+test=eco1_confidence",
+      "+test=eco1_confidence_edge",
       "+test=eco1_confidence_reset +verilator+rand+reset+2 +verilator+seed+9",
       "+test=eco1_coordinates",
       "+test=eco1_drift",
