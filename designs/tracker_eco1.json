@@ -67,18 +67,18 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=eco1_backpressure",
+      "+test=eco1_backpressure +vectors=backpressure",
       "+test=eco1_confidence",
       "+test=eco1_confidence_edge",
       "+test=eco1_confidence_reset +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=eco1_coordinates",
-      "+test=eco1_drift",
-      "+test=eco1_flat",
-      "+test=eco1_registers",
-      "+test=eco1_reset_both +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=eco1_reset_core +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=eco1_reset_ring +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=eco1_workload"
+      "+test=eco1_coordinates +vectors=coordinates",
+      "+test=eco1_drift +vectors=drift",
+      "+test=eco1_flat +vectors=flat",
+      "+test=eco1_registers +vectors=registers",
+      "+test=eco1_reset_both +vectors=reset_both +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=eco1_reset_core +vectors=reset_core +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=eco1_reset_ring +vectors=reset_ring +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=eco1_workload +vectors=workload"
     ]
   },
   "spec": "doc/specification.rst",

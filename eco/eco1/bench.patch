@@ -35,15 +35,7 @@
  
    // ==========================================================================
    // Ports and design
-@@ -157,6 +171,7 @@
-   int     rf_param       = 0;
-   int     jit_lead       = 48;
-   longint last_beat_cycle [SEQUENCE_WORDS];
-+  longint beat_cycle     [NODE_BEATS];
-   int     pause_count    = 0;
-   int     pause_entry    [PAUSES];
-   int     pause_beat     [PAUSES];
-@@ -189,6 +204,9 @@
+@@ -189,6 +203,9 @@
    bit     stall_pending  = 1'b0;
    logic [63:0] stall_data = '0;
    int     latency_estimate = 60;
@@ -53,7 +45,7 @@
  
    // ring
    int          ring_idle_cycles = 100;
-@@ -212,6 +230,23 @@
+@@ -212,6 +229,23 @@
    bit          test_phase       = 1'b0;
    bit          trace            = 1'b0;
  
@@ -77,7 +69,7 @@
    // ==========================================================================
    // Reporting
    // ==========================================================================
-@@ -335,11 +370,90 @@
+@@ -335,11 +369,90 @@
          end
          res_ready <= !(hold_started && !hold_finished);
        end
@@ -168,7 +160,7 @@
    // Core-side monitor
    // ==========================================================================
  
-@@ -371,12 +485,15 @@
+@@ -371,12 +484,15 @@
      rise_time[results_done]  = pending_time;
      if (results_done < source_node)
        latency_estimate = int'(pending_rise - last_beat_cycle[results_done]) - LAST_PRODUCT_DELAY;
@@ -184,20 +176,7 @@
      if (test_phase) begin
        stall_pending  = 1'b0;
        previous_valid = 1'b0;
-@@ -398,10 +515,12 @@
-         else if (!segment_armed || source_node >= segment_nodes)
-           fail($sformatf("RF beat accepted beyond the %0d nodes of the run", segment_nodes));
-         else if (source_beat == NODE_BEATS - 1) begin
-+          beat_cycle[source_beat]      = cycle;
-           last_beat_cycle[source_node] = cycle;
-           source_node++;
-           source_beat = 0;
-         end else begin
-+          beat_cycle[source_beat] = cycle;
-           source_beat++;
-         end
-       end
-@@ -470,13 +589,17 @@
+@@ -470,13 +586,17 @@
  
    // Shift one frame in; returns what left on ring_dout, or a length of 0 if nothing did
    task automatic ring_send(input logic [55:0] frame, input int length, output logic [55:0] captured,
@@ -216,7 +195,7 @@
        if (n == length - 1 && arm_on_last) begin
          arm_segment();
          arm_on_last = 1'b0;
-@@ -500,14 +623,31 @@
+@@ -500,14 +620,31 @@
    // One transfer to this station; the reply that comes back describes the previous one
    task automatic ring_access(input bit write, input logic [13:0] address, input logic [31:0] data,
                               input logic [31:0] expect_data = '0, input logic [31:0] expect_mask = '0);
@@ -250,7 +229,7 @@
      if (trace)
        $display("ring %0.1f ns: %s %04h %08h, reply %0d %08h", $realtime, write ? "write" : "read ", address,
                 frame[31:0], captured[46], captured[31:0]);
-@@ -546,7 +686,7 @@
+@@ -546,7 +683,7 @@
    task automatic ring_fetch(input logic [13:0] address, output bit done, output logic [31:0] value);
      ring_read(address, '0, '0);
      reply_check = 1'b0;
@@ -259,7 +238,7 @@
      done  = last_reply_done;
      value = last_reply_data;
    endtask
-@@ -575,6 +715,7 @@
+@@ -575,6 +712,7 @@
      if (captured_length != length || head != RING_STATION)
        fail($sformatf("%0d-bit frame left the ring with %0d bits, station %02h", length, captured_length, head));
      reply_check = 1'b0;
@@ -267,7 +246,7 @@
    endtask
  
    // ==========================================================================
-@@ -595,10 +736,13 @@
+@@ -595,10 +733,13 @@
      core_rst_n = 1'b1;
    endtask
  
@@ -281,7 +260,7 @@
    endtask
  
    task automatic ring_reset_end();
-@@ -949,6 +1093,330 @@
+@@ -949,6 +1090,283 @@
    endtask
  
    // ==========================================================================
@@ -366,48 +345,6 @@
 +      fail($sformatf("edge sweep: access to %04h dropped", reply_address));
 +  endtask
 +
-+  // LOADER read while the source gives a search beat every cycle; returns the edge of the read
-+  // from the first beat that it does not count
-+  task automatic loader_edge(input int first, input int expect_first, input int release_offset,
-+                             output int found);
-+    longint      base;
-+    logic [31:0] value;
-+    int          beat;
-+    next_first        = first;
-+    next_nodes        = 1;
-+    next_expect       = expect_first;
-+    res_mode          = RES_ALWAYS;
-+    pause_count       = 1;
-+    pause_entry[0]    = 0;
-+    pause_beat[0]     = 100;
-+    pause_cycles[0]   = 0;
-+    pause_reached[0]  = 1'b0;
-+    pause_released[0] = 1'b0;
-+    pause_done[0]     = 1'b0;
-+    start_run(1'b1);
-+    while (!pause_reached[0])
-+      @(negedge core_clk);
-+    ring_lock();
-+    base = cycle;
-+    fork
-+      begin
-+        while (cycle < base + release_offset)
-+          @(negedge core_clk);
-+        pause_released[0] = 1'b1;
-+      end
-+    join_none
-+    ring_transfer(1'b0, ADDR_LOADER, 32'h0);
-+    edge_reply(value);
-+    wait_results(1, 4 * NODE_CYCLES);
-+    pause_count = 0;
-+    beat  = int'(value[8:0]);
-+    found = 0;
-+    if (beat <= 101 || beat >= NODE_BEATS || beat_cycle[beat] != beat_cycle[beat - 1] + 1)
-+      fail($sformatf("edge sweep: LOADER read %08h outside the beats taken one per cycle", value));
-+    else
-+      found = int'(beat_cycle[beat] - base);
-+  endtask
-+
 +  // START while the last result of the run is taken; returns whether it was ignored as a START
 +  // while running. The source is armed as the old result leaves, in case the START begins a run.
 +  task automatic start_edge(input int first, input int expect_first, input int offset, output bit ignored);
@@ -473,14 +410,14 @@
 +  endtask
 +
 +  // Latest reset time, to an eighth of a core cycle, at which the transfer is still cut before it is performed
-+  task automatic cut_edge(input bit write, input logic [13:0] address, input logic [31:0] data, input int boundary,
++  task automatic cut_edge(input bit write, input logic [13:0] address, input logic [31:0] data, input int perform,
 +                          output real found);
 +    real early;
 +    real late;
 +    real middle;
 +    bit  performed;
-+    early = (boundary - 6) * core_period;
-+    late  = (boundary + 2) * core_period;
++    early = (perform - 7) * core_period;
++    late  = (perform + 1) * core_period;
 +    while (late - early > core_period / 8.0) begin
 +      middle = (early + late) / 2.0;
 +      cut_step(write, address, data, middle, performed);
@@ -493,25 +430,25 @@
 +    ring_write(ADDR_STATUS, 32'h30);
 +  endtask
 +
-+  // All accesses start at one phase. RESULTS, LOADER and START find the edge at which they are
-+  // performed, and a ring reset shows that a clear is performed at that edge too; then bit 6 is
-+  // read and cleared with the result taken around that edge.
++  // All accesses start at one phase, and RESULTS, STATUS bit 6 and START place the edge at which
++  // they are performed. Then bit 6 is cleared with the result taken around that edge.
 +  task automatic edge_sweep(input int first, input int expect_first, input int phase_ps);
 +    logic [31:0] value;
 +    logic [31:0] status;
++    logic [31:0] expected;
 +    int          low;
 +    int          high;
 +    int          middle;
-+    int          boundary;
-+    int          found;
++    int          perform;
 +    real         cut_read;
 +    real         cut_clear;
 +    bit          ignored;
 +    bit          done;
-+    bit          seen;
 +    edge_phase = phase_ps / 1000.0;
 +
-+    // RESULTS counts the result in reads performed after the edge that takes it
++    // RESULTS search
++    // The counter registers a result one edge after the edge that takes it, so a read performed at
++    // edge P counts a result taken at P - 2 and misses one taken at P - 1.
 +    low  = int'($floor(56.0 * RING_PERIOD / core_period)) - 2;
 +    high = int'($ceil(73.0 * RING_PERIOD / core_period)) + 2;
 +    while (high - low > 1) begin
@@ -524,57 +461,52 @@
 +      else
 +        high = middle;
 +    end
-+    boundary = high;
-+    $display("edge sweep: accesses at phase %0.3f ns performed %0d core cycles after the frame began",
-+             edge_phase, boundary);
++    perform = high + 1;
++    $display("edge sweep: accesses at phase %0.3f ns performed %0d core edges after the frame began", edge_phase,
++             perform);
 +
-+    // the same edge from the RF side, and for a write
-+    loader_edge(first, expect_first, low - 10, found);
-+    if (found != boundary)
-+      fail($sformatf("edge sweep: LOADER read performed at %0d, RESULTS read at %0d", found, boundary));
-+    start_edge(first, expect_first, boundary - 1, ignored);
++    // STATUS reads around the edge
++    // Bit 6 is set at the edge that takes the result, running and done one edge later.
++    for (int delta = -2; delta <= 1; delta++) begin
++      ring_write(ADDR_STATUS, STATUS_LOW);
++      edge_run(first, expect_first);
++      edge_access(1'b0, ADDR_STATUS, 32'h0, perform + delta);
++      edge_reply(status);
++      expected = {25'h0, delta < 0, 4'h0, delta < -1, delta >= -1};
++      $display("edge sweep: result taken %0d edges after the read, STATUS %08h", delta, status);
++      if (status != expected)
++        fail($sformatf("edge sweep: result taken %0d edges after the read, STATUS %08h, expected %08h", delta,
++                       status, expected));
++    end
++
++    // START against the last result
++    start_edge(first, expect_first, perform - 2, ignored);
 +    if (ignored)
-+      fail("edge sweep: START ignored with the last result taken the edge before");
-+    start_edge(first, expect_first, boundary, ignored);
++      fail("edge sweep: START ignored with the last result taken two edges before it");
++    start_edge(first, expect_first, perform - 1, ignored);
 +    if (!ignored)
-+      fail("edge sweep: START accepted with the last result taken at the same edge");
++      fail("edge sweep: START accepted with the last result taken the edge before it");
 +
-+    // a clear and a RESULTS read cut by the ring reset at the same time
-+    cut_edge(1'b0, ADDR_RESULTS, 32'h0, boundary, cut_read);
-+    cut_edge(1'b1, ADDR_STATUS, STATUS_LOW, boundary, cut_clear);
++    // clear and read cut alike
++    cut_edge(1'b0, ADDR_RESULTS, 32'h0, perform, cut_read);
++    cut_edge(1'b1, ADDR_STATUS, STATUS_LOW, perform, cut_clear);
 +    $display("edge sweep: ring reset cuts a RESULTS read until %0.3f ns, a clear until %0.3f ns", cut_read,
 +             cut_clear);
 +    if (cut_clear - cut_read > core_period / 2.0 || cut_read - cut_clear > core_period / 2.0)
 +      fail("edge sweep: a clear of bit 6 is performed at another edge than a RESULTS read");
 +
-+    // reads: a result taken before the read reads 1, one taken after it 0
-+    for (int delta = -1; delta <= 1; delta++) begin
-+      ring_write(ADDR_STATUS, STATUS_LOW);
-+      edge_run(first, expect_first);
-+      edge_access(1'b0, ADDR_STATUS, 32'h0, boundary + delta);
-+      edge_reply(status);
-+      if (delta == 0)
-+        $display("edge sweep: result taken at the edge of the read, STATUS %08h", status);
-+      else if (status != {25'h0, delta < 0, 4'h0, delta < 0, delta > 0})
-+        fail($sformatf("edge sweep: result taken %0d edges after the read, STATUS %08h", delta, status));
-+    end
-+
-+    // clears: the result taken from two edges before the clear to two edges after it
++    // clears around the edge
 +    for (int delta = -2; delta <= 2; delta++) begin
 +      edge_run(first, expect_first);
-+      edge_access(1'b1, ADDR_STATUS, STATUS_LOW, boundary + delta);
++      edge_access(1'b1, ADDR_STATUS, STATUS_LOW, perform + delta);
 +      ring_fetch(ADDR_STATUS, done, status);
-+      seen = delta >= 0;
-+      $display("edge sweep: result taken %0d edges after the clear, STATUS %08h", delta, status);
-+      if (delta == 0) begin
++      expected = {25'h0, delta >= 0, 6'b00_0010};
++      if (delta == 0)
 +        same_edge_clears++;
-+        if (status != 32'h42)
-+          fail($sformatf("edge sweep: low-confidence result taken at the edge of the clear, STATUS %08h: the clear won",
-+                         status));
-+      end else if (status != {25'h0, seen, 6'b00_0010}) begin
++      $display("edge sweep: result taken %0d edges after the clear, STATUS %08h", delta, status);
++      if (status != expected)
 +        fail($sformatf("edge sweep: result taken %0d edges after the clear, STATUS %08h, expected %08h", delta,
-+                       status, {25'h0, seen, 6'b00_0010}));
-+      end
++                       status, expected));
 +    end
 +
 +    ring_write(ADDR_STATUS, STATUS_LOW);
@@ -612,7 +544,7 @@
    // Figures of the sustained workload
    // ==========================================================================
  
-@@ -1033,6 +1501,7 @@
+@@ -1033,6 +1451,7 @@
          end
          OP_RES_MODE: begin
            res_mode      = int'(a);
@@ -620,7 +552,7 @@
            res_param     = int'(b);
            hold_after    = int'(b);
            hold_cycles   = int'(c);
-@@ -1061,6 +1530,11 @@
+@@ -1061,6 +1480,11 @@
          OP_CORE_RESET_AT: core_reset_at(int'(a), int'(b));
          OP_FIGURES:       report_figures();
          OP_RACE:          race(int'(a), b, c);
@@ -632,8 +564,50 @@
          default:          fail($sformatf("unknown script operation %0h at line %0d", op, pc));
        endcase
      end
-@@ -1101,6 +1575,8 @@
-     $readmemh({prefix, "_script.hex"}, script_mem);
+@@ -1071,13 +1495,26 @@
+   // Main sequence and watchdog
+   // ==========================================================================
+ 
++  // $readmemh only warns about a missing file
++  task automatic require_file(input string path);
++    int file;
++    file = $fopen(path, "r");
++    if (file == 0)
++      fail($sformatf("no file %s for test %s", path, test_name));
++    else
++      $fclose(file);
++  endtask
++
+   initial begin
+     int     seed;
+     longint watchdog_us;
+     string  prefix;
++    string  vectors;
+     watchdog_us = 4000;
+     seed        = 1;
+     void'($value$plusargs("test=%s", test_name));
++    vectors = test_name;
++    void'($value$plusargs("vectors=%s", vectors));
+     void'($value$plusargs("seed=%d", seed));
+     void'($value$plusargs("watchdog_us=%d", watchdog_us));
+     trace = $test$plusargs("trace");
+@@ -1094,13 +1531,21 @@
+       script_mem[n] = '0;
+     for (int n = 0; n < EXPECT_WORDS; n++)
+       expect_mem[n] = '0;
+-    prefix = {"tests/cases/", test_name};
++
++    // A case that only rewrites release 1.4's script names that case's data, sequence and expect files
++    // through +vectors
++    prefix = {"tests/cases/", vectors};
++    require_file({prefix, "_data.hex"});
++    require_file({prefix, "_sequence.hex"});
++    require_file({prefix, "_expect.hex"});
+     $readmemh({prefix, "_data.hex"}, data_mem);
+     $readmemh({prefix, "_sequence.hex"}, sequence_mem);
+     $readmemh({prefix, "_expect.hex"}, expect_mem);
+-    $readmemh({prefix, "_script.hex"}, script_mem);
++    $readmemh({"tests/cases/", test_name, "_script.hex"}, script_mem);
      if (script_mem[0] === '0 || $isunknown(script_mem[0]))
        fail($sformatf("no script for test %s", test_name));
 +    if (VERSION != DIE_VERSION)
@@ -641,7 +615,7 @@
  
      // power-up: both resets from whatever state the design starts in
      #(1.0);
-@@ -1120,6 +1596,10 @@
+@@ -1120,6 +1565,10 @@
      if (segment_armed && results_done != segment_nodes)
        fail($sformatf("run ended with %0d of %0d results", results_done, segment_nodes));
      $display("test %s: %0d results checked, %0d ring transfers", test_name, results_total, ring_transfers);
@@ -654,17 +628,20 @@
      if (fail_count == 0)
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -19,6 +19,9 @@
+@@ -19,6 +19,12 @@
  
  HEADER = "// Generated by model/make_cases.py from the reference model; do not edit.\n"
  
 +# Cases of the release 1.5 die are written beside release 1.4's, under names of their own
 +PREFIX = "eco1_"
 +
++# Files that a case takes from release 1.4's case of the same name when they match it
++VECTORS = ("data", "sequence", "expect")
++
  # =============================================================================
  # Script operations (one 128-bit word each: op, a, b, c)
  # =============================================================================
-@@ -45,6 +48,13 @@
+@@ -45,6 +51,13 @@
  OP_LATE_BEAT     = 0x15
  OP_INTERVAL      = 0x16
  OP_TEST_MODE     = 0x17
@@ -678,7 +655,7 @@
  
  RF_GREEDY        = 0
  RF_JUST_IN_TIME  = 1
-@@ -54,11 +64,13 @@
+@@ -54,11 +67,13 @@
  RES_ALWAYS       = 0
  RES_RANDOM       = 1
  RES_HOLD         = 2
@@ -692,7 +669,7 @@
  
  # =============================================================================
  # Synthetic RF
-@@ -135,6 +147,11 @@
+@@ -135,6 +150,11 @@
          self.results_since_start = 0
          self.notes = []
  
@@ -704,7 +681,7 @@
      # ---- datasets ----------------------------------------------------------
  
      def dataset(self, kernel, search):
-@@ -149,6 +166,65 @@
+@@ -149,6 +169,65 @@
  
      def op(self, code, a=0, b=0, c=0):
          self.script.append((code, a & 0xFFFFFFFF, b & 0xFFFFFFFF, c & 0xFFFFFFFF))
@@ -770,7 +747,7 @@
  
      def write(self, address, data):
          self.op(OP_WRITE, address, data)
-@@ -158,11 +234,15 @@
+@@ -158,11 +237,15 @@
              self.cycle_frames = data & 0x3FF
          elif address == ADDR_THRESHOLD:
              self.threshold = model.to_signed(data, 16)
@@ -786,7 +763,7 @@
          self.op(OP_READ, address, expected, mask)
  
      def write_state(self, node, state):
-@@ -190,14 +270,17 @@
+@@ -190,14 +273,17 @@
          self.op(OP_SEGMENT, first_entry, len(sequence), first_expect)
          self.op(OP_START, start_pass)
          self.results_since_start = len(results)
@@ -804,16 +781,42 @@
  
      def finish_run_checks(self):
          self.read(ADDR_STATUS, STATUS_DONE, 0x03)
-@@ -220,7 +303,7 @@
+@@ -212,6 +298,7 @@
+     # ---- output ------------------------------------------------------------
+ 
+     def save(self, directory):
++        """Writes the case; returns its line count and whether it reads release 1.4's vectors."""
+         directory.mkdir(parents=True, exist_ok=True)
+         files = {
+             "data": [f"{beat:012x}" for beats in self.datasets for beat in beats],
+@@ -219,10 +306,22 @@
+             "expect": [f"{alternative:016x}{primary:016x}" for primary, alternative in self.expect],
              "script": [f"{code:08x}{a:08x}{b:08x}{c:08x}" for code, a, b, c in self.script],
          }
-         for kind, lines in files.items():
+-        for kind, lines in files.items():
 -            path = directory / f"{self.name}_{kind}.hex"
+-            path.write_text(HEADER + "".join(line + "\n" for line in lines))
+-        return sum(len(lines) for lines in files.values())
++        texts = {kind: HEADER + "".join(line + "\n" for line in lines) for kind, lines in files.items()}
++        shared = all(release_text(directory, self.name, kind) == texts[kind] for kind in VECTORS)
++
++        # a shared case keeps its script alone, and an old copy of the vectors goes
++        for kind, text in texts.items():
 +            path = directory / f"{PREFIX}{self.name}_{kind}.hex"
-             path.write_text(HEADER + "".join(line + "\n" for line in lines))
-         return sum(len(lines) for lines in files.values())
++            if shared and kind in VECTORS:
++                path.unlink(missing_ok=True)
++            else:
++                path.write_text(text)
++        return sum(len(lines) for lines in files.values()), shared
++
++
++def release_text(directory, name, kind):
++    path = directory / f"{name}_{kind}.hex"
++    return path.read_text() if path.is_file() else None
  
-@@ -782,6 +865,237 @@
+ 
+ def replay(forward):
+@@ -782,6 +881,237 @@
  
  
  # =============================================================================
@@ -1051,7 +1054,7 @@
  # Node count 512 across a frame change (outside CI)
  # =============================================================================
  
-@@ -813,22 +1127,28 @@
+@@ -813,22 +1143,32 @@
      "reset_ring": case_reset_ring,
      "reset_both": case_reset_both,
      "long512": case_long512,
@@ -1064,20 +1067,26 @@
  def main():
 -    parser = argparse.ArgumentParser(description="Write the testbench cases into tests/cases/.")
 -    parser.add_argument("--out", default=str(pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"))
+-    parser.add_argument("names", nargs="*", default=list(CASES))
 +    parser = argparse.ArgumentParser(
 +        description=f"Write the release 1.5 die's testbench cases, named {PREFIX}CASE_KIND.hex, beside release "
-+                    "1.4's. Run it from the project's root as build/eco1/src/model/make_cases.py, so that the "
-+                    "cases land in tests/cases/.")
-+    parser.add_argument("--out", default="tests/cases")
-     parser.add_argument("names", nargs="*", default=list(CASES))
++                    "1.4's. A case whose data, sequence and expect files match release 1.4's case of the same "
++                    "name gets its script alone, and the bench reads the other three with +vectors=CASE. Run it "
++                    "from the project's root as build/eco1/src/model/make_cases.py, so that the cases land in "
++                    "tests/cases/.")
++    parser.add_argument("--out", default="tests/cases", help="folder of both releases' cases (tests/cases)")
++    parser.add_argument("names", nargs="*", default=list(CASES), help="cases to write (all)")
      arguments = parser.parse_args()
      directory = pathlib.Path(arguments.out)
      for name in arguments.names:
          case = CASES[name]()
-         lines = case.save(directory)
+-        lines = case.save(directory)
 -        print(f"{name:12s} {len(case.datasets):4d} datasets {len(case.sequence):5d} nodes "
++        lines, shared = case.save(directory)
 +        print(f"{PREFIX + name:22s} {len(case.datasets):4d} datasets {len(case.sequence):5d} nodes "
                f"{len(case.expect):5d} results {len(case.script):4d} commands {lines:6d} lines")
++        if shared:
++            print(f"{'':22s} script alone, run as +test={PREFIX}{name} +vectors={name}")
          for note in case.notes:
 -            print(f"{'':12s} {note}")
 +            print(f"{'':22s} {note}")
