@@ -4,7 +4,7 @@
 
 ECO1         := tracker_eco1
 ECO1_SRC     := $(BUILD)/eco1/src
-ECO1_PATCHES := eco/eco1/rtl.patch $(wildcard eco/eco1/bench.patch)
+ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/bench.patch
 ECO1_RTL     := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 
 # ----------------------------------------------------------------------------
