@@ -104,3 +104,15 @@ eco1-sizes: $(BUILD)/$(ECO1)/final.odb $(BUILD)/$(ECO1)/spares_used.txt
 	  $(OPENROAD_PYTHON) flow/cell_count.py > $(BUILD)/$(ECO1)/logs/cells.log 2>&1 \
 	  || { tail -5 $(BUILD)/$(ECO1)/logs/cells.log; exit 1; }
 	@cat $(BUILD)/$(ECO1)/cells.txt
+
+# Wires changed by layer against release 1.4's top, which fails on a changed
+# trunk net or a wire on the grid's layers. It runs beside make signoff, on
+# the layouts that the run left.
+.PHONY: eco1-layers
+eco1-layers: $(BUILD)/tracker/final.odb $(BUILD)/$(ECO1)/final.odb
+	@INPUT=$(BUILD)/tracker/final.odb OUTPUT=$(BUILD)/$(ECO1)/wires_release.txt \
+	  $(OPENROAD) eco/eco1/wire_dump.tcl > $(BUILD)/$(ECO1)/logs/wires_release.log 2>&1
+	@INPUT=$(BUILD)/$(ECO1)/final.odb OUTPUT=$(BUILD)/$(ECO1)/wires_changed.txt \
+	  $(OPENROAD) eco/eco1/wire_dump.tcl > $(BUILD)/$(ECO1)/logs/wires_changed.log 2>&1
+	@python3 eco/eco1/layer_changes.py $(BUILD)/$(ECO1)/wires_release.txt $(BUILD)/$(ECO1)/wires_changed.txt \
+	  | tee $(BUILD)/$(ECO1)/layer_changes.txt
