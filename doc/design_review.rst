@@ -306,13 +306,13 @@ run by make outside it.
 |       | low-confidence acceptance returns.           |          |                                              |                                |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | R38   | The datasheet did not say that RESULTS,      | medium   | The datasheet states the one-edge            | +test=eco1_confidence_edge.    |
-|       | running and done take an acceptance one edge |          | difference, and the test locates the edge    |                                |
-|       | later than bit 6, and the bench's same-edge  |          | from bit 6's own reads.                      |                                |
-|       | test, which located the clear's edge from    |          |                                              |                                |
-|       | them, placed it one edge early and failed on |          |                                              |                                |
-|       | a design that keeps the bit.                 |          |                                              |                                |
+|       | running and done take an acceptance one edge |          | difference. The test places the access's     |                                |
+|       | later than bit 6, and the bench's same-edge  |          | edge by the datasheet's rules from RESULTS,  |                                |
+|       | test, which located the clear's edge from    |          | STATUS and START readings, which agree, and  |                                |
+|       | them, placed it one edge early and failed on |          | sweeps a low-confidence result from two      |                                |
+|       | a design that keeps the bit.                 |          | edges before the clear to two after, each    |                                |
+|       |                                              |          | outcome checked exactly.                     |                                |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
-
 
 2. Budgets rechecked
 ====================

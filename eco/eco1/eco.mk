@@ -116,3 +116,13 @@ eco1-layers: $(BUILD)/tracker/final.odb $(BUILD)/$(ECO1)/final.odb
 	  $(OPENROAD) eco/eco1/wire_dump.tcl > $(BUILD)/$(ECO1)/logs/wires_changed.log 2>&1
 	@python3 eco/eco1/layer_changes.py $(BUILD)/$(ECO1)/wires_release.txt $(BUILD)/$(ECO1)/wires_changed.txt \
 	  | tee $(BUILD)/$(ECO1)/layer_changes.txt
+
+# doc/images map of the change, from the dumps of eco1-layers: make eco1-map RUN=C22
+.PHONY: eco1-map
+eco1-map: $(BUILD)/$(ECO1)/final.odb $(BUILD)/$(ECO1)/spares_used.txt
+	@test -n "$(RUN)" || { echo "eco1-map: name the run, e.g. make eco1-map RUN=C22"; exit 1; }
+	@test -s $(BUILD)/$(ECO1)/wires_changed.txt || { echo "eco1-map: run make eco1-layers first"; exit 1; }
+	INPUT=$(BUILD)/$(ECO1)/final.odb RELEASE_WIRES=$(BUILD)/$(ECO1)/wires_release.txt \
+	  CHANGED_WIRES=$(BUILD)/$(ECO1)/wires_changed.txt SPARES_USED=$(BUILD)/$(ECO1)/spares_used.txt \
+	  OUTPUT=doc/images/tracker_eco1_$(shell echo $(RUN) | tr A-Z a-z).svg TITLE="Change 1 on the top (run $(RUN))" \
+	  $(OPENROAD_PYTHON) eco/eco1/eco_map.py
