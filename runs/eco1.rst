@@ -51,6 +51,30 @@ check passed: clock-pin slew 0.317 ns worst at slow, core_clk insertion 3.011 ns
 double width and the rule's spacing. ``make sizes`` counted 12 spares used and 307 left. The
 four-state check on the patched RTL passed (4,412 samples, 0 unknown).
 
+**Wires by layer.** ``make eco1-layers`` compared X1's wires with C21's, shape by shape:
+
+.. code-block:: text
+
+   layer        nets   added  removed
+   Metal2         34     121       88
+   Metal3         33     132       58
+   Metal4         12      15        7
+   Metal5          6      17        4
+   Via1           32      45       36
+   Via2           35     132       69
+   Via3           12      22       11
+   Via4            6      10        8
+   nets with changed wires 35, on 8 layers
+   PASS trunks: 0 of 366 trunk nets changed
+   PASS held layers: no wire changed on TopMetal1 TopMetal2 TopVia1 TopVia2
+
+No Metal1 wire changed: the new connections reach the cells' Metal1 pins by vias from Metal2.
+The comparison fails on a moved trunk or a wire on a grid layer (``tests/test_layer_changes.py``).
+
+**The patches.** With one context line of ``rtl/core_regs.sv`` changed in a scratch clone,
+``make eco1-src`` stopped with ``eco/eco1/rtl.patch does not apply`` (exit status 2), since the
+patches are applied with no fuzz.
+
 2. What failed on the way
 =========================
 
