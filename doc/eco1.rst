@@ -47,7 +47,8 @@ before its 32-bit increment for that reason. The flag needs only an AND and the 
 so it takes the acceptance as the result buffer forms it, ``!(res_valid & res_ready)`` on the
 ``sg13g2_buf_8`` that already fans it out to the entries (net ``net12415``), and bit 63 from the
 head entry's register. The flag is then set at the edge that transfers the result, as the
-datasheet states, with no second register and no shift of one cycle against RESULTS.
+datasheet states, with no second register. RESULTS, which registers the acceptance first, counts
+the same result one edge later (interface datasheet, section 6.2).
 
 Bit 63 is registered at the result port on the east edge, about 1 mm from the register block.
 It is inverted by the spare inverter of the cluster nearest that register and driven across by
