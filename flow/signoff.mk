@@ -177,13 +177,16 @@ own-checks:
 	@cat $(OWN)/summary.txt
 	@! grep -q '^FAIL' $(OWN)/summary.txt
 
+# The top's sign-off folder, the metal-only change's from release 1.5
+TOP_SIGNOFF ?= tracker_eco1
+
 # doc/timing.rst from both sign-off runs and the flat check. RUN names the run
 # of every row, or of each part: make doc-timing RUN="correlator=R7 tracker=T11 flat=T11"
 .PHONY: doc-timing
 doc-timing:
 	@test -n "$(RUN)" || { echo "doc-timing: name the run, e.g. make doc-timing RUN=C2"; exit 1; }
 	python3 flow/timing_table.py $(foreach run,$(RUN),--run $(run)) --signoff $(SIGNOFF_OUT) \
-	  --flat $(OWN)/flat --out doc/timing.rst
+	  --flat $(OWN)/flat --top-folder $(TOP_SIGNOFF) --out doc/timing.rst
 
 # ----------------------------------------------------------------------------
 # Whole sign-off

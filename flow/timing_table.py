@@ -137,8 +137,8 @@ def signoff_slacks(path, figures, mode, corner):
 
 def signoff_level(folder, level):
     report = json.loads(read_text(folder / "report.json"))
-    if report.get("name") != level:
-        raise Unreadable(f"{folder}/report.json is the run of {report.get('name')}, not {level}")
+    if report.get("name") != folder.name:
+        raise Unreadable(f"{folder}/report.json is the run of {report.get('name')}, not {folder.name}")
     rows = []
     for mode in MODES:
         for prefix in CORNERS:
@@ -353,15 +353,19 @@ def main():
                         help="run name of every table, or LEVEL=NAME (correlator, tracker, flat)")
     parser.add_argument("--signoff", default="build/so", help="folder of the sign-off runs, one folder a level")
     parser.add_argument("--flat", default="build/own/flat", help="folder of the flat timing reports")
+    parser.add_argument("--top-folder", default="tracker",
+                        help="sign-off folder of the top, such as a metal-only change's (tracker_eco1)")
     parser.add_argument("--out", default="doc/timing.rst")
     arguments = parser.parse_args()
     runs = run_names(arguments.run)
     command = " ".join(["python3 flow/timing_table.py", *[f"--run {shlex.quote(value)}" for value in arguments.run],
                         "--signoff", shlex.quote(arguments.signoff), "--flat", shlex.quote(arguments.flat),
+                        *(["--top-folder", shlex.quote(arguments.top_folder)] if arguments.top_folder != "tracker" else []),
                         "--out", shlex.quote(arguments.out)])
 
     try:
-        levels = {level: signoff_level(Path(arguments.signoff) / level, level) for level in LEVELS}
+        folders = {"correlator": "correlator", "tracker": arguments.top_folder}
+        levels = {level: signoff_level(Path(arguments.signoff) / folders[level], level) for level in LEVELS}
         flat_rows, flat_clocks = flat_results(Path(arguments.flat))
     except (Unreadable, OSError, ValueError, KeyError, IndexError, json.JSONDecodeError) as error:
         raise SystemExit(f"timing_table: {error}")
