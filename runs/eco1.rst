@@ -1,6 +1,6 @@
-==========================================
-Run record: metal-only change 1 (X1, C22)
-==========================================
+======================================
+Run record: metal-only change 1 (X1)
+======================================
 
 1. Trial on release 1.4's top (X1)
 ==================================
@@ -44,6 +44,14 @@ took 1 min 26 s on 8 threads. The final stage's open-net check read
 (the normalizer path of review row R28), hold +0.1889 ns at slow and +0.0275 ns at fast. The new
 paths' slacks and the loads on existing nets are tabled in Speckle tracker: metal-only change 1,
 sections 3 and 5.
+
+**Sign-off on X1.** Before the bench patch existed, the change's configuration passed 24 checks
+on X1, among them ``equiv``, ``rtl``, ``frozen``, ``crossings``, ``slack``, ``electrical``,
+``clocks``, ``drc`` and ``lvs``, and failed ``bench`` and ``gatesim`` on VERSION and the checks
+that take their figures from the workload run (``power``, ``ir``, ``goals``). With the bench
+patch, ``bench``, ``gatesim`` (24 of 24), ``coverage`` and ``mutants`` passed on X1 in a run of
+their own. The clean run C22 passes them all together (Clean runs: make signoff from a checkout,
+section 22).
 
 **Own checks on X1.** The scan flush passed 32 of 32 chains with chain 26 at 534. The top's clock
 check passed: clock-pin slew 0.317 ns worst at slow, core_clk insertion 3.011 ns and skew

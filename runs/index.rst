@@ -76,6 +76,8 @@ V1     both        views, flat check         --         --         --        -- 
 N1     correlator  views (chain order)       --         --         +0.169    --         --     52%
 C20    both        part FAIL, top levels     +0.131     0.000      +0.059    0          0      52.2%, 79% top
 C21    both        make signoff PASS         +0.131     0.000      +0.059    0          0      52.2%, 79% top
+X1     tracker     ECO 1 trial (sign-off)    +0.058     0.000      +0.069    0          0      79% with macros
+C22    all three   make signoff PASS         +0.131     0.000      +0.059    0          0      52.2%, 79% top
 =====  ==========  ========================  =========  =========  ========  =========  =====  ==============
 
 2. Records
@@ -93,7 +95,7 @@ C21    both        make signoff PASS         +0.131     0.000      +0.059    0  
 * ``tracker_closure.rst``: the top's RTL match, the mend stage for the last slews and clock pins,
   the clock balancing, the per-clock and flat clock checks, and the skew trims on the routed top
   (T7 to T10).
-* ``clean_run.rst``: ``make signoff`` from a clean checkout (C1, C2, C3, C4 to C21).
+* ``clean_run.rst``: ``make signoff`` from a clean checkout (C1, C2, C3, C4 to C22).
 * ``drop_estimate.rst``: why the drop estimate at placement read twenty times sign-off's drop,
   and its fix (D1).
 * ``handoff_views.rst``: the hand-off set and the partition's views against flat timing (A1),
@@ -123,6 +125,9 @@ C21    both        make signoff PASS         +0.131     0.000      +0.059    0  
   coupling that flat timing dropped, and the guard band cut to the residue (V1).
 * ``scan_order.rst``: scan chains ended at their pins, with distances and timing before and
   after (N1). C20 and C21 are in ``clean_run.rst``, sections 20 and 21.
+* ``eco1.rst``: metal-only change 1 on release 1.4's top, its trial on C21's build with the
+  change's proofs, wires by layer and own checks, and what failed on the way (X1). C22 is in
+  ``clean_run.rst``, section 22.
 
 R7 and R8 are sign-off runs of R5's partition layout against the limits with the
 ``die_area_um2`` goals, R7 on the RTL before the result buffer's change and R8 on the RTL after
@@ -136,6 +141,10 @@ neither top was signed off, and E1's hold column is the flow's own reading at th
 P5's row gives its second version's global route (setup, TNS and hold at slow), since the
 routed stages of that version are C18's. C18's and C19's rows (equal layouts) give the partition's sign-off setup and
 hold, the top's being +0.232 ns and +0.064 ns and flat timing's +0.065 ns and +0.064 ns.
+X1's row gives the changed top's figures from its sign-off configuration, which failed there
+on the bench runs that needed the bench patch, written later, and on the checks that depend on
+them. C22's row gives the partition's figures, as C21's does; the changed top signed off at
++0.05848 ns setup and +0.06937 ns hold, the release 1.4 top at +0.05852 and +0.06936 ns.
 C16's row gives its partition's sign-off figures, since its top stopped in the ECO stage, and E3's
 row the top's figures from the flow's final report. B2's row gives the top's figures from the
 flow's final report, H1's and H2's the worst setup at the stage reached, and H3's its routed
