@@ -238,5 +238,9 @@ with the change's own checks and its sign-off configuration. The router left no 
 no antenna miss, and the extraction found every net in one piece. The script touches 32 nets,
 and the router rerouted three more that it did not touch (``_12690_``, ``net13475`` and
 ``net13725``), so ``frozen`` counts 35. The top's worst setup slack at the slow corner is
-+0.0585 ns and hold at the fast corner +0.0275 ns, equal to C21's at four decimals. The
-release's own figures come from its clean run and are given in the run records.
++0.0585 ns and hold at the fast corner +0.0275 ns, equal to C21's at four decimals. The clean
+run C22 rebuilt release 1.4's top byte for byte and repeated the change line for line. Its
+sign-off of ``tracker_eco1`` passed with +0.05848 ns setup at slow, 0.04 ps under release 1.4's
++0.05852 ns on the same normalizer path, because the long leg and the rerouted clock leaf pass
+within 5 um of two trunk nets of that path's launch branch and add 0.03 and 0.05 fF to them.
+That item stays open (Speckle tracker: release notes, section 10).

@@ -352,3 +352,95 @@ Known narrow margins, though passing:
   slow, for which C19's views showed no residue.
 * The top's setup slack at slow is +0.059 ns, on the normalizer's path from ``window_1[2]`` to
   ``exponent_2[5]``, which its stage gates 1 and 2 clock 0.58 ns apart against it.
+
+10. Release 1.5
+===============
+
+Release 1.5 is the release 1.4 die with one functional change made in metal and vias alone, on
+release 1.4's routed top, with spare cells that the top has carried since release 1.3 (Speckle
+tracker: metal-only change 1). STATUS bit 6, "low confidence seen", is a sticky flag that a
+result with bit 63 set sets when it is accepted at the result port, and VERSION reads
+0x00010001 (interface datasheet, sections 6.2 and 6.5). The partition, the top's base layers,
+its placement and its clock tree's cells are release 1.4's. Release 1.4's RTL, model, testbench,
+bench data, constraints and flow scripts are unchanged, so that make still builds 1.4's
+databases, and 1.4 also stays buildable from its own commit, 5df3b3b. The release is the last
+commit that changes this file. Its build inputs are those of commit 0f0c413, and the commits after it
+add documents, the change's wire comparison and map (``make eco1-layers``, ``make eco1-map``,
+with their test) and an option of the timing document's generator, none of which
+``make signoff`` runs.
+
+The release was built by run C22 (Clean runs: make signoff from a checkout, section 22), one
+uninterrupted ``make signoff`` of commit 0f0c413 begun in a clean checkout with an empty
+``build/``, from 19:19:31 to 21:26:20 UTC (2 h 07 min), with exit status 0. All three
+configurations are signed off: ``SIGNOFF PASS correlator: 29 passed``, ``SIGNOFF PASS tracker:
+30 passed`` (release 1.4's top, rebuilt byte for byte) and ``SIGNOFF PASS tracker_eco1: 31
+passed`` (the changed top, with ``frozen``, ``equiv`` against the patched RTL and ``rtl``). Every
+own check passes on the changed top, and on release 1.4's.
+
+Changes:
+
+* STATUS bit 6 and VERSION 0x00010001, as a patch of the RTL (``eco/eco1/rtl.patch``) and of the
+  testbench and model (``eco/eco1/bench.patch``), which make applies to a copy. The bench
+  gains three runs for the new bit and keeps release 1.4's nine.
+* The change as a script on the routed top (``eco/eco1/eco.py``), which proves each design net
+  that it joins by enumeration before any edit, uses 12 spares of clusters 13 and 21, joins the
+  flag register to a leaf of the register block's tree and to chain 26, and hands the database
+  to the flow's own routing, fill, extraction and GDS steps with no diode.
+* A sign-off configuration of its own (``signoff/tracker_eco1.toml``) with the same limits, a
+  ``[frozen]`` table on release 1.4's top and goals of no cell added, removed or moved.
+* ``make signoff`` builds and signs off the change after release 1.4's levels and runs the own
+  checks on the changed top, and ``make signoff-eco1`` does the change alone. The scan flush
+  takes the change's chain report, and ``make sizes`` counts the used spares apart.
+* CI applies the patches and runs the change's configuration through lock, design, bench,
+  coverage, mutants and the early checks.
+* The datasheet states that an access reads the values held before its edge, and that RESULTS,
+  running and done take an acceptance one edge after bit 6 (review row R38).
+
+Results of run C22, against release 1.4's run C21:
+
+==========================================  ===================  ====================  ====================
+Item                                        Limit                Run C21 (1.4)         Run C22 (1.5)
+==========================================  ===================  ====================  ====================
+``make signoff``                            exit status 0        0                     0
+configurations signed off                   SIGNOFF PASS         2 of 2                3 of 3
+cells added, removed, moved, resized        0                    --                    0, 0, 0, 0
+nets rerouted                               recorded             --                    35 (12 made)
+layers changed                              grid's held          --                    Metal2 to Metal5, Via1 to Via4
+trunk nets changed                          0                    --                    0 of 366
+top setup (slow), hold (fast)               1.4's, positive      +0.05852, +0.06936    +0.05848, +0.06937 ns
+flat setup (slow), hold (fast)              0 ns                 +0.059, +0.064 ns     +0.058, +0.064 ns
+flat core_clk skew, insertion               0.7 ns, 5.1 ns       0.425, 3.121 ns       0.425, 3.121 ns
+top's own skew, clock-pin slew              0.7 ns, 0.4 ns       0.275, 0.317 ns       0.275, 0.317 ns
+views against flat, worst difference        0.025 ns             -0.0247 ns            -0.022 ns
+static drop, both levels added              2%                   0.152%                0.152%
+scan flush                                  every chain          32 of 32              32 of 32 (chain 26 at 534)
+bench runs of the top                       pass                 9 of 9                12 of 12
+mutants caught, top (all, control)          26 of 30, 14 of 20   27, 16                27, 16
+spare cells left, top                       reported             319                   307 (12 used)
+hand-off set built twice, equal sums        34 of 34             34 of 34              34 of 34
+==========================================  ===================  ====================  ====================
+
+The plan and its review are in Speckle tracker: metal-only change 1 and the design review record
+(rows R31 to R38, all fixed), and the trial in the run record X1. Review rows R28 to R30 lie in
+the base layers or in the partition's views and stay open for the next release that lays either
+level out again.
+
+Open items (``signoff/pending``):
+
+* The changed top's setup slack at slow is 0.04 ps under release 1.4's (+0.05848 against
+  +0.05852 ns) on the same normalizer path. The change's long leg and its rerouted clock leaf pass
+  within 5 um of two trunk nets of the path's launch branch and add 0.03 and 0.05 fF to them.
+  Two attempts did not recover it: the change's routing held to Metal2 and Metal3 (the global
+  router refuses the range) and the clock leaf's wires kept with only its new branch routed.
+* The top's worst register lies 272.9 um from its nearest spare cluster, 2.9 um beyond the
+  270 um reach (review row R29).
+
+Known weaknesses, though passing:
+
+* Five nets that the change joins, driven by small design gates 150 to 290 um from the cluster,
+  reach 0.505 to 0.592 ns of transition at slow, within the 0.8 ns limit and above the 0.4 ns that
+  sizes the reach.
+* The top's core_clk chains are 533 x 5, 534 and 532, a spread of 2, where release 1.4's was 1.
+* No mutant of the default draw lands in the new logic, so the mutant figures say nothing
+  direct about it. The same-edge test rests on one ring phase, and the datasheet gives no edge
+  for LOADER's beat count, which the bench measured one edge after the beat is taken.

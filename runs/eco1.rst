@@ -48,7 +48,7 @@ sections 3 and 5.
 **Sign-off on X1.** Before the bench patch existed, the change's configuration passed 24 checks
 on X1, among them ``equiv``, ``rtl``, ``frozen``, ``crossings``, ``slack``, ``electrical``,
 ``clocks``, ``drc`` and ``lvs``, and failed ``bench`` and ``gatesim`` on VERSION and the checks
-that take their figures from the workload run (``power``, ``ir``, ``goals``). With the bench
+that take their figures from the workload run (``power``, ``ir``, ``goals``), and ``record``, since runs/signoff.csv had no row for the configuration yet. With the bench
 patch, ``bench``, ``gatesim`` (24 of 24), ``coverage`` and ``mutants`` passed on X1 in a run of
 their own. The clean run C22 passes them all together (Clean runs: make signoff from a checkout,
 section 22).
