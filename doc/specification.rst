@@ -808,3 +808,9 @@ The other registers of a clock domain are cut by bearing about the level's scan 
 group a chain and walked out and back in 20 um rings, so that the chain returns to its pins. A
 domain's chains have equal lengths, the remainder in the last. The scan outputs then leave
 through their port buffers alone, and the views and flat timing read the same short wire.
+
+Release 1.5's metal-only change joins its flag register to ``core_clk`` chain 26 in metal, at
+the chain link nearest its spare cluster (between ``u_ring_target.state[0]`` and
+``access_write``), so chain 26 holds 534 registers and the top's other chains keep their
+lengths. The change writes the chain report that the scan flush reads (Speckle tracker:
+metal-only change 1, section 7).
