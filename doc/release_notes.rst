@@ -375,7 +375,10 @@ uninterrupted ``make signoff`` of commit 0f0c413 begun in a clean checkout with 
 configurations are signed off: ``SIGNOFF PASS correlator: 29 passed``, ``SIGNOFF PASS tracker:
 30 passed`` (release 1.4's top, rebuilt byte for byte) and ``SIGNOFF PASS tracker_eco1: 31
 passed`` (the changed top, with ``frozen``, ``equiv`` against the patched RTL and ``rtl``). Every
-own check passes on the changed top, and on release 1.4's.
+own check passes on the changed top, and on release 1.4's. CI (``.ci/run`` with an empty home
+folder) passed on commit 0f0c413 in 787 s and on the documents commit 43c21b7 in 922 s, with the
+change's patches applied and its configuration's lock, design, bench, coverage, mutants and
+early checks passing.
 
 Changes:
 
