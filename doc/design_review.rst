@@ -235,8 +235,8 @@ run by make outside it.
 |       |                                              |          | delays.                                      |                                |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | R28   | The top's setup margin rests on where the    | medium   | Open: it lies in the base layers. The next   | Open. Release 1.5 keeps the    |
-|       | normalizer's stage gates split from the      |          | release that lays the top out again hangs    | path and its slack unchanged   |
-|       | tree. C21 signs off at +0.059 ns against     |          | the stage gates that exchange data from one  | (+0.0585 ns in X1).            |
+|       | normalizer's stage gates split from the      |          | release that lays the top out again hangs    | path, at +0.05848 ns in C22    |
+|       | tree. C21 signs off at +0.059 ns against     |          | the stage gates that exchange data from one  | (1.4: +0.05852 ns).            |
 |       | +0.232 ns in C19 on the same logic: the      |          | tree buffer, or gives the capture branch     |                                |
 |       | worst path runs from window_1[2] behind      |          | useful skew after the tree, and reports the  |                                |
 |       | stage gate 1 to exponent_2[5] behind stage   |          | common clock path and the derate's share of  |                                |

@@ -56,7 +56,7 @@ Closed:
 * The changed die signed off as a whole (C22, exit status 0), all three configurations SIGNOFF
   PASS, every own check passing on the changed top.
 * The change's plan reviewed (rows R31 to R38 of the review record, all fixed).
-* The new paths keep at least +1.343 ns of setup at slow and +0.142 ns of hold at fast, and the
+* The new paths keep at least +1.343 ns of setup at slow and +0.1415 ns of hold at fast, and the
   flag register's clock pin sees 0.038 ns of transition.
 
 Still open, in `signoff/pending`:
@@ -90,7 +90,7 @@ byte, and the spare maps are C21's, whose clusters C22 keeps.
 | Cells added, removed, moved, resized by the change | 0 | 0, 0, 0, 0 | C22 `frozen` |
 | Nets rerouted by the change | recorded | 35 (12 new nets, 3 rerouted by the router alone) | C22 `frozen` |
 | Layers changed, grid and trunks held | TopVia1 to TopMetal2 and trunks unchanged | Metal2 to Metal5, Via1 to Via4; 0 of 366 trunk nets changed, nothing on the grid's layers | C22 `eco1-layers` |
-| New paths' slacks (setup slow, hold fast) | 0 ns | at least +1.343 ns, +0.142 ns | X1 (C22's layout is X1's) |
+| New paths' slacks (setup slow, hold fast) | 0 ns | at least +1.343 ns, +0.1415 ns | X1 (C22's layout is X1's) |
 | `make signoff` as a whole | exit status 0 | 0 | C22 |
 | Partition die area (goal) | 1,150,200 um2 | 1,110,041 um2 (1.4 the same) | C22 `goals` |
 | Top die area (goal) | 7,260,000 um2 | 7,062,178 um2 (1.4 the same) | C22 `goals` |
