@@ -433,8 +433,9 @@ Open items (``signoff/pending``):
 * The changed top's setup slack at slow is 0.04 ps under release 1.4's (+0.05848 against
   +0.05852 ns) on the same normalizer path. The change's long leg and its rerouted clock leaf pass
   within 5 um of two trunk nets of the path's launch branch and add 0.03 and 0.05 fF to them.
-  Two attempts did not recover it: the change's routing held to Metal2 and Metal3 (the global
-  router refuses the range) and the clock leaf's wires kept with only its new branch routed.
+  Three trials did not recover it (run record X1, section 3): the change's routing held to Metal2
+  and Metal3 (the global router refuses the range), the clock leaf's wires kept with only its new
+  branch routed, and the register block's other leaf with room, which came closest at +0.05851 ns.
 * The top's worst register lies 272.9 um from its nearest spare cluster, 2.9 um beyond the
   270 um reach (review row R29).
 

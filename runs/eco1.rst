@@ -106,3 +106,28 @@ patches are applied with no fuzz.
   them, a partition rebuild ran (its trigger was not traced) and rewrote C21's views through the
   link. The six rewritten views were byte-identical to C21's
   hand-off copies, which also shows the partition's flow repeating exactly.
+
+3. Setup margin trials (X2 to X4)
+=================================
+
+C22's changed top signs off at +0.05848 ns setup at slow, 0.04 ps under release 1.4's +0.05852
+ns on the same path, from ``window_1[2]`` to ``exponent_2[5]`` in the normalizer. The path's
+cells and wires are untouched, and its launch clock arrives 0.04 ps later: the loads of
+``clknet_1_1_1_clock_tap13735`` and ``clknet_1_1_2_clock_tap13735``, two trunk nets of the launch
+branch, rise from 0.04704 to 0.04709 pF and from 0.48372 to 0.48375 pF. A comparison of the
+wires finds the rerouted clock leaf ``clknet_leaf_78`` on Metal5 and the long leg
+``eco1_result_flag_n_far`` on Metal3 within 5 um of a Metal4 segment of each. Three trials ran
+on copies of C22's build with the change's script altered in the trial folder alone:
+
+=====  ======================================================  ====================================
+Run    Trial                                                   Worst setup at slow
+=====  ======================================================  ====================================
+C22    as released                                             +0.05848 ns
+X2     the change routed on Metal2 and Metal3 only             stopped: GRT-0029 in global routing
+X3     the clock leaf's wires kept, only its branch routed     +0.05848 ns (final report +0.058)
+X4     the flag register on ``clknet_leaf_88`` (2 sinks)        +0.05851 ns
+=====  ======================================================  ====================================
+
+X4 removes the leaf's share and leaves the long leg's. None reaches 1.4's +0.05852 ns, so the
+item stays open; the next try is a keep-out beside the launch branch's trunk segments for the
+long leg's route, in a clean run.

@@ -63,7 +63,8 @@ Still open, in `signoff/pending`:
 
 * The changed top's setup slack at slow is +0.05848 ns, 0.04 ps under release 1.4's +0.05852 ns
   on the same normalizer path: the change's long leg and its rerouted clock leaf add 0.03 and
-  0.05 fF to two trunk nets of the path's launch branch. Two attempts did not recover it.
+  0.05 fF to two trunk nets of the path's launch branch. Three trials did not recover it, the
+  best at +0.05851 ns (`runs/eco1.rst`, section 3).
 * The top's worst register lies 272.9 um from its nearest spare cluster, 2.9 um beyond the
   270 um reach, between the points that the spare stage samples (review row R29).
 
