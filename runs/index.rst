@@ -77,6 +77,9 @@ N1     correlator  views (chain order)       --         --         +0.169    -- 
 C20    both        part FAIL, top levels     +0.131     0.000      +0.059    0          0      52.2%, 79% top
 C21    both        make signoff PASS         +0.131     0.000      +0.059    0          0      52.2%, 79% top
 X1     tracker     ECO 1 trial (sign-off)    +0.058     0.000      +0.069    0          0      79% with macros
+X2     tracker     ECO 1 trial (stopped)     --         --         --        --         --     79% with macros
+X3     tracker     ECO 1 trial (final)       +0.058     0.000      +0.028    0          0      79% with macros
+X4     tracker     ECO 1 trial (final)       +0.059     0.000      +0.028    0          0      79% with macros
 C22    all three   make signoff PASS         +0.131     0.000      +0.059    0          0      52.2%, 79% top
 =====  ==========  ========================  =========  =========  ========  =========  =====  ==============
 
@@ -126,7 +129,8 @@ C22    all three   make signoff PASS         +0.131     0.000      +0.059    0  
 * ``scan_order.rst``: scan chains ended at their pins, with distances and timing before and
   after (N1). C20 and C21 are in ``clean_run.rst``, sections 20 and 21.
 * ``eco1.rst``: metal-only change 1 on release 1.4's top, its trial on C21's build with the
-  change's proofs, wires by layer and own checks, and what failed on the way (X1). C22 is in
+  change's proofs, wires by layer and own checks, and what failed on the way (X1), and the
+  trials on the setup margin that it costs the top (X2 to X4). C22 is in
   ``clean_run.rst``, section 22.
 
 R7 and R8 are sign-off runs of R5's partition layout against the limits with the
@@ -141,7 +145,8 @@ neither top was signed off, and E1's hold column is the flow's own reading at th
 P5's row gives its second version's global route (setup, TNS and hold at slow), since the
 routed stages of that version are C18's. C18's and C19's rows (equal layouts) give the partition's sign-off setup and
 hold, the top's being +0.232 ns and +0.064 ns and flat timing's +0.065 ns and +0.064 ns.
-X1's row gives the changed top's figures from its sign-off configuration, which failed there
+X3's and X4's rows give the flow's final report (setup at slow, hold at fast); X4's setup reads
++0.05851 ns at five decimals. X1's row gives the changed top's figures from its sign-off configuration, which failed there
 on the bench runs that needed the bench patch, written later, and on the checks that depend on
 them. C22's row gives the partition's figures, as C21's does; the changed top signed off at
 +0.05848 ns setup and +0.06937 ns hold, the release 1.4 top at +0.05852 and +0.06936 ns.
