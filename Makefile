@@ -368,15 +368,12 @@ ci-tests:
 ci-signoff:
 	signoff run signoff/correlator.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/correlator -j 6
 	signoff run signoff/tracker.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/tracker -j 6
-	$(MAKE) --no-print-directory eco1-src
-	signoff run signoff/tracker_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/tracker_eco1 -j 6
 
 ci-flow: correlator-stitch
 
-ci-early: ci-flow tracker-synth $(BUILD)/tracker_eco1/synth.v
+ci-early: ci-flow tracker-synth
 	signoff run signoff/correlator.toml --early $(BUILD)/correlator/stitch.odb --out $(BUILD)/ci/correlator_early
 	signoff run signoff/tracker.toml --early $(BUILD)/tracker/synth.v --out $(BUILD)/ci/tracker_early
-	signoff run signoff/tracker_eco1.toml --early $(BUILD)/tracker_eco1/synth.v --out $(BUILD)/ci/tracker_eco1_early
 
 # Scan shift through every chain of both levels
 .PHONY: scan-flush
@@ -403,6 +400,3 @@ ci-floorplan: correlator-place
 # Own checks, hand-off views and the whole sign-off
 # ----------------------------------------------------------------------------
 include flow/signoff.mk
-
-# Metal-only changes on a frozen level
-include eco/eco1/eco.mk

@@ -177,16 +177,13 @@ own-checks:
 	@cat $(OWN)/summary.txt
 	@! grep -q '^FAIL' $(OWN)/summary.txt
 
-# The top's sign-off folder, the metal-only change's from release 1.5
-TOP_SIGNOFF ?= tracker_eco1
-
 # doc/timing.rst from both sign-off runs and the flat check. RUN names the run
 # of every row, or of each part: make doc-timing RUN="correlator=R7 tracker=T11 flat=T11"
 .PHONY: doc-timing
 doc-timing:
 	@test -n "$(RUN)" || { echo "doc-timing: name the run, e.g. make doc-timing RUN=C2"; exit 1; }
 	python3 flow/timing_table.py $(foreach run,$(RUN),--run $(run)) --signoff $(SIGNOFF_OUT) \
-	  --flat $(OWN)/flat --top-folder $(TOP_SIGNOFF) --out doc/timing.rst
+	  --flat $(OWN)/flat --out doc/timing.rst
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
@@ -203,12 +200,6 @@ signoff_step = if { $(2); } > $(SIGNOFF_OUT)/logs/$(1).log 2>&1; then verdict=PA
 signoff_run = signoff run signoff/$(1).toml --record --out $(SIGNOFF_OUT)/$(1) -j $(SIGNOFF_JOBS) && \
   tail -n1 $(SIGNOFF_OUT)/logs/signoff-$(1).log | grep -q '^SIGNOFF PASS'
 
-# Release 1.4's levels as before, then metal-only change 1 on 1.4's top,
-# signed off and checked as the product. The own checks and hand-off of
-# 1.4's top go to folders of their own, and the hand-off set is the changed
-# top with the unchanged partition.
-eco1_dirs = tracker_FINAL_DIR=$(BUILD)/$(ECO1) tracker_IR_RESULT=$(SIGNOFF_OUT)/$(ECO1)/ir
-
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)/logs
@@ -218,38 +209,14 @@ signoff:
 	@{ $(call signoff_step,signoff-correlator,$(call signoff_run,correlator)); } & \
 	  $(call signoff_step,layout-tracker,$(MAKE) --no-print-directory tracker tracker-gds); \
 	  wait
-	@{ $(call signoff_step,signoff-tracker,$(call signoff_run,tracker)); } & \
-	  { $(call signoff_step,layout-eco1,$(MAKE) --no-print-directory eco1) && \
-	    $(call signoff_step,signoff-$(ECO1),$(call signoff_run,$(ECO1))); }; \
-	  wait
+	@$(call signoff_step,signoff-tracker,$(call signoff_run,tracker))
 	@$(call signoff_step,clock-correlator,$(MAKE) --no-print-directory correlator-check-clock)
 	@$(call signoff_step,clock-tracker,$(MAKE) --no-print-directory tracker-check-clock)
-	@$(call signoff_step,clock-eco1,$(MAKE) --no-print-directory $(ECO1)-check-clock)
 	@$(call signoff_step,scan-flush,$(MAKE) --no-print-directory scan-flush)
-	@$(call signoff_step,scan-flush-eco1,$(MAKE) --no-print-directory eco1-scan-flush)
-	@$(call signoff_step,xcheck-eco1,$(MAKE) --no-print-directory eco1-xcheck)
 	@$(call signoff_step,sizes,$(MAKE) --no-print-directory sizes)
-	@$(call signoff_step,sizes-eco1,$(MAKE) --no-print-directory eco1-sizes)
-	@$(call signoff_step,own-checks-1.4,$(MAKE) --no-print-directory own-checks OWN=$(BUILD)/own_1.4 HANDOFF=$(BUILD)/handoff_1.4)
-	@$(call signoff_step,own-checks-eco1,$(MAKE) --no-print-directory own-checks $(eco1_dirs))
-	@$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff $(eco1_dirs))
-	@$(call signoff_step,handoff-repeat,$(MAKE) --no-print-directory handoff-repeat $(eco1_dirs))
-	@echo "== sign-off steps"
-	@cat $(SIGNOFF_OUT)/summary.txt
-	@! grep -q '^FAIL' $(SIGNOFF_OUT)/summary.txt
-
-# Metal-only change 1 alone, on a top already built and signed off
-.PHONY: signoff-eco1
-signoff-eco1:
-	@mkdir -p $(SIGNOFF_OUT)/logs
-	@rm -f $(SIGNOFF_OUT)/summary.txt
-	@$(call signoff_step,layout-eco1,$(MAKE) --no-print-directory eco1)
-	@$(call signoff_step,signoff-$(ECO1),$(call signoff_run,$(ECO1)))
-	@$(call signoff_step,clock-eco1,$(MAKE) --no-print-directory $(ECO1)-check-clock)
-	@$(call signoff_step,scan-flush-eco1,$(MAKE) --no-print-directory eco1-scan-flush)
-	@$(call signoff_step,xcheck-eco1,$(MAKE) --no-print-directory eco1-xcheck)
-	@$(call signoff_step,sizes-eco1,$(MAKE) --no-print-directory eco1-sizes)
-	@$(call signoff_step,own-checks-eco1,$(MAKE) --no-print-directory own-checks $(eco1_dirs))
+	@$(call signoff_step,own-checks,$(MAKE) --no-print-directory own-checks)
+	@$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
+	@$(call signoff_step,handoff-repeat,$(MAKE) --no-print-directory handoff-repeat)
 	@echo "== sign-off steps"
 	@cat $(SIGNOFF_OUT)/summary.txt
 	@! grep -q '^FAIL' $(SIGNOFF_OUT)/summary.txt

@@ -31,6 +31,7 @@ module core_regs
   input  logic        ld_pass,
   input  logic        rf_ready,
   input  logic        result_accepted,
+  input  logic        result_flag,
 
   output logic        tbl_req,
   output logic        tbl_write,
@@ -67,6 +68,7 @@ module core_regs
   logic        config_error;
   logic        cut_after;
   logic        cut_before;
+  logic        low_confidence;
   logic [31:0] results;
   logic [31:0] read_value;
 
@@ -136,6 +138,21 @@ module core_regs
   end
 
   // --------------------------------------------------------------------------
+  // Low confidence seen
+  // --------------------------------------------------------------------------
+  // res_ready arrives late, so the set term is one AND of the acceptance as
+  // the result buffer forms it. The flag is set at the edge that transfers
+  // the result, one edge before the result counter takes it.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      low_confidence <= 1'b0;
+    end else begin
+      low_confidence <= (result_accepted && result_flag)
+                     || (low_confidence && !(status_write && access_wdata[6]));
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Result counter
   // --------------------------------------------------------------------------
   // The acceptance is registered first because res_ready arrives late in
@@ -168,7 +185,7 @@ module core_regs
       ADDR_NODE_COUNT:   read_value = {22'd0, node_count};
       ADDR_CYCLE_FRAMES: read_value = {22'd0, cycle_frames};
       ADDR_THRESHOLD:    read_value = {16'd0, threshold};
-      ADDR_STATUS:       read_value = {26'd0, cut_before, cut_after, config_error, start_ignored, done, running};
+      ADDR_STATUS:       read_value = {25'd0, low_confidence, cut_before, cut_after, config_error, start_ignored, done, running};
       ADDR_LOADER:       read_value = {2'd0, rf_ready, ld_pass, ld_frame, ld_node, ld_beat};
       ADDR_RESULTS:      read_value = results;
       default:           read_value = 32'd0;

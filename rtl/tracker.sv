@@ -160,6 +160,7 @@ module tracker
     .ld_pass           (ld_pass),
     .rf_ready          (rf_ready),
     .result_accepted   (result_accepted),
+    .result_flag       (res_data[63]),
     .tbl_req           (tbl_req),
     .tbl_write         (tbl_write),
     .tbl_node          (tbl_node),

@@ -31,6 +31,6 @@ package tracker_pkg;
   // Register ring
   // --------------------------------------------------------------------------
   localparam logic [7:0]  RING_STATION = 8'h5A;
-  localparam logic [31:0] VERSION      = 32'h0001_0000;
+  localparam logic [31:0] VERSION      = 32'h0001_0002;
 
 endpackage

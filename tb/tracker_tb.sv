@@ -29,6 +29,8 @@ module tracker_tb;
   localparam logic [13:0] ADDR_LOADER     = 14'h0006;
   localparam logic [13:0] ADDR_RESULTS    = 14'h0007;
   localparam logic [13:0] ADDR_NODE_STATE = 14'h2000;
+  localparam logic [31:0] DIE_VERSION     = 32'h0001_0001;
+  localparam logic [31:0] STATUS_LOW      = 32'h0000_0040;
 
   // script operations
   localparam int OP_END           = 'h00;
@@ -53,6 +55,11 @@ module tracker_tb;
   localparam int OP_LATE_BEAT     = 'h15;
   localparam int OP_INTERVAL      = 'h16;
   localparam int OP_TEST_MODE     = 'h17;
+  localparam int OP_WAIT_VALID    = 'h18;
+  localparam int OP_ACCEPT        = 'h19;
+  localparam int OP_EDGE_SWEEP    = 'h1A;
+  localparam int OP_CORE_PULSE    = 'h1B;
+  localparam int OP_RING_PULSE    = 'h1C;
 
   localparam int RF_GREEDY        = 0;
   localparam int RF_JUST_IN_TIME  = 1;
@@ -62,6 +69,13 @@ module tracker_tb;
   localparam int RES_ALWAYS       = 0;
   localparam int RES_RANDOM       = 1;
   localparam int RES_HOLD         = 2;
+  localparam int RES_EDGE         = 3;
+
+  // ring frames that the bit 6 predictor follows
+  localparam int FRAME_OTHER      = 0;
+  localparam int FRAME_OWN        = 1;
+  localparam int FRAME_READ       = 2;
+  localparam int FRAME_CLEAR      = 3;
 
   // ==========================================================================
   // Ports and design
@@ -189,6 +203,9 @@ module tracker_tb;
   bit     stall_pending  = 1'b0;
   logic [63:0] stall_data = '0;
   int     latency_estimate = 60;
+  longint accept_cycle   = 0;
+  longint accept_edge    = 0;
+  real    core_rise      = 0.0;
 
   // ring
   int          ring_idle_cycles = 100;
@@ -211,6 +228,23 @@ module tracker_tb;
   bit          reset_checks     = 1'b0;
   bit          test_phase       = 1'b0;
   bit          trace            = 1'b0;
+
+  // STATUS bit 6 as the result port predicts it: bit 0 set if it may read 0, bit 1 if it may read 1
+  logic [1:0]  low_states       = 2'b01;
+  bit          clear_open       = 1'b0;
+  bit          clear_hit        = 1'b0;
+  bit          clear_sure       = 1'b1;
+  longint      clear_until      = 0;
+  bit          read_open        = 1'b0;
+  bit          read_pending     = 1'b0;
+  longint      read_until       = 0;
+  logic [1:0]  read_states      = 2'b00;
+  bit          answer_valid     = 1'b0;
+  logic [1:0]  answer_states    = 2'b00;
+  int          low_checked      = 0;
+  int          low_either       = 0;
+  real         edge_phase       = 0.0;
+  int          same_edge_clears = 0;
 
   // ==========================================================================
   // Reporting
@@ -335,9 +369,88 @@ module tracker_tb;
         end
         res_ready <= !(hold_started && !hold_finished);
       end
+      RES_EDGE:   res_ready <= cycle + 1 == accept_cycle;
       default: res_ready <= 1'b1;
     endcase
   end
+
+  // ==========================================================================
+  // STATUS bit 6 predictor
+  // ==========================================================================
+
+  // An access is performed before its handshake is idle again, 16 ring cycles after its last bit;
+  // the window opens half a ring cycle early and closes before the bench's next 16-cycle gap ends
+  function automatic longint window_cycles();
+    return longint'($ceil(16.5 * RING_PERIOD / core_period)) + 1;
+  endfunction
+
+  // One core_clk edge; a read performed at this edge returns the state before it
+  function automatic void predict_low();
+    bit accepted;
+    if (read_open) begin
+      read_states |= low_states;
+      if (cycle >= read_until)
+        read_open = 1'b0;
+    end
+    if (test_phase || !core_rst_n) begin
+      low_states = 2'b01;
+      clear_open = 1'b0;
+      return;
+    end
+    accepted = res_valid && res_ready && res_data[63];
+    if (clear_open) begin
+      low_states |= 2'b01;
+      if (accepted) begin
+        low_states = 2'b11;
+        clear_hit  = 1'b1;
+      end
+      if (cycle >= clear_until) begin
+        clear_open = 1'b0;
+        if (!clear_hit && clear_sure)
+          low_states = 2'b01;
+      end
+    end else if (accepted) begin
+      low_states = 2'b10;
+    end
+  endfunction
+
+  function automatic void open_window(input int kind);
+    if (kind == FRAME_READ) begin
+      read_open    = 1'b1;
+      read_pending = 1'b1;
+      read_states  = low_states;
+      read_until   = cycle + window_cycles();
+    end else if (kind == FRAME_CLEAR) begin
+      clear_open  = 1'b1;
+      clear_hit   = 1'b0;
+      clear_sure  = 1'b1;
+      clear_until = cycle + window_cycles();
+    end
+  endfunction
+
+  // The reply to a read is fixed when bit 46 of the next frame to the station passes
+  function automatic void take_answer();
+    answer_valid  = read_pending;
+    answer_states = read_states;
+    read_pending  = 1'b0;
+    read_open     = 1'b0;
+  endfunction
+
+  function automatic void forget_answer();
+    answer_valid = 1'b0;
+    read_pending = 1'b0;
+    read_open    = 1'b0;
+  endfunction
+
+  function automatic void check_low(input logic [31:0] status);
+    if (!answer_states[status[6]])
+      fail($sformatf("STATUS read %08h: bit 6 is %0d, but the results accepted say %0d", status, status[6],
+                     !status[6]));
+    else if (answer_states == 2'b11)
+      low_either++;
+    else
+      low_checked++;
+  endfunction
 
   // ==========================================================================
   // Core-side monitor
@@ -371,12 +484,15 @@ module tracker_tb;
     rise_time[results_done]  = pending_time;
     if (results_done < source_node)
       latency_estimate = int'(pending_rise - last_beat_cycle[results_done]) - LAST_PRODUCT_DELAY;
+    accept_edge = cycle;
     results_done++;
     results_total++;
   endtask
 
   always @(posedge core_clk) begin
     cycle = cycle + 1;
+    core_rise = $realtime;
+    predict_low();
     if (test_phase) begin
       stall_pending  = 1'b0;
       previous_valid = 1'b0;
@@ -470,13 +586,17 @@ module tracker_tb;
 
   // Shift one frame in; returns what left on ring_dout, or a length of 0 if nothing did
   task automatic ring_send(input logic [55:0] frame, input int length, output logic [55:0] captured,
-                           output logic [7:0] head, output int captured_length);
+                           output logic [7:0] head, output int captured_length, input int kind = FRAME_OTHER);
     int count_before;
     count_before = out_count;
     for (int n = 0; n < length; n++) begin
       @(negedge ring_clk);
       ring_fin = 1'b1;
       ring_din = (n < 56) ? frame[55 - n] : 1'b0;
+      if (n == 9 && kind != FRAME_OTHER)
+        take_answer();
+      if (n == 55 && length == 56 && (kind == FRAME_READ || kind == FRAME_CLEAR))
+        open_window(kind);
       if (n == length - 1 && arm_on_last) begin
         arm_segment();
         arm_on_last = 1'b0;
@@ -500,14 +620,31 @@ module tracker_tb;
   // One transfer to this station; the reply that comes back describes the previous one
   task automatic ring_access(input bit write, input logic [13:0] address, input logic [31:0] data,
                              input logic [31:0] expect_data = '0, input logic [31:0] expect_mask = '0);
+    ring_gap();
+    ring_transfer(write, address, data, expect_data, expect_mask);
+  endtask
+
+  // A transfer sent at once, for accesses that must start at a given ring edge
+  task automatic ring_transfer(input bit write, input logic [13:0] address, input logic [31:0] data,
+                               input logic [31:0] expect_data = '0, input logic [31:0] expect_mask = '0);
     logic [55:0] frame;
     logic [55:0] captured;
     logic [7:0]  head;
     int          length;
+    int          kind;
     frame = {RING_STATION, write, 1'b0, address, write ? data : 32'h0};
-    ring_gap();
-    ring_send(frame, 56, captured, head, length);
+    kind  = FRAME_OWN;
+    if (address == ADDR_STATUS && !write)
+      kind = FRAME_READ;
+    else if (address == ADDR_STATUS && data[6])
+      kind = FRAME_CLEAR;
+    ring_send(frame, 56, captured, head, length, kind);
     ring_transfers++;
+    if (answer_valid) begin
+      answer_valid = 1'b0;
+      if (length == 56 && captured[46])
+        check_low(captured[31:0]);
+    end
     if (trace)
       $display("ring %0.1f ns: %s %04h %08h, reply %0d %08h", $realtime, write ? "write" : "read ", address,
                frame[31:0], captured[46], captured[31:0]);
@@ -546,7 +683,7 @@ module tracker_tb;
   task automatic ring_fetch(input logic [13:0] address, output bit done, output logic [31:0] value);
     ring_read(address, '0, '0);
     reply_check = 1'b0;
-    ring_read(14'h0000, VERSION, 32'hFFFF_FFFF);
+    ring_read(14'h0000, DIE_VERSION, 32'hFFFF_FFFF);
     done  = last_reply_done;
     value = last_reply_data;
   endtask
@@ -575,6 +712,7 @@ module tracker_tb;
     if (captured_length != length || head != RING_STATION)
       fail($sformatf("%0d-bit frame left the ring with %0d bits, station %02h", length, captured_length, head));
     reply_check = 1'b0;
+    forget_answer();
   endtask
 
   // ==========================================================================
@@ -595,10 +733,13 @@ module tracker_tb;
     core_rst_n = 1'b1;
   endtask
 
+  // The ring end forgets the reply, and a clear in flight may be cut
   task automatic ring_reset_begin();
     ring_rst_n = 1'b0;
     ring_fin   = 1'b0;
     ring_din   = 1'b0;
+    clear_sure = 1'b0;
+    forget_answer();
   endtask
 
   task automatic ring_reset_end();
@@ -949,6 +1090,283 @@ module tracker_tb;
   endtask
 
   // ==========================================================================
+  // Low-confidence flag
+  // ==========================================================================
+
+  task automatic wait_presented(input longint timeout);
+    longint limit;
+    limit = cycle + timeout;
+    do
+      @(negedge core_clk);
+    while (!(res_valid && !res_ready) && cycle < limit);
+    if (!(res_valid && !res_ready))
+      fail($sformatf("timeout: no result presented after %0d cycles (%0d results)", timeout, results_done));
+  endtask
+
+  // The presented result is taken at one edge only, once the last ring access has surely been performed
+  task automatic accept_one(input longint timeout);
+    int     count;
+    longint limit;
+    ring_gap(16);
+    wait_presented(timeout);
+    count        = results_done;
+    accept_cycle = cycle + 2;
+    limit        = cycle + 8;
+    while (results_done == count && cycle < limit)
+      @(negedge core_clk);
+    if (results_done == count)
+      fail("presented result not taken at the edge its res_ready was high");
+    else if (accept_edge != accept_cycle)
+      fail($sformatf("result taken at cycle %0d, res_ready was high for cycle %0d", accept_edge, accept_cycle));
+    accept_cycle = 0;
+  endtask
+
+  // Waits for a ring_clk rising edge at a set phase against core_clk; an access that starts
+  // there is performed the same number of core cycles later each time
+  task automatic ring_lock();
+    real offset;
+    int  edges;
+    ring_gap(16);
+    edges = 0;
+    do begin
+      @(posedge ring_clk);
+      offset = $realtime - core_rise - edge_phase;
+      edges++;
+    end while ((offset > 0.1 || offset < -0.1) && edges < 2000);
+    if (edges >= 2000)
+      fail($sformatf("no ring_clk edge within 0.1 ns of phase %0.3f ns", edge_phase));
+  endtask
+
+  // A one-result run of the sweep, its low-confidence result held at the port
+  task automatic edge_run(input int first, input int expect_first);
+    next_first   = first;
+    next_nodes   = 1;
+    next_expect  = expect_first;
+    res_mode     = RES_EDGE;
+    accept_cycle = 0;
+    start_run(1'b1);
+    wait_presented(4 * NODE_CYCLES);
+  endtask
+
+  // One locked access, the held result taken offset cycles after the frame starts
+  task automatic edge_access(input bit write, input logic [13:0] address, input logic [31:0] data,
+                             input int offset);
+    longint base;
+    ring_lock();
+    base         = cycle;
+    accept_cycle = base + offset;
+    ring_transfer(write, address, data);
+    wait_results(1, 4 * NODE_CYCLES);
+    if (accept_edge != base + offset)
+      fail($sformatf("edge sweep: result taken %0d cycles after the frame began, not %0d", accept_edge - base,
+                     offset));
+    accept_cycle = 0;
+  endtask
+
+  // The reply to the last access, carried back by a VERSION read
+  task automatic edge_reply(output logic [31:0] value);
+    ring_read(14'h0000, DIE_VERSION, 32'hFFFF_FFFF);
+    value = last_reply_data;
+    if (!last_reply_done)
+      fail($sformatf("edge sweep: access to %04h dropped", reply_address));
+  endtask
+
+  // START while the last result of the run is taken; returns whether it was ignored as a START
+  // while running. The source is armed as the old result leaves, in case the START begins a run.
+  task automatic start_edge(input int first, input int expect_first, input int offset, output bit ignored);
+    logic [31:0] status;
+    longint      base;
+    bit          done;
+    edge_run(first, expect_first);
+    fork
+      begin
+        while (results_done == 0)
+          @(negedge core_clk);
+        arm_segment();
+      end
+    join_none
+    ring_lock();
+    base         = cycle;
+    accept_cycle = base + offset;
+    ring_transfer(1'b1, ADDR_CONTROL, 32'h3);
+    while (cycle <= base + offset)
+      @(negedge core_clk);
+    if (accept_edge != base + offset)
+      fail($sformatf("edge sweep: result taken %0d cycles after the START began, not %0d", accept_edge - base,
+                     offset));
+    accept_cycle = 0;
+    res_mode     = RES_ALWAYS;
+    ring_fetch(ADDR_STATUS, done, status);
+    ignored = status[2];
+    if (status[0] == status[2])
+      fail($sformatf("edge sweep: START with the result taken at offset %0d, STATUS %08h", offset, status));
+    if (ignored) begin
+      segment_armed = 1'b0;
+      ring_write(ADDR_STATUS, 32'h4);
+    end else begin
+      wait_results(1, 4 * NODE_CYCLES);
+    end
+  endtask
+
+  // Ring reset t ns after a locked frame starts; returns whether the core end had performed the
+  // transfer when the reset reached it (STATUS bit 4 rather than bit 5)
+  task automatic cut_step(input bit write, input logic [13:0] address, input logic [31:0] data, input real t,
+                          output bit performed);
+    logic [31:0] status;
+    bit          done;
+    ring_write(ADDR_STATUS, 32'h30);
+    ring_lock();
+    ring_cut_allowed = 1'b1;
+    fork
+      ring_transfer(write, address, data);
+      begin
+        #(t);
+        ring_reset_begin();
+        #(RESET_NS);
+        ring_reset_end();
+      end
+    join
+    ring_cut_allowed = 1'b0;
+    repeat (4) @(negedge ring_clk);
+    ring_fetch(ADDR_STATUS, done, status);
+    performed = status[4];
+    if (status[5] == status[4])
+      fail($sformatf("edge sweep: ring reset %0.3f ns after the frame to %04h began left STATUS %08h", t, address,
+                     status));
+  endtask
+
+  // Latest reset time, to an eighth of a core cycle, at which the transfer is still cut before it is performed
+  task automatic cut_edge(input bit write, input logic [13:0] address, input logic [31:0] data, input int perform,
+                          output real found);
+    real early;
+    real late;
+    real middle;
+    bit  performed;
+    early = (perform - 7) * core_period;
+    late  = (perform + 1) * core_period;
+    while (late - early > core_period / 8.0) begin
+      middle = (early + late) / 2.0;
+      cut_step(write, address, data, middle, performed);
+      if (performed)
+        late = middle;
+      else
+        early = middle;
+    end
+    found = early;
+    ring_write(ADDR_STATUS, 32'h30);
+  endtask
+
+  // All accesses start at one phase, and RESULTS, STATUS bit 6 and START place the edge at which
+  // they are performed. Then bit 6 is cleared with the result taken around that edge.
+  task automatic edge_sweep(input int first, input int expect_first, input int phase_ps);
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] expected;
+    int          low;
+    int          high;
+    int          middle;
+    int          perform;
+    real         cut_read;
+    real         cut_clear;
+    bit          ignored;
+    bit          done;
+    edge_phase = phase_ps / 1000.0;
+
+    // RESULTS search
+    // The counter registers a result one edge after the edge that takes it, so a read performed at
+    // edge P counts a result taken at P - 2 and misses one taken at P - 1.
+    low  = int'($floor(56.0 * RING_PERIOD / core_period)) - 2;
+    high = int'($ceil(73.0 * RING_PERIOD / core_period)) + 2;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      edge_run(first, expect_first);
+      edge_access(1'b0, ADDR_RESULTS, 32'h0, middle);
+      edge_reply(value);
+      if (value == 1)
+        low = middle;
+      else
+        high = middle;
+    end
+    perform = high + 1;
+    $display("edge sweep: accesses at phase %0.3f ns performed %0d core edges after the frame began", edge_phase,
+             perform);
+
+    // STATUS reads around the edge
+    // Bit 6 is set at the edge that takes the result, running and done one edge later.
+    for (int delta = -2; delta <= 1; delta++) begin
+      ring_write(ADDR_STATUS, STATUS_LOW);
+      edge_run(first, expect_first);
+      edge_access(1'b0, ADDR_STATUS, 32'h0, perform + delta);
+      edge_reply(status);
+      expected = {25'h0, delta < 0, 4'h0, delta < -1, delta >= -1};
+      $display("edge sweep: result taken %0d edges after the read, STATUS %08h", delta, status);
+      if (status != expected)
+        fail($sformatf("edge sweep: result taken %0d edges after the read, STATUS %08h, expected %08h", delta,
+                       status, expected));
+    end
+
+    // START against the last result
+    start_edge(first, expect_first, perform - 2, ignored);
+    if (ignored)
+      fail("edge sweep: START ignored with the last result taken two edges before it");
+    start_edge(first, expect_first, perform - 1, ignored);
+    if (!ignored)
+      fail("edge sweep: START accepted with the last result taken the edge before it");
+
+    // clear and read cut alike
+    cut_edge(1'b0, ADDR_RESULTS, 32'h0, perform, cut_read);
+    cut_edge(1'b1, ADDR_STATUS, STATUS_LOW, perform, cut_clear);
+    $display("edge sweep: ring reset cuts a RESULTS read until %0.3f ns, a clear until %0.3f ns", cut_read,
+             cut_clear);
+    if (cut_clear - cut_read > core_period / 2.0 || cut_read - cut_clear > core_period / 2.0)
+      fail("edge sweep: a clear of bit 6 is performed at another edge than a RESULTS read");
+
+    // clears around the edge
+    for (int delta = -2; delta <= 2; delta++) begin
+      edge_run(first, expect_first);
+      edge_access(1'b1, ADDR_STATUS, STATUS_LOW, perform + delta);
+      ring_fetch(ADDR_STATUS, done, status);
+      expected = {25'h0, delta >= 0, 6'b00_0010};
+      if (delta == 0)
+        same_edge_clears++;
+      $display("edge sweep: result taken %0d edges after the clear, STATUS %08h", delta, status);
+      if (status != expected)
+        fail($sformatf("edge sweep: result taken %0d edges after the clear, STATUS %08h, expected %08h", delta,
+                       status, expected));
+    end
+
+    ring_write(ADDR_STATUS, STATUS_LOW);
+    ring_read(ADDR_STATUS, 32'h2, 32'hFFFF_FFFF);
+    res_mode = RES_ALWAYS;
+  endtask
+
+  // Core reset alone; the first frame that must be performed after it reads STATUS, its first bit
+  // 4 ring cycles after the release. Mode 1 takes a presented result at the edge before the reset.
+  task automatic core_pulse(input int mode, input logic [31:0] expect_data, input logic [31:0] expect_mask);
+    ring_gap(16);
+    if (mode == 1)
+      accept_one(4 * NODE_CYCLES);
+    core_reset_pulse();
+    #(3.5 * RING_PERIOD);
+    ring_transfer(1'b0, ADDR_STATUS, 32'h0, expect_data, expect_mask);
+  endtask
+
+  // Ring reset alone; the first frame that the ring domain can take reads STATUS. Mode 1 takes a
+  // presented result while the ring domain is in reset.
+  task automatic ring_pulse(input int mode, input logic [31:0] expect_data, input logic [31:0] expect_mask);
+    ring_gap(16);
+    ring_reset_begin();
+    if (mode == 1)
+      accept_one(4 * NODE_CYCLES);
+    #(RESET_NS);
+    @(posedge ring_clk);
+    #(1.0);
+    ring_reset_end();
+    repeat (2) @(posedge ring_clk);
+    ring_transfer(1'b0, ADDR_STATUS, 32'h0, expect_data, expect_mask);
+  endtask
+
+  // ==========================================================================
   // Figures of the sustained workload
   // ==========================================================================
 
@@ -1033,6 +1451,7 @@ module tracker_tb;
         end
         OP_RES_MODE: begin
           res_mode      = int'(a);
+          accept_cycle  = 0;
           res_param     = int'(b);
           hold_after    = int'(b);
           hold_cycles   = int'(c);
@@ -1061,6 +1480,11 @@ module tracker_tb;
         OP_CORE_RESET_AT: core_reset_at(int'(a), int'(b));
         OP_FIGURES:       report_figures();
         OP_RACE:          race(int'(a), b, c);
+        OP_WAIT_VALID:    wait_presented(longint'(a));
+        OP_ACCEPT:        accept_one(longint'(a));
+        OP_EDGE_SWEEP:    edge_sweep(int'(a), int'(b), int'(c));
+        OP_CORE_PULSE:    core_pulse(int'(a), b, c);
+        OP_RING_PULSE:    ring_pulse(int'(a), b, c);
         default:          fail($sformatf("unknown script operation %0h at line %0d", op, pc));
       endcase
     end
@@ -1071,13 +1495,26 @@ module tracker_tb;
   // Main sequence and watchdog
   // ==========================================================================
 
+  // $readmemh only warns about a missing file
+  task automatic require_file(input string path);
+    int file;
+    file = $fopen(path, "r");
+    if (file == 0)
+      fail($sformatf("no file %s for test %s", path, test_name));
+    else
+      $fclose(file);
+  endtask
+
   initial begin
     int     seed;
     longint watchdog_us;
     string  prefix;
+    string  vectors;
     watchdog_us = 4000;
     seed        = 1;
     void'($value$plusargs("test=%s", test_name));
+    vectors = test_name;
+    void'($value$plusargs("vectors=%s", vectors));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     trace = $test$plusargs("trace");
@@ -1094,13 +1531,21 @@ module tracker_tb;
       script_mem[n] = '0;
     for (int n = 0; n < EXPECT_WORDS; n++)
       expect_mem[n] = '0;
-    prefix = {"tests/cases/", test_name};
+
+    // A case that only rewrites release 1.4's script names that case's data, sequence and expect files
+    // through +vectors
+    prefix = {"tests/cases/", vectors};
+    require_file({prefix, "_data.hex"});
+    require_file({prefix, "_sequence.hex"});
+    require_file({prefix, "_expect.hex"});
     $readmemh({prefix, "_data.hex"}, data_mem);
     $readmemh({prefix, "_sequence.hex"}, sequence_mem);
     $readmemh({prefix, "_expect.hex"}, expect_mem);
-    $readmemh({prefix, "_script.hex"}, script_mem);
+    $readmemh({"tests/cases/", test_name, "_script.hex"}, script_mem);
     if (script_mem[0] === '0 || $isunknown(script_mem[0]))
       fail($sformatf("no script for test %s", test_name));
+    if (VERSION != DIE_VERSION)
+      fail($sformatf("package VERSION %08h, the die reads %08h", VERSION, DIE_VERSION));
 
     // power-up: both resets from whatever state the design starts in
     #(1.0);
@@ -1120,6 +1565,10 @@ module tracker_tb;
     if (segment_armed && results_done != segment_nodes)
       fail($sformatf("run ended with %0d of %0d results", results_done, segment_nodes));
     $display("test %s: %0d results checked, %0d ring transfers", test_name, results_total, ring_transfers);
+    $display("test %s: STATUS bit 6 checked on %0d reads, %0d near a result allowed either value", test_name,
+             low_checked, low_either);
+    if (same_edge_clears != 0)
+      $display("test %s: %0d clears at the edge that took a low-confidence result", test_name, same_edge_clears);
     if (alternative_seen)
       $display("test %s: alternative outcomes seen", test_name);
     if (fail_count == 0)
