@@ -71,7 +71,8 @@ for inst in block.getInsts():
     if name.startswith(spare_prefix):
         counts["spare cells"] += 1
         areas["spare cells"] += master.getWidth() * master.getHeight() / dbu / dbu
-        clusters.setdefault(name[len(spare_prefix):].split("_")[0], []).append(centre)
+        if "_tie" not in name:
+            clusters.setdefault(name[len(spare_prefix):].split("_")[0], []).append(box)
         if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
             faults.append(f"{name} is {inst.getPlacementStatus()}")
         for iterm in inst.getITerms():
@@ -94,7 +95,7 @@ for inst in block.getInsts():
         kind = "logic"
     counts[kind] += 1
     areas[kind] += master.getWidth() * master.getHeight() / dbu / dbu
-    if kind == "registers":
+    if master.isSequential():
         registers.append((name, centre))
 
 # ----------------------------------------------------------------------------
@@ -115,14 +116,21 @@ for kind in sorted(kind for kind in counts if kind.startswith("macro ")):
 if not placed:
     sys.exit(f"cell_count: no placed cells in {os.environ['INPUT']}")
 
-# Spares apart, with the worst Manhattan distance from a design register to
-# the centre of its nearest cluster
+# Spares apart, with the Manhattan distance from every sequential cell but
+# the spares to the centre of its nearest cluster. A cluster's centre is that
+# of its fixed cells, since legalization moves its tie cells.
 if not clusters:
     sys.exit(f"cell_count: no spare cells ({spare_prefix}*) in {os.environ['INPUT']}")
-centres = [(sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-           for points in clusters.values()]
-worst, worst_name = max((min(abs(x - cx) + abs(y - cy) for cx, cy in centres), name)
-                        for name, (x, y) in registers)
+if not registers:
+    sys.exit(f"cell_count: no sequential cells in {os.environ['INPUT']}")
+centres = [((min(box.xMin() for box in boxes) + max(box.xMax() for box in boxes)) / 2 / dbu,
+            (min(box.yMin() for box in boxes) + max(box.yMax() for box in boxes)) / 2 / dbu)
+           for boxes in clusters.values()]
+reach = float(os.environ["SPARE_REACH"])
+distances = sorted(((min(abs(x - cx) + abs(y - cy) for cx, cy in centres), name) for name, (x, y) in registers),
+                   reverse=True)
+worst, worst_name = distances[0]
+beyond = [(distance, name) for distance, name in distances if distance > reach]
 lines.append(f"{'spare cells':<20s} {counts['spare cells']:>8,d} {areas['spare cells']:>12,.1f}"
              f"  in {len(clusters)} clusters, {100 * areas['spare cells'] / placed_area:.2f}% of the placed cells' area")
 if used_names:
@@ -130,7 +138,8 @@ if used_names:
                  f"  by the metal-only change, apart from the {counts['spare cells']:,d} left")
     if counts["spare cells used"] != len(used_names):
         faults.append(f"{len(used_names)} spares listed as used, {counts['spare cells used']} found")
-lines.append(f"worst distance from a register to its nearest spare cluster {worst:.1f} um, at {worst_name}")
+lines.append(f"worst distance from a register to its nearest spare cluster {worst:.1f} um, at {worst_name} "
+             f"({len(registers):,d} sequential cells, reach {reach:.0f} um)")
 
 # Clearances: every spare input that the router reached on its tie net, the
 # spares' distance from the TopMetal1 straps' via stacks and from the clock
@@ -168,9 +177,14 @@ for fault in faults[:10]:
     lines.append(f"FAIL spare {fault}")
 if faults:
     lines.append(f"FAIL {len(faults)} spare pin(s) or place(s) not as built")
+for distance, name in beyond[:10]:
+    lines.append(f"FAIL reach {name} lies {distance:.1f} um from its nearest spare cluster")
+if beyond:
+    lines.append(f"FAIL {len(beyond)} sequential cell(s) beyond the spare reach of {reach:.0f} um, "
+                 f"the worst {worst_name} at {worst:.1f} um")
 
 with open(os.environ["REPORT"], "w") as report:
     report.write("\n".join(lines) + "\n")
 print("\n".join(lines))
-if faults:
+if faults or beyond:
     sys.exit(1)

@@ -150,11 +150,86 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------------------
+# Spare reach
+# ----------------------------------------------------------------------------
+
+# Once the registers have their places, every sequential cell but the spares
+# is measured to the centre of its nearest cluster. A cluster's centre is
+# that of its fixed cells, since legalization moves its tie cells.
+set reach_lines {}
+if {[info exists check_spare_reach]} {
+  set reach $::env(SPARE_REACH)
+  set prefix_length [string length $::env(SPARE_PREFIX)]
+  set footprints [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match $spare_pattern $name] || [string match "*_tie*" $name]} {
+      continue
+    }
+    set index [lindex [split [string range $name $prefix_length end] _] 0]
+    set box [$inst getBBox]
+    set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $footprints $index]} {
+      lassign [dict get $footprints $index] x0 y0 x1 y1
+      set bounds [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+    dict set footprints $index $bounds
+  }
+  set centres {}
+  dict for {index bounds} $footprints {
+    lassign $bounds x0 y0 x1 y1
+    lappend centres [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]
+  }
+
+  set registers 0
+  set worst -1.0
+  set worst_name ""
+  set beyond {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match $spare_pattern [$inst getName]]} {
+      continue
+    }
+    incr registers
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set nearest Inf
+    foreach {cx cy} $centres {
+      set nearest [expr {min($nearest, abs($x - $cx) + abs($y - $cy))}]
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_name [$inst getName]
+    }
+    if {$nearest > $reach} {
+      lappend beyond [list [$inst getName] $nearest]
+    }
+  }
+
+  if {![llength $centres] || !$registers} {
+    lappend failures "spare reach not measured: [dict size $footprints] clusters, $registers sequential cells"
+  } else {
+    lappend reach_lines [format "spare reach: %d sequential cells, %d clusters, worst %s at %.1f um (reach %s um)" \
+      $registers [dict size $footprints] $worst_name $worst $reach]
+  }
+  foreach item [lsort -real -decreasing -index 1 $beyond] {
+    lassign $item name distance
+    lappend failures [format "%s lies %.1f um from its nearest spare cluster, beyond the reach of %s um" \
+      $name $distance $reach]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 set channel [open $::env(CHECK_REPORT) w]
 puts $channel "checks of [$block getName] after [file rootname [file tail $::env(OUTPUT)]]"
 puts $channel "macros checked: [llength $macros]"
+foreach line $reach_lines {
+  puts $channel $line
+}
 if {[llength $failures]} {
   foreach failure $failures {
     puts $channel "FAIL $failure"

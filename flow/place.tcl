@@ -97,6 +97,8 @@ close $channel
 # ----------------------------------------------------------------------------
 # Checks, picture and output
 # ----------------------------------------------------------------------------
+# Registers have their final places, so the checks take in the spare reach
+set check_spare_reach 1
 source flow/check_stage.tcl
 
 set resolution $::env(IMAGE_RESOLUTION)

@@ -4,6 +4,7 @@
 
 import math
 import os
+import re
 
 import numpy
 
@@ -176,30 +177,32 @@ def spread(n):
         if done:
             break
 
-    # Each centre takes the free slot nearest to it, clear of the clusters
-    # already placed by their own footprint
     slots = []
-    taken = []
     for cx, cy in centres:
-        base_row = min(range(len(row_ys)), key=lambda k: abs(row_ys[k] + row_height - cy))
-        base_x = snap(cx - cluster_width / 2, site_origin, site_width)
-        for dx, dy in offsets:
-            k = base_row + dy
-            if k < 0 or k + 1 >= len(row_ys) or row_ys[k + 1] != row_ys[k] + row_height:
-                continue
-            x, y = int(base_x + dx), row_ys[k]
-            if any(abs(x - tx) < 2 * cluster_width and abs(y - ty) < 4 * row_height for tx, ty in taken):
-                continue
-            found = slot_free(x, y)
-            if found:
-                slots.append((x, y, found))
-                taken.append((x, y))
-                break
-        else:
-            raise SystemExit(f"spares: no free slot within {search / dbu:.0f} um of ({cx / dbu:.1f}, {cy / dbu:.1f})")
-    placed = numpy.array([(x + cluster_width / 2, y + row_height) for x, y, _ in slots], dtype=float)
-    _, reach_of = nearest(samples, placed)
-    return slots, placed, reach_of.max() / dbu
+        slots.append(free_slot(cx, cy, slots))
+    _, reach_of = nearest(samples, centres_of(slots))
+    return slots, reach_of.max() / dbu
+
+
+def free_slot(cx, cy, slots):
+    """The free slot nearest to a cluster centre, clear of the clusters in slots by their own footprint."""
+    base_row = min(range(len(row_ys)), key=lambda k: abs(row_ys[k] + row_height - cy))
+    base_x = snap(cx - cluster_width / 2, site_origin, site_width)
+    for dx, dy in offsets:
+        k = base_row + dy
+        if k < 0 or k + 1 >= len(row_ys) or row_ys[k + 1] != row_ys[k] + row_height:
+            continue
+        x, y = int(base_x + dx), row_ys[k]
+        if any(abs(x - tx) < 2 * cluster_width and abs(y - ty) < 4 * row_height for tx, ty, _ in slots):
+            continue
+        found = slot_free(x, y)
+        if found:
+            return x, y, found
+    raise SystemExit(f"spares: no free slot within {search / dbu:.0f} um of ({cx / dbu:.1f}, {cy / dbu:.1f})")
+
+
+def centres_of(slots):
+    return numpy.array([(x + cluster_width / 2, y + row_height) for x, y, _ in slots], dtype=float)
 
 
 search = 150 * dbu
@@ -209,18 +212,87 @@ offsets = sorted(((dx * 4 * site_width, dy)
                  key=lambda offset: abs(offset[0]) + abs(offset[1]) * row_height)
 
 # The floorplan's count, and more clusters only where the rows' shape leaves
-# a point beyond the reach, up to twice the count (2% of the cell area)
+# a sample beyond the reach, up to twice the count (2% of the cell area)
 reach = float(env["SPARE_REACH"])
 for clusters in range(count, 2 * count + 1):
-    slots, placed, worst = spread(clusters)
+    slots, worst = spread(clusters)
     if worst <= reach:
         break
-else:
-    raise SystemExit(f"spares: {2 * count} clusters still leave a row site {worst:.1f} um away, "
-                     f"beyond the reach of {reach} um")
+spread_count = len(slots)
+
+
+# ----------------------------------------------------------------------------
+# Reach over every row
+# ----------------------------------------------------------------------------
+
+# The samples can miss a register between them, so the reach is bounded
+# again at every site of every row that can hold a register. A register's
+# centre lies on its row's centre line, and between two neighbouring sites
+# its distance rises at most half a site above the larger of theirs, so the
+# worst site plus half a site bounds every register. Row pieces narrower than the netlist's narrowest register
+# are left out (the top's 10 um pieces beside the partitions, which hold
+# port buffers). A clock gate there is caught on its place after placement.
+register_width = min((inst.getMaster().getWidth() for inst in block.getInsts()
+                      if inst.getMaster().isSequential() and not inst.getMaster().isBlock()
+                      and not re.match(r"^sg13g2_s?lgcp", inst.getMaster().getName())), default=None)
+if register_width is None:
+    raise SystemExit("spares: the netlist holds no register")
+sites = []
+for row in block.getRows():
+    box = row.getBBox()
+    if box.dx() < register_width:
+        continue
+    xs = numpy.append(numpy.arange(box.xMin(), box.xMax(), site_width), box.xMax())
+    sites.append(numpy.column_stack([xs, numpy.full(len(xs), box.yMin() + row_height / 2)]))
+sites = numpy.concatenate(sites).astype(float)
+
+
+def site_reach(centres):
+    distance = numpy.full(len(sites), numpy.inf)
+    for cx, cy in centres:
+        distance = numpy.minimum(distance, numpy.abs(sites[:, 0] - cx) + numpy.abs(sites[:, 1] - cy))
+    return distance
+
+
+# The spread clusters stay, and clusters are added while a site lies beyond
+# the reach. Each goes to the sample within the reach of the worst site that
+# covers the most sites beyond the reach, and of those to the one whose
+# farthest covered site is nearest, so that one cluster can close two
+# pockets. The worst site itself mostly lies at the die's edge or at the end
+# of a channel between macros, where a cluster would waste half its reach.
+limit = reach * dbu - site_width / 2
+while True:
+    distance = site_reach(centres_of(slots))
+    worst_site = sites[distance.argmax()]
+    bound = (distance.max() + site_width / 2) / dbu
+    if bound <= reach or len(slots) >= 2 * count:
+        break
+    beyond = sites[distance > limit]
+    beyond = beyond[numpy.abs(beyond - worst_site).sum(axis=1) <= 2 * limit]
+    beyond = beyond[::max(1, len(beyond) // 4000)]
+    candidates = samples[numpy.abs(samples - worst_site).sum(axis=1) <= limit]
+    target = worst_site
+    best = None
+    for start in range(0, len(candidates), 256):
+        chunk = candidates[start:start + 256]
+        span = numpy.abs(chunk[:, None, :] - beyond[None, :, :]).sum(axis=2)
+        within = span <= limit
+        covered = within.sum(axis=1)
+        farthest = numpy.where(within, span, 0).max(axis=1)
+        index = numpy.lexsort((farthest, -covered))[0]
+        if best is None or (-covered[index], farthest[index]) < best:
+            best = (-covered[index], farthest[index])
+            target = chunk[index]
+    slots.append(free_slot(target[0], target[1], slots))
+if bound > reach:
+    raise SystemExit(f"spares: {len(slots)} clusters leave the row site at ({worst_site[0] / dbu:.2f}, "
+                     f"{worst_site[1] / dbu:.2f}) up to {bound:.1f} um from its nearest cluster, "
+                     f"beyond the reach of {reach:.0f} um")
+
+placed = centres_of(slots)
 spacing = min(abs(a[0] - b[0]) + abs(a[1] - b[1]) for i, a in enumerate(placed) for b in placed[i + 1:]) / dbu \
     if len(placed) > 1 else 0.0
-pitch = math.sqrt(len(samples) * 10 * 3 * row_height / dbu / clusters)
+pitch = math.sqrt(len(samples) * 10 * 3 * row_height / dbu / len(slots))
 
 
 # ----------------------------------------------------------------------------
@@ -268,11 +340,14 @@ tcl("global_connect")
 # Report
 # ----------------------------------------------------------------------------
 
-report(f"clusters {len(slots)} (floorplan's count {count}), {cells} cells, {len(slots) * cluster_area:.1f} um2, "
+report(f"clusters {len(slots)} (floorplan's count {count}, {spread_count} spread, "
+       f"{len(slots) - spread_count} added for the reach), {cells} cells, {len(slots) * cluster_area:.1f} um2, "
        f"{cluster_area:.2f} um2 a cluster")
 report(f"cluster footprint {cluster_width / dbu:.2f} x {2 * row_height / dbu:.2f} um")
 report(f"mean pitch {pitch:.1f} um (the square root of the row area a cluster), nearest two clusters {spacing:.1f} um apart (reach {reach:.0f} um)")
-report(f"worst distance from a row site to its nearest cluster {worst:.1f} um (rows that hold a cluster, every 10 um on every third row)")
+report(f"worst distance from a sample to its nearest cluster {worst:.1f} um (rows that hold a cluster, every 10 um on every third row)")
+report(f"worst distance from a register's place to its nearest cluster at most {bound:.1f} um, at "
+       f"({worst_site[0] / dbu:.2f}, {worst_site[1] / dbu:.2f}) (every site of the rows that hold a register)")
 with open(env["REPORT"], "w") as channel:
     channel.write("\n".join(report_lines) + "\n")
 tcl(f"write_stage_db {env['OUTPUT']}")
