@@ -62,7 +62,7 @@ tracker_IR_INPUTS    := $(BUILD)/$(PARTITION)/ir.txt $(VIEWS)/$(PARTITION)_typ.l
 tracker_FLOORPLAN_FILES := flow/top_floorplan.py
 tracker_FLOORPLAN_AFTER  = $() && $(call session,tracker,slow) OUTPUT=$(BUILD)/tracker/floorplan.odb \
   REPORT=$(BUILD)/tracker/floorplan.txt TOP_CLOCK_PORTS="core_clk ring_clk" $(OPENROAD_PYTHON) flow/top_floorplan.py
-tracker_CTS_FILES       := flow/top_clock.tcl flow/top_balance.tcl
+tracker_CTS_FILES       := flow/top_clock.tcl flow/shared_branch.tcl flow/top_balance.tcl
 tracker_ECO_SPAN        = SPAN_REPORT=$(BUILD)/tracker/eco_span.txt
 correlator_CTS_FILES    := flow/clock_entry.tcl
 tracker_GRT_FILES       := flow/top_antennas.tcl flow/top_route_repair.tcl

@@ -13,6 +13,13 @@ export CTS_CLUSTER_SIZE     := 8
 export CTS_CLUSTER_DIAMETER := 60
 export CTS_BUFFER_DISTANCE  := 200
 
+# Clock gates of the top that exchange data and move to one shared buffer,
+# as name and instance pattern. The score normalizer's eleven stage gates
+# pass data from each stage to the next, and in runs C21 and C22 its worst
+# path (stage gate 1 to stage gate 2) had 0.584 ns of clock against it,
+# mostly derate on the tree stages the two branches did not share.
+export SHARED_CLOCK_BRANCHES := normalizer *u_normalizer.gen_stage_gate*
+
 # ----------------------------------------------------------------------------
 # Repair after the tree
 # ----------------------------------------------------------------------------

@@ -40,6 +40,7 @@ clock_tree_synthesis {*}$tree_nets \
 source flow/clock_fanout.tcl
 split_clock_fanout $::env(CTS_CLUSTER_SIZE)
 if {$::env(LEVEL_KIND) eq "top"} {
+  source flow/shared_branch.tcl
   source flow/top_balance.tcl
 } else {
   source flow/clock_entry.tcl

@@ -129,7 +129,9 @@ proc arrival_range {sinks {side top}} {
 
 # A gate whose branch ends after the window is moved to the input net of
 # the tree buffer that drives it, one level a pass. A buffer left without
-# loads goes.
+# loads goes. Gates on a shared branch stay, because one raised gate puts
+# its stage a buffer ahead of the next (run S1 lost 0.13 ns on the
+# normalizer's stage 7 to 8 paths that way).
 proc raise_late_gates {} {
   set moved 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -148,6 +150,9 @@ proc raise_late_gates {} {
       continue
     }
     set buffer [$driver getInst]
+    if {[string match clock_shared_* [$buffer getName]]} {
+      continue
+    }
     set parent [[$buffer findITerm A] getNet]
     if {$parent eq "NULL" || [llength [$parent getITerms]] > $::balance_fanout} {
       continue
