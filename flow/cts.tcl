@@ -42,6 +42,7 @@ split_clock_fanout $::env(CTS_CLUSTER_SIZE)
 if {$::env(LEVEL_KIND) eq "top"} {
   source flow/shared_branch.tcl
   source flow/top_balance.tcl
+  level_shared_branches
 } else {
   source flow/clock_entry.tcl
   insert_clock_entry $::env(CORE_CLOCK_PORT)

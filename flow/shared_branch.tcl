@@ -151,8 +151,52 @@ proc share_clock_branch {name pattern limit} {
   }
   puts [format "shared_branch: %s, %d gates from %s through clock_shared_%s at (%.1f, %.1f) um in %d groups" \
     $name [llength $gates] $anchor $name [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}] $groups]
+  return $gates
+}
+
+# A gate whose branch ends later than the group's median by more than its
+# group buffer's delay is moved to the shared buffer's net, so that a deep
+# gated tree does not put its stage behind the next. Called once the balance
+# passes have run, with their arrival estimate.
+proc level_shared_branches {} {
+  estimate_clock_sinks
+  foreach {name pattern} $::env(SHARED_CLOCK_BRANCHES) {
+    set shared [[ord::get_db_block] findNet "clock_shared_${name}_net"]
+    set ends {}
+    foreach gate $::shared_gates($name) {
+      lassign [arrival_range [subtree_sinks [[$gate findITerm GCLK] getNet]]] early late
+      lappend ends $late
+    }
+    set sorted [lsort -real $ends]
+    set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+    foreach gate $::shared_gates($name) late $ends {
+      set clock_input [$gate findITerm CLK]
+      set driver [[$clock_input getNet] getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] getName] eq "clock_shared_${name}"} {
+        continue
+      }
+      lassign [signal_iterms [$driver getInst]] input output
+      set stage [expr {[get_property [clock_iterm_pin $output] arrival_max_rise]
+                       - [get_property [clock_iterm_pin $input] arrival_max_rise]}]
+      if {$late - $median <= $stage} {
+        continue
+      }
+      set loads 0
+      foreach iterm [$shared getITerms] {
+        incr loads [$iterm isInputSignal]
+      }
+      if {$loads >= $::env(CTS_CLUSTER_SIZE)} {
+        continue
+      }
+      $clock_input disconnect
+      $clock_input connect $shared
+      puts [format "shared_branch: %s branch ends at %.3f ns, %.3f after the %s median, moved above %s" \
+        [$gate getName] $late [expr {$late - $median}] $name [[$driver getInst] getName]]
+    }
+  }
+  source $::env(RC_SETTINGS)
 }
 
 foreach {name pattern} $::env(SHARED_CLOCK_BRANCHES) {
-  share_clock_branch $name $pattern $::env(CTS_CLUSTER_SIZE)
+  set ::shared_gates($name) [share_clock_branch $name $pattern $::env(CTS_CLUSTER_SIZE)]
 }
