@@ -53,7 +53,7 @@ LAST_PRODUCT_DELAY       2,319                        FIRST_PRODUCT_DELAY + NODE
 CORR_SCAN_CHAINS         6                            scan chains per partition
 TOP_SCAN_CHAINS          8                            7 on ``core_clk``, 1 on ``ring_clk``
 RING_STATION             8'h5A                        station address on the ring
-VERSION                  32'h0001_0001                VERSION register (32'h0001_0000 on 1.4)
+VERSION                  32'h0001_0002                VERSION register (interface datasheet, 6.5)
 =======================  ===========================  =========================================
 
 3. Processing schedule
@@ -608,9 +608,11 @@ and the spare stage fails if it does.
 them every 10 um along every third row, places the first centre at the sample nearest the rows'
 centroid and each next one at the sample farthest from those placed, moves every centre to the
 mean of the samples nearest to it until none moves by a site (a centroidal tessellation of the
-rows), and puts each cluster on the free slot nearest its centre. Where a point of the rows
-stays beyond the reach, it adds a cluster and spreads them again, up to twice the floorplan's
-count (2% of the cell area). A slot is free where two adjacent rows hold
+rows), and puts each cluster on the free slot nearest its centre. Where a sample stays beyond
+the reach, it adds a cluster and spreads them again. It then bounds the reach at every site of
+every row piece that can hold a register and adds a cluster at the worst site until the bound
+is met, without moving a placed cluster (section 10.3), up to twice the floorplan's count (2% of
+the cell area) in all. A slot is free where two adjacent rows hold
 the whole cluster, so that no spare lies under a macro or in a halo (rows there are cut), at least
 3 um from every upright TopMetal1 strap, whose via stacks reach Metal1, 45 um from the die edge,
 where the pins and the held port buffers are, and 80 um from a clock pin, beside which the
@@ -632,9 +634,10 @@ worst distance, row site to cluster (um)   217.7          268.8
 worst distance, register to cluster (um)   213.0          267.2
 =========================================  =============  =============
 
-Run C21 keeps C18's clusters, and its top's placement puts one register
+Run C21 kept C18's clusters, and its top's placement put one register
 (``u_reference_broadcast.capture[12]``) 272.9 um from its nearest cluster, 2.9 um beyond the
-reach, between the points that the stage samples. That item is open.
+reach, between the points that the stage sampled. Release 1.6 bounds every site and judges
+every register after placement and on the final layout (section 10.3).
 
 The mean pitch is the square root of the row area that one cluster serves. The top takes three
 clusters more than its floorplan's count, since its rows lie in the spine between seven macros
@@ -649,9 +652,9 @@ stitching stage leaves out every ``spare_*`` register, so the 32 chains hold the
 release 1.2, and a fix that uses a spare register joins it to a chain or holds its scan pins as they are.
 The stage checks list the spare registers' unclocked pins apart from the design's.
 
-**Use.** Release 1.5's change (Speckle tracker: metal-only change 1) uses 12 of the top's
-spares, 10 in cluster 13 and 2 in cluster 21, and joins cluster 13's register to a chain. It
-lists them for ``make sizes``, which counts them apart from the 307 left.
+**Use.** Release 1.5's change (Speckle tracker: metal-only change 1) used 12 of the top's
+spares on the 1.4 base layers. Release 1.6 holds that function in the RTL, so every cluster is
+whole again on the 1.6 die.
 
 **Counting.** ``make sizes`` counts the spares apart from the design's cells, gives their share
 of the placed cells' area and the worst distance from a design register to the centre of its
@@ -809,8 +812,148 @@ group a chain and walked out and back in 20 um rings, so that the chain returns 
 domain's chains have equal lengths, the remainder in the last. The scan outputs then leave
 through their port buffers alone, and the views and flat timing read the same short wire.
 
-Release 1.5's metal-only change joins its flag register to ``core_clk`` chain 26 in metal, at
-the chain link nearest its spare cluster (between ``u_ring_target.state[0]`` and
-``access_write``), so chain 26 holds 534 registers and the top's other chains keep their
-lengths. The change writes the chain report that the scan flush reads (Speckle tracker:
-metal-only change 1, section 7).
+On the 1.5 die the metal-only change joined its flag register to ``core_clk`` chain 26 in
+metal (Speckle tracker: metal-only change 1, section 7). On the 1.6 die the flag is a
+synthesized register and the stitching stage chains it like any other.
+
+10. Release 1.6
+===============
+
+Release 1.6 lays both levels out again from the sources. Its one change of function is release
+1.5's STATUS bit 6, which moves from the metal-only change into the RTL. The layout changes
+close three items that lie in the base layers or in the partition's views: the normalizer's
+clock structure, the spare reach and the views' guard band. The outline, the limits, the
+schedule, the chains and every other structure stay as in release 1.4.
+
+10.1 STATUS bit 6 in the sources
+--------------------------------
+
+``core_regs`` holds the flag ``low_confidence`` as an ordinary register of the core domain. Its
+next value is the set term ``result_accepted & res_data[63]`` or the held term ``low_confidence
+& !(status_write & access_wdata[6])``, so an acceptance at the edge of a clearing write wins. The
+acceptance is the result buffer's own ``res_valid & res_ready``, taken without a register, so
+the flag is set at the edge that transfers the result, as on the 1.5 die, and RESULTS, running,
+done and LOADER take the acceptance one edge later (interface datasheet, section 6.2). The core
+reset clears the flag, and the ring reset and START keep it. VERSION reads 0x00010002.
+
+``res_ready`` arrives 3.7 ns after the edge, so the set term is one AND gate behind it, and the
+flag's D input sees the port, its input buffer, the result buffer's acceptance gate, the AND
+and the OR of the held term. The budget is 7.407 - 3.7 - 0.22 (uncertainty) - 0.4 (setup of
+``sg13g2_sdfrbpq_1``) - 0.12 (the flow's input margin) = 2.97 ns for about four gates and the
+wire from the east edge to the register block. On the 1.5 die the flag's D input met setup at
+slow with +1.796 ns (run C22). The result counter keeps its registered acceptance.
+
+The testbench is release 1.5's patched bench under the cases' own names. It keeps the twelve
+runs, and the same-edge test sweeps the acceptance from two edges before to two after a clear
+at four or more phases of ``ring_clk`` against ``core_clk``, spread over one ``core_clk``
+period, because the clear crosses the ring crossing's synchronizer. Four hand-edited copies of
+the RTL (a set by a presented but untaken result, a clear that wins over a same-edge acceptance,
+a ring reset that clears the bit, a bit that is not sticky) must each fail the bench.
+
+10.2 Shared clock branches
+--------------------------
+
+The score normalizer is an eleven-stage pipeline, and each stage's registers sit behind a clock
+gate of their own that passes data to the next stage's. The tree builder clusters the top's
+sinks by place alone. In runs C21 and C22 it hung stage gates 1 and 11 from the east half of the
+tap's H-tree and gates 2 to 10 from the west half, though the gates lie within an area of about
+310 x 165 um, so that the branches of stage 1 and stage 2 share only the tap and the first H-tree
+buffer. Their path then carries the late derate on about 1.9 ns of launch clock and the early
+derate on about 1.4 ns of capture clock below that buffer, and the pessimism credit gives back
+only the 0.229 ns of the shared part. At the tree stage of C22 (placement parasitics, slow) the
+path from ``window_1[3]`` to ``exponent_2[5]`` reads +0.101 ns, and on the routed top it is the
+worst path at +0.0585 ns.
+
+The clock stage therefore moves every stage gate of the normalizer, after the tree builder, to
+one tree buffer ``clock_shared_normalizer`` placed at the gates' centre. It takes its clock
+from the tree net that most of the gates hung from, two tree stages above them, so the gates
+keep the builder's depth. Eleven gates exceed the fanout limit of eight, so the shared buffer
+drives two group buffers, stage gates 1 to 6 and 7 to 11, and only the pair 6 to 7 splits at the
+shared buffer. The balance passes, which raise a gate whose branch ends after the top's window
+by one tree stage, leave a gate on a shared branch in place, because a raised gate puts its
+stage one buffer ahead of the next. Once they are done, a gate whose branch ends later than the
+group's median by more than its group buffer's delay moves to the shared buffer's net. On C22's
+placement, at the tree stage, that is gate 1, whose gated tree has 108 registers in three
+levels behind a gate output of 0.27 ns transition, and whose branch ended 0.145 ns after the
+median.
+
+The estimate of this structure on C22's placement (runs S1 to S3) is below. The pessimism credit
+of the stage 1 to 2 path is the late and early delay difference of every buffer that the two
+branches share.
+
+=====================================================  ==========  ==========
+Item at the tree stage, C22 placement, slow             C22         S3
+=====================================================  ==========  ==========
+stage 1 to 2 path slack (ns)                            +0.101      +0.249
+its pessimism credit (ns)                               0.229       0.342
+stage 7 to 8 path slack (ns)                            +0.213      +0.218
+top's worst path (ns), ``fit_pointer`` to               +0.028      +0.030
+``running_sum[12]``
+=====================================================  ==========  ==========
+
+Other pairs of gated branches are treated the same way where their paths come within 0.2 ns of
+the worst at placement. At the tree stage of C22 the paths within 0.2 ns of the worst are the
+normalizer's and the drift integrator's ``fit_pointer`` to ``running_sum`` paths. The latter
+launch from an ungated register of the context queue and capture behind the drift integrator's
+update gate; they are limited by the pointer's fan-out to 41 sum bits, which the repair stages
+buffer, and do not appear among the ten worst paths of the routed top. The clock stage names
+each shared group in its settings, and the run record gives the ten worst paths of the top at
+slow, at the tree stage and routed, with their launch and capture arrivals, the shared clock
+path and the derates' share.
+
+The target is +0.15 ns of setup slack at slow at the top and in flat timing, and never less than
+release 1.4's +0.059 ns. The top's own skew, the flat skew limit of 0.7 ns, its shares
+(section 8.3) and trunk compliance stay as they are, because the shared buffer and its group
+buffers are tree buffers of the tap's tree and every balance and share check reads them as such.
+
+10.3 Spare reach
+----------------
+
+The spare stage spreads its clusters on the sampled lattice of section 7.5, so that a level
+whose clusters already meet the reach keeps them exactly. It then bounds the reach at every
+site of every row piece wide enough to hold a register, at the site pitch (0.48 um), and adds a
+cluster at the worst site until the bound is within 270 um, up to twice the floorplan's count.
+Clusters never move once placed. After placement the place stage measures every sequential cell
+that is not a spare to the centre of its nearest cluster, writes the worst in its check report,
+and fails on any cell beyond the reach. ``make sizes`` makes the same measurement on each level's
+final layout and fails in the same way. A cluster's centre is that of its fixed cells, because
+legalization moves its tie cells.
+
+On C22's power grid databases the partition keeps its 23 clusters (bound 224.7 um) and the top
+gets 32, the 29 of the lattice and 3 added in pockets that the samples missed (the channel
+between the kernel buffers and the band below ``u_corr0``): its bound falls from 279.3 to
+268.3 um, and C22's registers would lie at most 253.2 um from a cluster. The top's spares rise
+from 319 to 352 cells, about 1.09% of its cell area, inside the 2% cap. The 12 spares that the
+1.5 die used are spares again.
+
+10.4 Views' guard band
+----------------------
+
+Each guard band of section 8.4's views is applied only at the corners and modes where its
+residue was measured, and the scan outputs' hold reading in mode shift at slow is traced to its
+cause (the output load, the port's slew or the arc's table) and fixed there or stated with its
+figures. The ``abstract`` check stays within 0.025 ns at every port, mode and corner with no
+port optimistic in hold.
+
+10.5 Figures held
+-----------------
+
+Every figure below must stay within its limit and be no worse than release 1.4's (run C21), or
+the run record names the path and the cause and the item stays open until a clean run restores
+it.
+
+=============================================  ===================  ====================
+Figure                                         Release 1.4 (C21)    Limit
+=============================================  ===================  ====================
+partition setup, slow / hold, fast (ns)        +0.131 / +0.059      0 / 0
+top setup, slow / hold, fast (ns)              +0.059 / +0.069      +0.15 aimed / 0
+flat setup / hold (ns)                         +0.059 / +0.064      +0.15 aimed / 0
+partition utilization                          52.15%               52%
+die area (um2)                                 7,062,178            outline
+plain channel (um)                             39.84                40
+flat ``core_clk`` skew / insertion (ns)        0.425 / 3.121        0.7 / 5.1
+clock pin transition (ns)                      below 0.4            0.4
+node cycles / result latency (cycles)          2,304 / within 96    2,304 / 96
+hand-off set                                   34 files, equal      34, equal sums
+                                               sums
+=============================================  ===================  ====================
