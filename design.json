@@ -48,6 +48,9 @@
     "data": ["tests/cases"],
     "plusargs": [
       "+test=backpressure",
+      "+test=confidence",
+      "+test=confidence_edge +watchdog_us=8000",
+      "+test=confidence_reset +verilator+rand+reset+2 +verilator+seed+9",
       "+test=coordinates",
       "+test=drift",
       "+test=flat",

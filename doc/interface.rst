@@ -290,7 +290,10 @@ an acceptance at the edge that transfers the result, and RESULTS and the running
 one edge later, because the result counter and the run's end register the acceptance first. A
 read performed at the edge after the acceptance therefore already reads bit 6 set, and RESULTS
 and done change for a read performed one edge after that. A START performed at the edge after
-the run's last acceptance is still ignored as arriving while running.
+the run's last acceptance is still ignored as arriving while running. LOADER lags in the same
+way on the RF input, because the beat field counts an accepted beat one edge after the edge
+that transfers it (section 3.1). A LOADER read performed at the edge after the beat's transfer
+still reads the old beat, and one performed an edge later reads the new one.
 
 6.3 LOADER
 ----------
@@ -332,10 +335,19 @@ by either reset.
 6.5 Die versions
 ----------------
 
-Two dies share the register map. The release 1.5 die, which this datasheet describes, reads
-VERSION 0x00010001 and has STATUS bit 6. The release 1.4 die reads VERSION 0x00010000, and its
-STATUS bit 6 always reads 0 and ignores writes. Every other register, field and timing is the
-same on both.
+This datasheet describes the 1.6 die. Each die reads its own VERSION, as the following table
+shows.
+
+=======  ==========  ==========================
+Release  VERSION     STATUS bit 6
+=======  ==========  ==========================
+1.4      0x00010000  reads 0 and ignores writes
+1.5      0x00010001  as in section 6.2
+1.6      0x00010002  as in section 6.2
+=======  ==========  ==========================
+
+The 1.5 and 1.6 dies have the same register map and timing. The 1.4 die differs from them only
+in STATUS bit 6.
 
 7. Runs
 =======

@@ -29,7 +29,7 @@ module tracker_tb;
   localparam logic [13:0] ADDR_LOADER     = 14'h0006;
   localparam logic [13:0] ADDR_RESULTS    = 14'h0007;
   localparam logic [13:0] ADDR_NODE_STATE = 14'h2000;
-  localparam logic [31:0] DIE_VERSION     = 32'h0001_0001;
+  localparam logic [31:0] DIE_VERSION     = 32'h0001_0002;
   localparam logic [31:0] STATUS_LOW      = 32'h0000_0040;
 
   // script operations
@@ -57,9 +57,14 @@ module tracker_tb;
   localparam int OP_TEST_MODE     = 'h17;
   localparam int OP_WAIT_VALID    = 'h18;
   localparam int OP_ACCEPT        = 'h19;
-  localparam int OP_EDGE_SWEEP    = 'h1A;
+  localparam int OP_EDGE_PHASE    = 'h1A;
   localparam int OP_CORE_PULSE    = 'h1B;
   localparam int OP_RING_PULSE    = 'h1C;
+  localparam int OP_EDGE_READ     = 'h1D;
+  localparam int OP_EDGE_CLEAR    = 'h1E;
+  localparam int OP_EDGE_START    = 'h1F;
+  localparam int OP_EDGE_CUT      = 'h20;
+  localparam int OP_EDGE_LOADER   = 'h21;
 
   localparam int RF_GREEDY        = 0;
   localparam int RF_JUST_IN_TIME  = 1;
@@ -244,7 +249,15 @@ module tracker_tb;
   int          low_checked      = 0;
   int          low_either       = 0;
   real         edge_phase       = 0.0;
+  int          edge_first       = 0;
+  int          edge_expect      = 0;
   int          same_edge_clears = 0;
+
+  // one RF beat offered at a set edge
+  bit          beat_hold        = 1'b0;
+  longint      beat_cycle       = 0;
+  longint      beat_edge        = 0;
+  longint      ready_edge       = 0;
 
   // ==========================================================================
   // Reporting
@@ -343,6 +356,10 @@ module tracker_tb;
       source_paused = 1'b0;
       rf_valid <= 1'b1;
       rf_data  <= 48'({random_next(), random_next()});
+    end else if (beat_hold) begin
+      source_paused = 1'b1;
+      rf_valid <= cycle + 1 == beat_cycle;
+      rf_data  <= current_beat();
     end else begin
       source_paused = pause_holds() || late_holds();
       rf_valid <= !source_paused && beat_due();
@@ -508,6 +525,10 @@ module tracker_tb;
       // RF input
       if (start_pending && rf_ready)
         fail("rf_ready high after core reset before START");
+      if (rf_ready)
+        ready_edge = cycle;
+      if (rf_valid && rf_ready)
+        beat_edge = cycle;
       if (rf_valid && rf_ready) begin
         if (start_pending || source_stale)
           fail("RF beat accepted before START");
@@ -1256,88 +1277,107 @@ module tracker_tb;
     ring_write(ADDR_STATUS, 32'h30);
   endtask
 
-  // All accesses start at one phase, and RESULTS, STATUS bit 6 and START place the edge at which
-  // they are performed. Then bit 6 is cleared with the result taken around that edge.
-  task automatic edge_sweep(input int first, input int expect_first, input int phase_ps);
+  // --------------------------------------------------------------------------
+  // Edge sweep steps
+  // --------------------------------------------------------------------------
+  // Every access of a step starts at a ring_clk edge edge_phase after a core_clk edge. The script
+  // gives, from the datasheet's crossing timing, the edge at which the access is performed and the
+  // value that it must read.
+
+  task automatic edge_set(input int first, input int expect_first, input int phase_ps);
+    edge_first  = first;
+    edge_expect = expect_first;
+    edge_phase  = phase_ps / 1000.0;
+  endtask
+
+  task automatic edge_read(input logic [13:0] address, input int offset, input logic [31:0] expect_data);
     logic [31:0] value;
+    edge_run(edge_first, edge_expect);
+    edge_access(1'b0, address, 32'h0, offset);
+    edge_reply(value);
+    $display("edge sweep: phase %0.3f ns, read %04h, result taken at edge %0d of the frame, %08h", edge_phase,
+             address, offset, value);
+    if (value != expect_data)
+      fail($sformatf("edge sweep: phase %0.3f ns, read %04h with the result taken at edge %0d read %08h, expected %08h",
+                     edge_phase, address, offset, value, expect_data));
+  endtask
+
+  task automatic edge_clear(input int offset, input logic [31:0] expect_data, input bit same_edge);
     logic [31:0] status;
-    logic [31:0] expected;
-    int          low;
-    int          high;
-    int          middle;
-    int          perform;
-    real         cut_read;
-    real         cut_clear;
-    bit          ignored;
     bit          done;
-    edge_phase = phase_ps / 1000.0;
+    edge_run(edge_first, edge_expect);
+    edge_access(1'b1, ADDR_STATUS, STATUS_LOW, offset);
+    ring_fetch(ADDR_STATUS, done, status);
+    if (same_edge)
+      same_edge_clears++;
+    $display("edge sweep: phase %0.3f ns, clear with the result taken at edge %0d of the frame, STATUS %08h",
+             edge_phase, offset, status);
+    if (status != expect_data)
+      fail($sformatf("edge sweep: phase %0.3f ns, clear with the result taken at edge %0d, STATUS %08h, expected %08h",
+                     edge_phase, offset, status, expect_data));
+  endtask
 
-    // RESULTS search
-    // The counter registers a result one edge after the edge that takes it, so a read performed at
-    // edge P counts a result taken at P - 2 and misses one taken at P - 1.
-    low  = int'($floor(56.0 * RING_PERIOD / core_period)) - 2;
-    high = int'($ceil(73.0 * RING_PERIOD / core_period)) + 2;
-    while (high - low > 1) begin
-      middle = (low + high) / 2;
-      edge_run(first, expect_first);
-      edge_access(1'b0, ADDR_RESULTS, 32'h0, middle);
-      edge_reply(value);
-      if (value == 1)
-        low = middle;
-      else
-        high = middle;
-    end
-    perform = high + 1;
-    $display("edge sweep: accesses at phase %0.3f ns performed %0d core edges after the frame began", edge_phase,
-             perform);
+  task automatic edge_start(input int offset, input bit expect_ignored);
+    bit ignored;
+    start_edge(edge_first, edge_expect, offset, ignored);
+    $display("edge sweep: phase %0.3f ns, START with the last result taken at edge %0d of the frame, %s", edge_phase,
+             offset, ignored ? "ignored" : "accepted");
+    if (ignored != expect_ignored)
+      fail($sformatf("edge sweep: phase %0.3f ns, START with the last result taken at edge %0d %s", edge_phase,
+                     offset, ignored ? "ignored" : "accepted"));
+  endtask
 
-    // STATUS reads around the edge
-    // Bit 6 is set at the edge that takes the result, running and done one edge later.
-    for (int delta = -2; delta <= 1; delta++) begin
-      ring_write(ADDR_STATUS, STATUS_LOW);
-      edge_run(first, expect_first);
-      edge_access(1'b0, ADDR_STATUS, 32'h0, perform + delta);
-      edge_reply(status);
-      expected = {25'h0, delta < 0, 4'h0, delta < -1, delta >= -1};
-      $display("edge sweep: result taken %0d edges after the read, STATUS %08h", delta, status);
-      if (status != expected)
-        fail($sformatf("edge sweep: result taken %0d edges after the read, STATUS %08h, expected %08h", delta,
-                       status, expected));
-    end
-
-    // START against the last result
-    start_edge(first, expect_first, perform - 2, ignored);
-    if (ignored)
-      fail("edge sweep: START ignored with the last result taken two edges before it");
-    start_edge(first, expect_first, perform - 1, ignored);
-    if (!ignored)
-      fail("edge sweep: START accepted with the last result taken the edge before it");
-
-    // clear and read cut alike
+  task automatic edge_cut(input int perform);
+    real cut_read;
+    real cut_clear;
     cut_edge(1'b0, ADDR_RESULTS, 32'h0, perform, cut_read);
     cut_edge(1'b1, ADDR_STATUS, STATUS_LOW, perform, cut_clear);
-    $display("edge sweep: ring reset cuts a RESULTS read until %0.3f ns, a clear until %0.3f ns", cut_read,
-             cut_clear);
+    $display("edge sweep: phase %0.3f ns, ring reset cuts a RESULTS read until %0.3f ns, a clear until %0.3f ns",
+             edge_phase, cut_read, cut_clear);
     if (cut_clear - cut_read > core_period / 2.0 || cut_read - cut_clear > core_period / 2.0)
       fail("edge sweep: a clear of bit 6 is performed at another edge than a RESULTS read");
+  endtask
 
-    // clears around the edge
-    for (int delta = -2; delta <= 2; delta++) begin
-      edge_run(first, expect_first);
-      edge_access(1'b1, ADDR_STATUS, STATUS_LOW, perform + delta);
-      ring_fetch(ADDR_STATUS, done, status);
-      expected = {25'h0, delta >= 0, 6'b00_0010};
-      if (delta == 0)
-        same_edge_clears++;
-      $display("edge sweep: result taken %0d edges after the clear, STATUS %08h", delta, status);
-      if (status != expected)
-        fail($sformatf("edge sweep: result taken %0d edges after the clear, STATUS %08h, expected %08h", delta,
-                       status, expected));
-    end
-
-    ring_write(ADDR_STATUS, STATUS_LOW);
-    ring_read(ADDR_STATUS, 32'h2, 32'hFFFF_FFFF);
-    res_mode = RES_ALWAYS;
+  // The first beat of a run offered for one edge only. rf_ready is high once in 4 cycles while the
+  // kernel beats wait, so the frame starts at a lock edge from which that edge is a ready one.
+  task automatic edge_loader(input int offset, input logic [31:0] expect_data, input logic [31:0] expect_mask);
+    logic [31:0] value;
+    longint      base;
+    int          tries;
+    next_first   = edge_first;
+    next_nodes   = 1;
+    next_expect  = edge_expect;
+    res_mode     = RES_ALWAYS;
+    accept_cycle = 0;
+    beat_hold    = 1'b1;
+    beat_cycle   = 0;
+    ready_edge   = 0;
+    start_run(1'b1);
+    wait_core_cycles(16);
+    if (ready_edge == 0)
+      fail("edge sweep: rf_ready low after START");
+    tries = 0;
+    do begin
+      ring_lock();
+      base = cycle;
+      tries++;
+    end while ((base + offset - ready_edge) % 4 != 0 && tries < 16);
+    beat_cycle = base + offset;
+    ring_transfer(1'b0, ADDR_LOADER, 32'h0);
+    while (cycle <= beat_cycle)
+      @(negedge core_clk);
+    if (beat_edge != beat_cycle)
+      fail($sformatf("edge sweep: first beat taken %0d cycles after the frame began, not %0d", beat_edge - base,
+                     offset));
+    beat_hold  = 1'b0;
+    beat_cycle = 0;
+    edge_reply(value);
+    $display("edge sweep: phase %0.3f ns, read LOADER, beat taken at edge %0d of the frame, %08h", edge_phase, offset,
+             value);
+    if (((value ^ expect_data) & expect_mask) != 0)
+      fail($sformatf("edge sweep: phase %0.3f ns, LOADER with the beat taken at edge %0d read %08h, expected %08h (mask %08h)",
+                     edge_phase, offset, value, expect_data, expect_mask));
+    wait_results(1, 4 * NODE_CYCLES);
   endtask
 
   // Core reset alone; the first frame that must be performed after it reads STATUS, its first bit
@@ -1482,7 +1522,12 @@ module tracker_tb;
         OP_RACE:          race(int'(a), b, c);
         OP_WAIT_VALID:    wait_presented(longint'(a));
         OP_ACCEPT:        accept_one(longint'(a));
-        OP_EDGE_SWEEP:    edge_sweep(int'(a), int'(b), int'(c));
+        OP_EDGE_PHASE:    edge_set(int'(a), int'(b), int'(c));
+        OP_EDGE_READ:     edge_read(a[13:0], int'(b), c);
+        OP_EDGE_CLEAR:    edge_clear(int'(a), b, c[1]);
+        OP_EDGE_START:    edge_start(int'(a), b[0]);
+        OP_EDGE_CUT:      edge_cut(int'(a));
+        OP_EDGE_LOADER:   edge_loader(int'(a), b, c);
         OP_CORE_PULSE:    core_pulse(int'(a), b, c);
         OP_RING_PULSE:    ring_pulse(int'(a), b, c);
         default:          fail($sformatf("unknown script operation %0h at line %0d", op, pc));
@@ -1509,12 +1554,9 @@ module tracker_tb;
     int     seed;
     longint watchdog_us;
     string  prefix;
-    string  vectors;
     watchdog_us = 4000;
     seed        = 1;
     void'($value$plusargs("test=%s", test_name));
-    vectors = test_name;
-    void'($value$plusargs("vectors=%s", vectors));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     trace = $test$plusargs("trace");
@@ -1531,17 +1573,14 @@ module tracker_tb;
       script_mem[n] = '0;
     for (int n = 0; n < EXPECT_WORDS; n++)
       expect_mem[n] = '0;
-
-    // A case that only rewrites release 1.4's script names that case's data, sequence and expect files
-    // through +vectors
-    prefix = {"tests/cases/", vectors};
+    prefix = {"tests/cases/", test_name};
     require_file({prefix, "_data.hex"});
     require_file({prefix, "_sequence.hex"});
     require_file({prefix, "_expect.hex"});
     $readmemh({prefix, "_data.hex"}, data_mem);
     $readmemh({prefix, "_sequence.hex"}, sequence_mem);
     $readmemh({prefix, "_expect.hex"}, expect_mem);
-    $readmemh({"tests/cases/", test_name, "_script.hex"}, script_mem);
+    $readmemh({prefix, "_script.hex"}, script_mem);
     if (script_mem[0] === '0 || $isunknown(script_mem[0]))
       fail($sformatf("no script for test %s", test_name));
     if (VERSION != DIE_VERSION)
