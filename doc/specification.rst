@@ -832,8 +832,9 @@ schedule, the chains and every other structure stay as in release 1.4.
 next value is the set term ``result_accepted & res_data[63]`` or the held term ``low_confidence
 & !(status_write & access_wdata[6])``, so an acceptance at the edge of a clearing write wins. The
 acceptance is the result buffer's own ``res_valid & res_ready``, taken without a register, so
-the flag is set at the edge that transfers the result, as on the 1.5 die, and RESULTS, running,
-done and LOADER take the acceptance one edge later (interface datasheet, section 6.2). The core
+the flag is set at the edge that transfers the result, as on the 1.5 die, and RESULTS, running
+and done take the acceptance one edge later, as LOADER does an RF beat's (interface datasheet,
+section 6.2). The core
 reset clears the flag, and the ring reset and START keep it. VERSION reads 0x00010002.
 
 ``res_ready`` arrives 3.7 ns after the edge, so the set term is one AND gate behind it, and the
