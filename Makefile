@@ -299,19 +299,23 @@ view_ignored_shift := core_rst_n
 view_bound_func    := 0
 view_bound_shift   := 40.0
 
-# A hold guard band on the output arcs (review rows R21 and R24), from the
-# worst hold optimism that run C19's views read without a band against flat
-# timing with the partitions' port coupling kept: 0.0014, 0.0033 and 0.0034
-# ns on the buffered data outputs at slow, typical and fast, and 0.0003 ns on
-# the scan outputs at fast. Each band is about twice its residue, and the
-# scan outputs take 0.002 ns at every corner, since the chain order changes
-# their last wires. The arc's cell derate scales a band: it lifts the hold
+# A hold guard band on the output arcs (review rows R21, R24 and R30), set
+# per mode and corner at about twice the worst hold optimism read without a
+# band against flat timing. The buffered data outputs read 0.0014, 0.0033 and
+# 0.0034 ns at slow, typical and fast in both modes (run V1, C19's views).
+# The scan outputs are timed in shift mode only. Read on C22's views with the
+# top-port budgets referenced on the path's own side, they are pessimistic at
+# slow (-0.0005 ns at best) and read 0.0010 ns optimistic at typical and
+# 0.0019 ns at fast. The arc's cell derate scales a band: it lifts the hold
 # readings of its ports by 0.95 times the band and moves their setup
 # readings, in the optimistic sense, by up to 1.12 times it at slow, within
 # the 0.025 ns tolerance.
-VIEW_HOLD_GUARD_slow := 'unl_*=0.003' 'scan_out=0.002'
-VIEW_HOLD_GUARD_typ  := 'unl_*=0.007' 'scan_out=0.002'
-VIEW_HOLD_GUARD_fast := 'unl_*=0.007' 'scan_out=0.002'
+VIEW_HOLD_GUARD_func_slow  := 'unl_*=0.003' 'scan_out=0'
+VIEW_HOLD_GUARD_func_typ   := 'unl_*=0.007' 'scan_out=0'
+VIEW_HOLD_GUARD_func_fast  := 'unl_*=0.007' 'scan_out=0'
+VIEW_HOLD_GUARD_shift_slow := 'unl_*=0.003' 'scan_out=0'
+VIEW_HOLD_GUARD_shift_typ  := 'unl_*=0.007' 'scan_out=0.002'
+VIEW_HOLD_GUARD_shift_fast := 'unl_*=0.007' 'scan_out=0.004'
 
 # $(1) corner, $(2) mode
 abstract = $(call session,$(PARTITION),$(1)) TIMING_VIEW=1 CORNER=$(1) \
@@ -324,7 +328,7 @@ abstract = $(call session,$(PARTITION),$(1)) TIMING_VIEW=1 CORNER=$(1) \
   python3 flow/liberty_grid.py $(VIEWS)/$(PARTITION)_$(call view_name_$(2),$(1)) core_clk \
     $(VIEWS)/$(PARTITION)_$(call view_name_$(2),$(1)).lib && \
   python3 flow/hold_guard.py $(VIEWS)/$(PARTITION)_$(call view_name_$(2),$(1)).lib \
-    $(VIEWS)/$(PARTITION)_$(call view_name_$(2),$(1)).lib $(VIEW_HOLD_GUARD_$(1)) && \
+    $(VIEWS)/$(PARTITION)_$(call view_name_$(2),$(1)).lib $(VIEW_HOLD_GUARD_$(2)_$(1)) && \
   rm -f $(VIEWS)/$(PARTITION)_$(call view_name_$(2),$(1)).point*.lib
 
 VIEW_LIBS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(VIEWS)/$(PARTITION)_$(call view_name_$(mode),$(corner)).lib))

@@ -92,9 +92,9 @@ reference_arrivals ${report}_reference.txt
 # A path between a partition port and a top port takes the top port's budget
 # from the reference register's clock arrival, which the two views choose
 # differently (0.10 ns apart at slow in run C9). Such paths are read again
-# with the flat run's arrival, so that both views judge one budget. An input
-# delay follows the reference's late arrival on a late path and its early
-# arrival on an early one, and an output delay the other way round.
+# with the flat run's arrival, so that both views judge one budget. The timer
+# takes the reference's late arrival on a late path and its early arrival on
+# an early one, for input and output delays alike.
 set flat_reference  [read_reference_arrivals $::env(FLAT_REFERENCE)]
 set model_reference [read_reference_arrivals ${report}_reference.txt]
 
@@ -126,7 +126,7 @@ proc referenced_slack {pin direction delay} {
       set shifted 1
     } elseif {$direction eq "output" && $end_clock ne "NULL" && [[get_property $path endpoint] is_top_level_port]} {
       set clock [get_name $end_clock]
-      set slack [expr {$delay eq "max" ? $slack + [reference_shift $clock early] : $slack - [reference_shift $clock late]}]
+      set slack [expr {$delay eq "max" ? $slack + [reference_shift $clock late] : $slack - [reference_shift $clock early]}]
       set shifted 1
     }
     if {$worst eq "" || $slack < $worst} {
