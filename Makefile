@@ -379,6 +379,11 @@ ci-early: ci-flow tracker-synth
 	signoff run signoff/correlator.toml --early $(BUILD)/correlator/stitch.odb --out $(BUILD)/ci/correlator_early
 	signoff run signoff/tracker.toml --early $(BUILD)/tracker/synth.v --out $(BUILD)/ci/tracker_early
 
+# Testbench on hand-edited copies of the RTL, each of which must fail it
+.PHONY: bench-faults
+bench-faults:
+	BUILD=$(BUILD) bash tests/bench_faults/run.sh
+
 # Scan shift through every chain of both levels
 .PHONY: scan-flush
 scan-flush: $(BUILD)/correlator/place.odb $(BUILD)/tracker/place.odb
