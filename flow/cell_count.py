@@ -117,18 +117,24 @@ if not placed:
     sys.exit(f"cell_count: no placed cells in {os.environ['INPUT']}")
 
 # Spares apart, with the Manhattan distance from every sequential cell but
-# the spares to the centre of its nearest cluster. A cluster's centre is that
-# of its fixed cells, since legalization moves its tie cells.
+# the spares to the farthest corner of its nearest cluster, since a
+# metal-only change may need any spare of the cluster. A cluster's box is
+# that of its fixed cells, since legalization moves its tie cells.
 if not clusters:
     sys.exit(f"cell_count: no spare cells ({spare_prefix}*) in {os.environ['INPUT']}")
 if not registers:
     sys.exit(f"cell_count: no sequential cells in {os.environ['INPUT']}")
-centres = [((min(box.xMin() for box in boxes) + max(box.xMax() for box in boxes)) / 2 / dbu,
-            (min(box.yMin() for box in boxes) + max(box.yMax() for box in boxes)) / 2 / dbu)
-           for boxes in clusters.values()]
+footprints = [(min(box.xMin() for box in boxes) / dbu, min(box.yMin() for box in boxes) / dbu,
+               max(box.xMax() for box in boxes) / dbu, max(box.yMax() for box in boxes) / dbu)
+              for boxes in clusters.values()]
+
+
+def farthest(x, y):
+    return min(max(abs(x - x0), abs(x - x1)) + max(abs(y - y0), abs(y - y1)) for x0, y0, x1, y1 in footprints)
+
+
 reach = float(os.environ["SPARE_REACH"])
-distances = sorted(((min(abs(x - cx) + abs(y - cy) for cx, cy in centres), name) for name, (x, y) in registers),
-                   reverse=True)
+distances = sorted(((farthest(x, y), name) for name, (x, y) in registers), reverse=True)
 worst, worst_name = distances[0]
 beyond = [(distance, name) for distance, name in distances if distance > reach]
 lines.append(f"{'spare cells':<20s} {counts['spare cells']:>8,d} {areas['spare cells']:>12,.1f}"
@@ -138,7 +144,7 @@ if used_names:
                  f"  by the metal-only change, apart from the {counts['spare cells']:,d} left")
     if counts["spare cells used"] != len(used_names):
         faults.append(f"{len(used_names)} spares listed as used, {counts['spare cells used']} found")
-lines.append(f"worst distance from a register to its nearest spare cluster {worst:.1f} um, at {worst_name} "
+lines.append(f"worst distance from a register to the farthest cell of its nearest spare cluster {worst:.1f} um, at {worst_name} "
              f"({len(registers):,d} sequential cells, reach {reach:.0f} um)")
 
 # Clearances: every spare input that the router reached on its tie net, the
@@ -178,7 +184,7 @@ for fault in faults[:10]:
 if faults:
     lines.append(f"FAIL {len(faults)} spare pin(s) or place(s) not as built")
 for distance, name in beyond[:10]:
-    lines.append(f"FAIL reach {name} lies {distance:.1f} um from its nearest spare cluster")
+    lines.append(f"FAIL reach {name} lies {distance:.1f} um from the farthest cell of its nearest spare cluster")
 if beyond:
     lines.append(f"FAIL {len(beyond)} sequential cell(s) beyond the spare reach of {reach:.0f} um, "
                  f"the worst {worst_name} at {worst:.1f} um")

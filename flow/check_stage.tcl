@@ -154,8 +154,9 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 
 # Once the registers have their places, every sequential cell but the spares
-# is measured to the centre of its nearest cluster. A cluster's centre is
-# that of its fixed cells, since legalization moves its tie cells.
+# is measured from its centre to the farthest corner of its nearest cluster,
+# since a metal-only change may need any spare of the cluster. A cluster's
+# box is that of its fixed cells, since legalization moves its tie cells.
 set reach_lines {}
 if {[info exists check_spare_reach]} {
   set reach $::env(SPARE_REACH)
@@ -176,10 +177,11 @@ if {[info exists check_spare_reach]} {
     }
     dict set footprints $index $bounds
   }
-  set centres {}
+  set boxes {}
   dict for {index bounds} $footprints {
-    lassign $bounds x0 y0 x1 y1
-    lappend centres [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]
+    foreach value $bounds {
+      lappend boxes [expr {double($value) / $dbu}]
+    }
   }
 
   set registers 0
@@ -196,8 +198,8 @@ if {[info exists check_spare_reach]} {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set nearest Inf
-    foreach {cx cy} $centres {
-      set nearest [expr {min($nearest, abs($x - $cx) + abs($y - $cy))}]
+    foreach {x0 y0 x1 y1} $boxes {
+      set nearest [expr {min($nearest, max(abs($x - $x0), abs($x - $x1)) + max(abs($y - $y0), abs($y - $y1)))}]
     }
     if {$nearest > $worst} {
       set worst $nearest
@@ -208,15 +210,15 @@ if {[info exists check_spare_reach]} {
     }
   }
 
-  if {![llength $centres] || !$registers} {
+  if {![llength $boxes] || !$registers} {
     lappend failures "spare reach not measured: [dict size $footprints] clusters, $registers sequential cells"
   } else {
-    lappend reach_lines [format "spare reach: %d sequential cells, %d clusters, worst %s at %.1f um (reach %s um)" \
+    lappend reach_lines [format "spare reach: %d sequential cells, %d clusters, worst %s at %.1f um to the farthest cell of its nearest cluster (reach %s um)" \
       $registers [dict size $footprints] $worst_name $worst $reach]
   }
   foreach item [lsort -real -decreasing -index 1 $beyond] {
     lassign $item name distance
-    lappend failures [format "%s lies %.1f um from its nearest spare cluster, beyond the reach of %s um" \
+    lappend failures [format "%s lies %.1f um from the farthest cell of its nearest spare cluster, beyond the reach of %s um" \
       $name $distance $reach]
   }
 }

@@ -26,6 +26,8 @@ export SPARE_SHARE := 0.01
 # spare-cell section): a leg from a design cell of the weakest drive to a
 # cluster, or from a spare through the cluster's buffer to its load, keeps
 # under 0.4 ns of transition at the slow corner with up to 270 um of wire.
+# A change may need any spare of the nearest cluster, so the reach runs from
+# a register's centre to the farthest corner of that cluster's fixed cells.
 # The clusters spread evenly over the rows, and more are added, up to twice
 # the count, until no point of the rows lies beyond the reach.
 export SPARE_REACH := 270

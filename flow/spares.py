@@ -180,8 +180,7 @@ def spread(n):
     slots = []
     for cx, cy in centres:
         slots.append(free_slot(cx, cy, slots))
-    _, reach_of = nearest(samples, centres_of(slots))
-    return slots, reach_of.max() / dbu
+    return slots, farthest(samples, slots).max() / dbu
 
 
 def free_slot(cx, cy, slots):
@@ -203,6 +202,18 @@ def free_slot(cx, cy, slots):
 
 def centres_of(slots):
     return numpy.array([(x + cluster_width / 2, y + row_height) for x, y, _ in slots], dtype=float)
+
+
+# A metal-only change may need any spare of its cluster, so the reach is
+# measured to the farthest corner of the nearest cluster's footprint, which
+# lies half the footprint's width and height beyond its centre
+def farthest(points, slots):
+    distance = numpy.full(len(points), numpy.inf)
+    for x, y, _ in slots:
+        across = numpy.maximum(numpy.abs(points[:, 0] - x), numpy.abs(points[:, 0] - x - cluster_width))
+        up = numpy.maximum(numpy.abs(points[:, 1] - y), numpy.abs(points[:, 1] - y - 2 * row_height))
+        distance = numpy.minimum(distance, across + up)
+    return distance
 
 
 search = 150 * dbu
@@ -247,46 +258,45 @@ for row in block.getRows():
 sites = numpy.concatenate(sites).astype(float)
 
 
-def site_reach(centres):
-    distance = numpy.full(len(sites), numpy.inf)
-    for cx, cy in centres:
-        distance = numpy.minimum(distance, numpy.abs(sites[:, 0] - cx) + numpy.abs(sites[:, 1] - cy))
-    return distance
-
-
 # The spread clusters stay, and clusters are added while a site lies beyond
 # the reach. Each goes to the sample within the reach of the worst site that
 # covers the most sites beyond the reach, and of those to the one whose
 # farthest covered site is nearest, so that one cluster can close two
 # pockets. The worst site itself mostly lies at the die's edge or at the end
 # of a channel between macros, where a cluster would waste half its reach.
+# A cluster centred on a sample covers the sites that lie within the reach
+# less half its footprint's width and height of that sample.
 limit = reach * dbu - site_width / 2
+centre_limit = limit - (cluster_width + 2 * row_height) / 2
+spread_bound = None
 while True:
-    distance = site_reach(centres_of(slots))
+    distance = farthest(sites, slots)
     worst_site = sites[distance.argmax()]
     bound = (distance.max() + site_width / 2) / dbu
+    if spread_bound is None:
+        spread_bound = bound
     if bound <= reach or len(slots) >= 2 * count:
         break
     beyond = sites[distance > limit]
-    beyond = beyond[numpy.abs(beyond - worst_site).sum(axis=1) <= 2 * limit]
+    beyond = beyond[numpy.abs(beyond - worst_site).sum(axis=1) <= 2 * centre_limit]
     beyond = beyond[::max(1, len(beyond) // 4000)]
-    candidates = samples[numpy.abs(samples - worst_site).sum(axis=1) <= limit]
+    candidates = samples[numpy.abs(samples - worst_site).sum(axis=1) <= centre_limit]
     target = worst_site
     best = None
     for start in range(0, len(candidates), 256):
         chunk = candidates[start:start + 256]
         span = numpy.abs(chunk[:, None, :] - beyond[None, :, :]).sum(axis=2)
-        within = span <= limit
+        within = span <= centre_limit
         covered = within.sum(axis=1)
-        farthest = numpy.where(within, span, 0).max(axis=1)
-        index = numpy.lexsort((farthest, -covered))[0]
-        if best is None or (-covered[index], farthest[index]) < best:
-            best = (-covered[index], farthest[index])
+        longest = numpy.where(within, span, 0).max(axis=1)
+        index = numpy.lexsort((longest, -covered))[0]
+        if best is None or (-covered[index], longest[index]) < best:
+            best = (-covered[index], longest[index])
             target = chunk[index]
     slots.append(free_slot(target[0], target[1], slots))
 if bound > reach:
     raise SystemExit(f"spares: {len(slots)} clusters leave the row site at ({worst_site[0] / dbu:.2f}, "
-                     f"{worst_site[1] / dbu:.2f}) up to {bound:.1f} um from its nearest cluster, "
+                     f"{worst_site[1] / dbu:.2f}) up to {bound:.1f} um from the farthest cell of its nearest cluster, "
                      f"beyond the reach of {reach:.0f} um")
 
 placed = centres_of(slots)
@@ -345,8 +355,10 @@ report(f"clusters {len(slots)} (floorplan's count {count}, {spread_count} spread
        f"{cluster_area:.2f} um2 a cluster")
 report(f"cluster footprint {cluster_width / dbu:.2f} x {2 * row_height / dbu:.2f} um")
 report(f"mean pitch {pitch:.1f} um (the square root of the row area a cluster), nearest two clusters {spacing:.1f} um apart (reach {reach:.0f} um)")
-report(f"worst distance from a sample to its nearest cluster {worst:.1f} um (rows that hold a cluster, every 10 um on every third row)")
-report(f"worst distance from a register's place to its nearest cluster at most {bound:.1f} um, at "
+report(f"worst distance from a sample to the farthest cell of its nearest cluster {worst:.1f} um "
+       f"(rows that hold a cluster, every 10 um on every third row)")
+report(f"worst distance from a register's place to the farthest cell of its nearest cluster at most "
+       f"{spread_bound:.1f} um with the {spread_count} spread clusters, {bound:.1f} um with all {len(slots)}, at "
        f"({worst_site[0] / dbu:.2f}, {worst_site[1] / dbu:.2f}) (every site of the rows that hold a register)")
 with open(env["REPORT"], "w") as channel:
     channel.write("\n".join(report_lines) + "\n")
