@@ -599,8 +599,11 @@ wire beside the register's own loads of about 0.012 pF, or 277 um at the platfor
 (1.55 ns/pF, 0.4 ns at about 0.17 pF, some 900 um); the weakest spares, ``sg13g2_xor2_1`` and
 ``sg13g2_nor2_1`` rising at 12.6 ns/pF, reach 0.4 ns at about 0.029 pF (130 um) and drive the
 buffer beside them for a longer leg. The reach is therefore 270 um. At that length a leg adds
-about 0.3 ns (the register's leg) to 0.5 ns (a spare through the buffer) at the slow corner, so
-a fix of one or two spares fits a path that keeps about a tenth of the 7.407 ns period as slack.
+about 0.3 ns (the register's leg) to 0.5 ns (a spare through the buffer) at the slow corner. A
+fix of one spare has a leg out and a leg back, about 0.8 ns before the spare's own delay, so it
+fits a path that keeps about 1.0 ns of slack. A cluster holds one register, one buffer and one
+cell of each gate but the multiplexer, so a fix that needs two of one kind takes the second from
+another cluster, which the reach does not bound.
 The worst distance from any point of the rows to its nearest cluster must not exceed the reach,
 and the spare stage fails if it does.
 
@@ -648,8 +651,9 @@ partitions, not its own cells, so the three move no outline.
 which is held high: the register's clock, data, scan enable and scan input are low and its reset
 is inactive. The ties stage shares these pins with the design's ties, within its fanout bound of
 eight and its 40 um radius. Outputs are left open. The spare register joins no scan chain: the
-stitching stage leaves out every ``spare_*`` register, so the 32 chains hold the registers of
-release 1.2, and a fix that uses a spare register joins it to a chain or holds its scan pins as they are.
+stitching stage leaves out every ``spare_*`` register, so the 32 chains hold the design's
+registers alone, and a fix that uses a spare register joins it to a chain or holds its scan pins
+as they are.
 The stage checks list the spare registers' unclocked pins apart from the design's.
 
 **Use.** Release 1.5's change (Speckle tracker: metal-only change 1) used 12 of the top's
@@ -689,10 +693,11 @@ the slow and fast corners, with 0.22 ns of setup and 0.05 ns of hold uncertainty
 ----------------
 
 Every register-to-register stage must fit one cycle at the slow corner after scan, clock gating
-and derates. With a clock-to-output of 0.41 x 1.1235 = 0.46 ns, a setup of about 0.30 ns and
-0.30 ns for local skew and variation on the clock, a stage has
-7.407 - 0.22 - 0.46 - 0.30 - 0.30 = 6.13 ns of derated logic and wire, or about 5.5 ns of logic
-at the Liberty's own delays. A 12 x 12 multiply takes two stages, a 17 x 17 multiply at least two
+and derates. With a clock-to-output of 0.41 x 1.1235 = 0.46 ns, the scan register's setup of
+0.44 ns (``sg13g2_sdfrbpq_1`` as the timer reads it at slow) and 0.30 ns for local skew and
+variation on the clock, a stage has 7.407 - 0.22 - 0.46 - 0.44 - 0.30 = 5.99 ns of derated
+logic and wire, or about 5.3 ns of logic at the Liberty's own delays. The first plan took the
+setup at 0.30 ns and the stage at 6.13 ns. A 12 x 12 multiply takes two stages, a 17 x 17 multiply at least two
 and a 34 x 17 multiply three or four. The reference broadcast is registered at the spine centre,
 at the partition port and at each lane.
 
@@ -823,7 +828,8 @@ Release 1.6 lays both levels out again from the sources. Its one change of funct
 1.5's STATUS bit 6, which moves from the metal-only change into the RTL. The layout changes
 close three items that lie in the base layers or in the partition's views: the normalizer's
 clock structure, the spare reach and the views' guard band. The outline, the limits, the
-schedule, the chains and every other structure stay as in release 1.4.
+schedule and every other structure stay as in release 1.4. The top's chains take the new flag
+register, and the spare registers stay off the chains.
 
 10.1 STATUS bit 6 in the sources
 --------------------------------
@@ -839,8 +845,8 @@ reset clears the flag, and the ring reset and START keep it. VERSION reads 0x000
 
 ``res_ready`` arrives 3.7 ns after the edge, so the set term is one AND gate behind it, and the
 flag's D input sees the port, its input buffer, the result buffer's acceptance gate, the AND
-and the OR of the held term. The budget is 7.407 - 3.7 - 0.22 (uncertainty) - 0.4 (setup of
-``sg13g2_sdfrbpq_1``) - 0.12 (the flow's input margin) = 2.97 ns for about four gates and the
+and the OR of the held term. The budget is 7.407 - 3.7 - 0.22 (uncertainty) - 0.44 (setup of
+``sg13g2_sdfrbpq_1``, section 8.2) - 0.12 (the flow's input margin) = 2.93 ns for about four gates and the
 wire from the east edge to the register block. On the 1.5 die the flag's D input met setup at
 slow with +1.796 ns (run C22). The result counter keeps its registered acceptance.
 
@@ -869,14 +875,29 @@ The clock stage therefore moves every stage gate of the normalizer, after the tr
 one tree buffer ``clock_shared_normalizer`` placed at the gates' centre. It takes its clock
 from the tree net that most of the gates hung from, two tree stages above them, so the gates
 keep the builder's depth. Eleven gates exceed the fanout limit of eight, so the shared buffer
-drives two group buffers, stage gates 1 to 6 and 7 to 11, and only the pair 6 to 7 splits at the
-shared buffer. The balance passes, which raise a gate whose branch ends after the top's window
-by one tree stage, leave a gate on a shared branch in place, because a raised gate puts its
-stage one buffer ahead of the next. Once they are done, a gate whose branch ends later than the
-group's median by more than its group buffer's delay moves to the shared buffer's net. On C22's
-placement, at the tree stage, that is gate 1, whose gated tree has 108 registers in three
-levels behind a gate output of 0.27 ns transition, and whose branch ended 0.145 ns after the
-median.
+drives two group buffers, stage gates 1 to 6 and 7 to 11. The balance passes raise a gate whose
+branch ends after the top's window by one tree stage. A gate on a shared branch stays, because a
+single raised gate puts its stage one buffer ahead of the next, and a late group is brought
+inside the window by the partition feeds' delay, as any late top register is. Raising the whole
+group instead moved it a full tree stage before the feeds' delay had widened the window (run
+Y4). Once the passes are done, a gate whose branch ends later
+than the group's median by more than its group buffer's delay moves to the shared buffer's net.
+On C22's placement, at the tree stage, that is gate 1, whose gated tree has 108 registers in
+three levels behind a gate output of 0.27 ns transition, and whose branch ended 0.145 ns after
+the median. The pairs 1 to 2 and 6 to 7 then split at the shared buffer and every other pair at
+a group buffer. The move is decided on the tree stage's estimate, whose error spreads the sinks
+by about 0.07 ns, so a gate within that of the threshold can fall either way.
+
+The paths at the group's edges change their shared clock too. The registers that feed stage 1
+(the score path of the peak fitter) and those that stage 11 feeds (``normal_score``) no longer
+share the gates' old H-tree halves with them. The run record therefore gives, at the tree stage
+and routed, the worst setup path at slow and the worst hold paths at slow and fast into stage 1,
+from stage 1 to 2, from stage 6 to 7 and out of stage 11, with their shared point and credit.
+The routed repair rounds give a clock buffer to a top sink that lies before the partitions'
+span (section 8.3). The group's registers arrive in the late half of the top's sinks (3.3 to
+3.5 ns at the tree stage of C22, against the top's window from 2.87 ns), so no such buffer is
+expected inside the group, and the run record counts any. A group that ends after the span on
+the routed top fails the mend stage's span check.
 
 The estimate of this structure on C22's placement (runs S1 to S3) is below. The pessimism credit
 of the stage 1 to 2 path is the late and early delay difference of every buffer that the two
@@ -930,26 +951,41 @@ from 319 to 352 cells, about 1.09% of its cell area, inside the 2% cap. The 12 s
 10.4 Views' guard band
 ----------------------
 
-Each guard band of section 8.4's views is applied only at the corners and modes where its
-residue was measured, and the scan outputs' hold reading in mode shift at slow is traced to its
-cause (the output load, the port's slew or the arc's table) and fixed there or stated with its
-figures. The ``abstract`` check stays within 0.025 ns at every port, mode and corner with no
-port optimistic in hold.
+The partition's views carry a hold guard band on their output arcs, which lessens the arcs'
+delays by about twice the hold optimism that the views showed without a band against flat
+timing (the integration notes, section 10). Each band is applied only at the corners and modes
+where its residue was read: the data outputs in both modes at every corner, and the scan outputs
+in mode shift alone, since func holds ``scan_en`` at 0. The scan outputs' hold reading in mode
+shift at slow, 0.0225 ns pessimistic in C22, is traced to its pieces (the check's reading, the
+band, the load, the port's slew, the arc's table) and each piece is fixed or stated with its
+figures. A pessimistic reading may stand with its cause, and an optimistic hold reading never.
+
+A band fitted to the residue of one run's views and applied to another run's could hide a
+larger residue only if the check did not judge the banded views, which it does: the ``abstract``
+check compares the released, banded views with flat timing at every port, mode and corner, fails
+beyond 0.025 ns, and fails on any hold optimism at all, so a residue above its band fails the
+release run. The run record also gives the residue of the release run's views without a band,
+port by port, against the band.
 
 10.5 Figures held
 -----------------
 
 Every figure below must stay within its limit and be no worse than release 1.4's (run C21), or
 the run record names the path and the cause and the item stays open until a clean run restores
-it.
+it. The partition's outline is sized to 52% utilization, and its cells have filled it to
+52.15% since release 1.3. Flat timing holds the partition's own paths, whose worst is the
+partition's +0.131 ns, and release 1.6 does not change the partition's timing, so the flat aim
+is +0.131 ns and the top's is +0.15 ns.
 
 =============================================  ===================  ====================
 Figure                                         Release 1.4 (C21)    Limit
 =============================================  ===================  ====================
 partition setup, slow / hold, fast (ns)        +0.131 / +0.059      0 / 0
 top setup, slow / hold, fast (ns)              +0.059 / +0.069      +0.15 aimed / 0
-flat setup / hold (ns)                         +0.059 / +0.064      +0.15 aimed / 0
-partition utilization                          52.15%               52%
+flat setup / hold (ns)                         +0.059 / +0.064      +0.131 aimed / 0
+hold at slow, both modes, every level          met                  0
+setup and hold in mode shift, every level      met                  0
+partition utilization                          52.15%               52% (sized to it)
 die area (um2)                                 7,062,178            outline
 plain channel (um)                             39.84                40
 flat ``core_clk`` skew / insertion (ns)        0.425 / 3.121        0.7 / 5.1

@@ -130,8 +130,11 @@ proc arrival_range {sinks {side top}} {
 # A gate whose branch ends after the window is moved to the input net of
 # the tree buffer that drives it, one level a pass. A buffer left without
 # loads goes. Gates on a shared branch stay, because one raised gate puts
-# its stage a buffer ahead of the next (run S1 lost 0.13 ns on the
-# normalizer's stage 7 to 8 paths that way).
+# its stage a buffer ahead of the next (run Y1 lost 0.13 ns on the
+# normalizer's stage 7 to 8 paths that way). Raising the whole group moved
+# it a full tree stage in the first pass, before the feeds' delay had
+# widened the window, and lost 0.04 ns on stage 1 to 2 (run Y4), so a late
+# group is left to the feeds' delay like any late top register.
 proc raise_late_gates {} {
   set moved 0
   foreach inst [[ord::get_db_block] getInsts] {
