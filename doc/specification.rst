@@ -604,8 +604,8 @@ fix of one spare has a leg out and a leg back, about 0.8 ns before the spare's o
 fits a path that keeps about 1.0 ns of slack. A cluster holds one register, one buffer and one
 cell of each gate but the multiplexer, so a fix that needs two of one kind takes the second from
 another cluster, which the reach does not bound.
-The worst distance from any point of the rows to its nearest cluster must not exceed the reach,
-and the spare stage fails if it does.
+The worst distance from any point of the rows to the farthest cell of its nearest cluster must
+not exceed the reach (section 10.3), and the spare stage fails if it does.
 
 **Placement.** The stage spreads the clusters evenly over the rows that can hold one: it samples
 them every 10 um along every third row, places the first centre at the sample nearest the rows'
@@ -931,22 +931,26 @@ buffers are tree buffers of the tap's tree and every balance and share check rea
 10.3 Spare reach
 ----------------
 
-The spare stage spreads its clusters on the sampled lattice of section 7.5, so that a level
-whose clusters already meet the reach keeps them exactly. It then bounds the reach at every
-site of every row piece wide enough to hold a register, at the site pitch (0.48 um), and adds a
-cluster at the worst site until the bound is within 270 um, up to twice the floorplan's count.
-Clusters never move once placed. After placement the place stage measures every sequential cell
-that is not a spare to the centre of its nearest cluster, writes the worst in its check report,
-and fails on any cell beyond the reach. ``make sizes`` makes the same measurement on each level's
-final layout and fails in the same way. A cluster's centre is that of its fixed cells, because
-legalization moves its tie cells.
+A metal-only fix may need any spare of the nearest cluster, so the reach is measured from a
+register's centre to the farthest corner of the box that holds its cluster's fixed cells, as a
+Manhattan distance, and the nearest cluster is the one that gives the least such distance. The
+box is 26.40 x 7.56 um, so the reach to a cluster's centre is 17 um less than to its farthest
+cell. Tie cells are left out of the box, because legalization moves them.
 
-On C22's power grid databases the partition keeps its 23 clusters (bound 224.7 um) and the top
-gets 32, the 29 of the lattice and 3 added in pockets that the samples missed (the channel
-between the kernel buffers and the band below ``u_corr0``): its bound falls from 279.3 to
-268.3 um, and C22's registers would lie at most 253.2 um from a cluster. The top's spares rise
-from 319 to 352 cells, about 1.09% of its cell area, inside the 2% cap. The 12 spares that the
-1.5 die used are spares again.
+The spare stage spreads its clusters on the sampled lattice of section 7.5 with this measure. It
+then bounds the reach at every site of every row piece wide enough to hold a register, at the
+site pitch (0.48 um) with half a site added, and adds a cluster at the worst site until the
+bound is within 270 um, up to twice the floorplan's count. Clusters never move once placed.
+After placement the place stage measures every sequential cell that is not a spare, writes the
+worst in its check report, and fails on any cell beyond the reach. ``make sizes`` makes the same
+measurement on each level's final layout and fails in the same way.
+
+On C22's power grid databases (run P6) the partition keeps its 23 clusters exactly, with a bound
+of 241.7 um. The top gets 39 clusters, 36 spread and 3 added in pockets that the samples missed
+(the channel between the kernel buffers and the band below ``u_corr0``), with a bound of 269.8
+um; C22's own 29 clusters would leave 11 of its registers beyond the reach, the worst at 290.6
+um. The top's spares rise from 319 to 429 cells, 1.33% of its cell area, inside the 2% cap.
+Every cluster is whole on the 1.6 die, the 12 spares of the 1.5 die included.
 
 10.4 Views' guard band
 ----------------------

@@ -66,7 +66,36 @@ Each new check was seen to fail:
   (``tests/cases/spare_cluster_removed.py``): 14 cells beyond, the worst ``u_tile_control.capture[0]``
   at 312.6 um.
 
-4. Not checked
+4. The farthest cell
+====================
+
+The plan's review found that the reach was taken to a cluster's centre, though a fix may need
+any of its spares, and the farthest cell lies 17 um beyond the centre of the 26.40 x 7.56 um
+box, while the 270 um reach was derived from 277 um of wire. The stage, the place check and
+``make sizes`` now measure to the farthest corner of the box around the cluster's fixed cells.
+The table repeats section 2 with this measure, on the same C22 databases.
+
+=================================================  ======================  ==========================
+Item                                               Partition               Top
+=================================================  ======================  ==========================
+clusters, before and after                         23, 23                  29, 39 (36 spread, 3
+                                                                           added)
+spare cells, area (um2)                            253, 4,173.1            429, 7,076.2
+share of C22's placed cell area                    0.99%                   1.33%
+worst site, bound before adding (um)               241.7                   276.0
+worst site, bound after adding (um)                241.7                   269.8, at (2178.24, 727.65)
+worst register, C22 placement, old clusters (um)   230.6                   290.6 (``capture[12]``),
+                                                                           11 beyond
+worst register, C22 placement, new clusters (um)   230.6                   254.9 (``ld_data[2]``)
+=================================================  ======================  ==========================
+
+The top's clusters are spread afresh at 36, so none of C22's places is kept. Keeping C22's 29
+and only adding clusters left a bound of 296.3 um and needed 11 added clusters, 40 in all, so
+the spread was preferred. The box overstates the farthest cell by up to 3.78 um for a register
+beyond the cluster's shorter row. The checks fail on the same bad inputs as before, now naming
+the farthest cell (the place check on C22's top: 11 cells beyond, the worst at 290.6 um).
+
+5. Not checked
 ==============
 
 The row pieces of the top's west edge beside the partitions, 10 um wide, are left out of the
