@@ -177,6 +177,26 @@ own-checks:
 	@cat $(OWN)/summary.txt
 	@! grep -q '^FAIL' $(OWN)/summary.txt
 
+# Worst setup paths of the top with both clock branches, the reconvergence
+# credit and the derates' share. Without a SPEF the paths are timed on the
+# placement estimate: make tracker-clock-paths CLOCK_PATHS_SPEF=
+CLOCK_PATHS_ODB    ?= $(abspath $(tracker_FINAL_DIR))/final.odb
+CLOCK_PATHS_SPEF   ?= $(abspath $(tracker_FINAL_DIR))/final_slow.spef
+CLOCK_PATHS_CORNER ?= slow
+CLOCK_PATHS_COUNT  ?= 10
+CLOCK_PATHS_REPORT ?= $(BUILD)/tracker/clock_paths.txt
+
+.PHONY: tracker-clock-paths
+tracker-clock-paths:
+	@mkdir -p $(dir $(CLOCK_PATHS_REPORT))
+	@rm -f $(CLOCK_PATHS_REPORT)
+	@$(call session,tracker,$(CLOCK_PATHS_CORNER)) INPUT=$(CLOCK_PATHS_ODB) SPEF=$(CLOCK_PATHS_SPEF) \
+	  CORNER=$(CLOCK_PATHS_CORNER) PATH_COUNT=$(CLOCK_PATHS_COUNT) REPORT=$(CLOCK_PATHS_REPORT).tmp \
+	  $(OPENROAD) flow/clock_paths.tcl > $(CLOCK_PATHS_REPORT).log 2>&1 \
+	  || { tail -5 $(CLOCK_PATHS_REPORT).log; rm -f $(CLOCK_PATHS_REPORT).tmp; exit 1; }
+	@mv $(CLOCK_PATHS_REPORT).tmp $(CLOCK_PATHS_REPORT)
+	@cat $(CLOCK_PATHS_REPORT)
+
 # doc/timing.rst from both sign-off runs and the flat check. RUN names the run
 # of every row, or of each part: make doc-timing RUN="correlator=R7 tracker=T11 flat=T11"
 .PHONY: doc-timing
