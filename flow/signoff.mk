@@ -197,6 +197,26 @@ tracker-clock-paths:
 	@mv $(CLOCK_PATHS_REPORT).tmp $(CLOCK_PATHS_REPORT)
 	@cat $(CLOCK_PATHS_REPORT)
 
+# Worst setup and hold paths of a shared clock group's stage pairs and edges,
+# both corners in one session as the tree stage reads them. Routed with
+# GROUP_PATHS_SPEF=routed, on the placement estimate with it empty.
+GROUP_PATHS_ODB     ?= $(abspath $(tracker_FINAL_DIR))/final.odb
+GROUP_PATHS_SPEF    ?= routed
+GROUP_PATHS_PATTERN ?= *u_normalizer.gen_stage_gate*
+GROUP_PATHS_REPORT  ?= $(BUILD)/tracker/group_paths.txt
+
+.PHONY: tracker-group-paths
+tracker-group-paths:
+	@mkdir -p $(dir $(GROUP_PATHS_REPORT))
+	@rm -f $(GROUP_PATHS_REPORT)
+	@$(call corners,tracker) INPUT=$(GROUP_PATHS_ODB) GROUP_PATTERN='$(GROUP_PATHS_PATTERN)' \
+	  SPEF_SLOW=$(if $(GROUP_PATHS_SPEF),$(dir $(GROUP_PATHS_ODB))final_slow.spef) \
+	  SPEF_FAST=$(if $(GROUP_PATHS_SPEF),$(dir $(GROUP_PATHS_ODB))final_fast.spef) \
+	  REPORT=$(GROUP_PATHS_REPORT).tmp $(OPENROAD) flow/group_paths.tcl > $(GROUP_PATHS_REPORT).log 2>&1 \
+	  || { tail -5 $(GROUP_PATHS_REPORT).log; rm -f $(GROUP_PATHS_REPORT).tmp; exit 1; }
+	@mv $(GROUP_PATHS_REPORT).tmp $(GROUP_PATHS_REPORT)
+	@cat $(GROUP_PATHS_REPORT)
+
 # doc/timing.rst from both sign-off runs and the flat check. RUN names the run
 # of every row, or of each part: make doc-timing RUN="correlator=R7 tracker=T11 flat=T11"
 .PHONY: doc-timing
