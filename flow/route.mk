@@ -27,6 +27,14 @@ export ROUTE_ANTENNA_ROUNDS := 2
 # ----------------------------------------------------------------------------
 export ROUTE_END_ITERATION := 64
 
+# The trunk pass keeps every routed net, so a spacing marker between two of
+# them, left by a repair round's resizing, is out of its reach: in run C23
+# the first round's pass spent its 64 iterations on one between _06141_ and
+# net11349 on Metal4 (2030.3, 927.9). The general route that follows the
+# pass clears such markers, and the trunks are routed by the third
+# iteration.
+export TRUNK_END_ITERATION := 8
+
 # ----------------------------------------------------------------------------
 # Repair after routing
 # ----------------------------------------------------------------------------

@@ -105,7 +105,7 @@ puts "trunk pass: [llength $trunks] trunk nets on $clock_layers ($guided with gu
 # Metal2 in a repair round (run K3).
 if {[llength $trunks]} {
   set_routing_layers -signal $::env(ROUTE_CLOCK_LAYERS)
-  detailed_route -output_drc $drc_file -droute_end_iter $::env(ROUTE_END_ITERATION) \
+  detailed_route -output_drc $drc_file -droute_end_iter $::env(TRUNK_END_ITERATION) \
     -no_pin_access -verbose 1
 }
 
