@@ -13,10 +13,12 @@ R18) read release 1.0 at its release commit, with one ``make signoff`` from a cl
 that commit, a fifth (rows R19 and R20) read release 1.1's documents and records, a sixth (rows R21
 to R23) read release 1.2's, a seventh (rows R24 to R27) read release 1.3's, and an eighth (rows R28 to R30) read release
 1.4's. Rows R31 to R38 come from the review of metal-only change 1's plan, and from its bench.
-Every fault below was shown with its failing case. R28 to R30 lie in the base layers or in the
-partition's views, so they stay open through a metal-only change and go to the next release
-that lays either level out again; every other fault is fixed in the specification, the
-interface datasheet or the change's plan. The last column names the testbench run
+A ninth round (rows R39 to R43) read release 1.5 at its release commit, and rows R44 to R51
+come from the review of release 1.6's plan (Speckle tracker: specification, section 10). Every
+fault below was shown with its failing case. R28 to R30 lay in the base layers or in the
+partition's views, so they stayed open through the metal-only change and were closed by
+release 1.6, which lays both levels out again; every other fault is fixed in the
+specification, the interface datasheet, the change's plan or the flow. The last column names the testbench run
 (``+test=NAME``) or the flow check that covers it. The ``long512`` run is too long for CI and is
 run by make outside it.
 
@@ -234,30 +236,35 @@ run by make outside it.
 |       |                                              |          | keeps 0.2 ns of setup slack on the paths it  |                                |
 |       |                                              |          | delays.                                      |                                |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| R28   | The top's setup margin rests on where the    | medium   | Open: it lies in the base layers. The next   | Open. Release 1.5 keeps the    |
-|       | normalizer's stage gates split from the      |          | release that lays the top out again hangs    | path, at +0.05848 ns in C22    |
-|       | tree. C21 signs off at +0.059 ns against     |          | the stage gates that exchange data from one  | (1.4: +0.05852 ns).            |
-|       | +0.232 ns in C19 on the same logic: the      |          | tree buffer, or gives the capture branch     |                                |
-|       | worst path runs from window_1[2] behind      |          | useful skew after the tree, and reports the  |                                |
-|       | stage gate 1 to exponent_2[5] behind stage   |          | common clock path and the derate's share of  |                                |
-|       | gate 2, with 0.584 ns of clock against it,   |          | the worst path.                              |                                |
-|       | most of it derate on clock path that the two |          |                                              |                                |
-|       | branches do not share.                       |          |                                              |                                |
+| R28   | The top's setup margin rests on where the    | medium   | Release 1.6 hangs the normalizer's eleven    | Y1 to Y4. C24: the top's ten   |
+|       | normalizer's stage gates split from the      |          | stage gates from one shared tree buffer at   | worst paths at the tree stage  |
+|       | tree. C21 signs off at +0.059 ns against     |          | their centre (two group buffers under the    | and routed, and its setup      |
+|       | +0.232 ns in C19 on the same logic: the      |          | fanout limit), keeps them off the balance    | slack                          |
+|       | worst path runs from window_1[2] behind      |          | passes' single raises, and moves a gate      | (runs/shared_branch.rst).      |
+|       | stage gate 1 to exponent_2[5] behind stage   |          | whose branch ends a group buffer's delay     |                                |
+|       | gate 2, with 0.584 ns of clock against it,   |          | after the median to the shared buffer's net  |                                |
+|       | most of it derate on clock path that the two |          | (runs Y1 to Y4). make tracker-clock-paths    |                                |
+|       | branches do not share.                       |          | reports the ten worst paths with their       |                                |
+|       |                                              |          | shared clock and derate share.               |                                |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| R29   | One top register,                            | low      | Open: it lies in the base layers. The next   | Open, in signoff/pending as    |
-|       | u_reference_broadcast.capture[12], lies      |          | base-layer release measures from every       | spare_reach.                   |
-|       | 272.9 um from its nearest spare cluster in   |          | register's place, adds a cluster where one   |                                |
-|       | C21, 2.9 um beyond the 270 um reach, between |          | lies beyond the reach and lets the stage     |                                |
-|       | the points that the spare stage samples.     |          | fail on it.                                  |                                |
-|       | make sizes prints the figure and judges      |          |                                              |                                |
+| R29   | One top register,                            | low      | The stage bounds the reach at every site of  | P6 on C22's databases. C24:    |
+|       | u_reference_broadcast.capture[12], lies      |          | every row piece that can hold a register and | the place check and make sizes |
+|       | 272.9 um from its nearest spare cluster in   |          | adds clusters until the bound is met; the    | at both levels.                |
+|       | C21, 2.9 um beyond the 270 um reach, between |          | place stage and make sizes measure every     |                                |
+|       | the points that the spare stage samples.     |          | sequential cell and fail beyond the reach    |                                |
+|       | make sizes prints the figure and judges      |          | (to the farthest cell of its cluster, R47).  |                                |
 |       | nothing.                                     |          |                                              |                                |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| R30   | The views read u_corr1/scan_out[4] 0.0247 ns | low      | Open: it lies in the partition's views. The  | Open. The abstract check in    |
-|       | pessimistic in hold in mode shift at slow,   |          | next release that writes them applies each   | mode shift at slow in the next |
-|       | 0.0003 ns inside the tolerance, and 0.0019   |          | band only where its residue was measured and | release that writes the views. |
-|       | ns of it is the scan outputs' 0.002 ns band  |          | finds the cause of the scan outputs' hold    |                                |
-|       | at slow, where no residue was measured. The  |          | pessimism at slow.                           |                                |
-|       | other 0.0228 ns has no recorded cause.       |          |                                              |                                |
+| R30   | The views read u_corr1/scan_out[4] 0.0247 ns | low      | Run V2 traced it: 0.0093 ns was the abstract | V2 on C22's files (-0.0225 to  |
+|       | pessimistic in hold in mode shift at slow,   |          | check referencing an output's budget on the  | -0.0113 ns). C24's abstract    |
+|       | 0.0003 ns inside the tolerance, and 0.0019   |          | wrong side (fixed: late on setup, early on   | check and V3.                  |
+|       | ns of it is the scan outputs' 0.002 ns band  |          | hold), 0.0019 ns the band, 0.0113 ns the     |                                |
+|       | at slow, where no residue was measured. The  |          | port wire's 116.6 ohm, which a Liberty pin   |                                |
+|       | other 0.0228 ns has no recorded cause.       |          | cannot carry. Bands are set per mode and     |                                |
+|       |                                              |          | corner where a residue was read (scan        |                                |
+|       |                                              |          | outputs: none in func or at shift slow,      |                                |
+|       |                                              |          | 0.002 and 0.004 ns at shift typical and      |                                |
+|       |                                              |          | fast).                                       |                                |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | R31   | The change's [frozen] table listed Metal1 to | high     | The kept layers are TopVia1, TopMetal1,      | frozen on X1: 0 changes on the |
 |       | Metal5 and Via1 to Via4 as layers to keep    |          | TopVia2 and TopMetal2, and the top's clock   | four layers, cells added,      |
@@ -312,6 +319,107 @@ run by make outside it.
 |       | them, placed it one edge early and failed on |          | sweeps a low-confidence result from two      |                                |
 |       | a design that keeps the bit.                 |          | edges before the clear to two after, each    |                                |
 |       |                                              |          | outcome checked exactly.                     |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R39   | Main's RTL, model and testbench described    | medium   | The 1.6 sources hold the flag as a           | Run F1 (bench on the merged    |
+|       | the 1.4 die, and STATUS bit 6 with VERSION   |          | synthesized register in core_regs (set term  | sources). C24: equiv, bench,   |
+|       | 0x00010001 lived only in the metal-only      |          | one AND behind res_ready) with VERSION       | gatesim and the clean run.     |
+|       | change's patches, so a release that laid     |          | 0x00010002, and the bench, model and cases   |                                |
+|       | either level out again from main would lose  |          | under their own names. make signoff and CI   |                                |
+|       | the function, and each later metal change    |          | no longer build the metal-only change. 1.4   |                                |
+|       | would stack one more patch on the same copy. |          | builds from 5df3b3b (run C21), 1.5 from      |                                |
+|       |                                              |          | 0f0c413 (run C22).                           |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R40   | The default mutant draw placed no mutant in  | low      | make bench-faults runs the bench on          | Run F1: every copy fails, 1 to |
+|       | the flag's set, clear or reset terms, so a   |          | hand-edited RTL copies that must each fail   | 11 of 12 runs; the unedited    |
+|       | bench that never read bit 6 after a          |          | it: a set by an untaken result, a clear that | RTL passes 12 of 12.           |
+|       | same-edge clear or after a ring reset alone  |          | wins over a same-edge acceptance, a ring     |                                |
+|       | would pass as well.                          |          | reset that clears the bit, a bit that is not |                                |
+|       |                                              |          | sticky (and the four of R46).                |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R41   | The same-edge test locked every access to    | low      | The model works out the performing edge at   | +test=confidence_edge (F1: all |
+|       | one phase of ring_clk, while the clear       |          | each phase, and the sweep runs at 0.9, 2.8,  | four phases pass; clear_wins   |
+|       | crosses the ring synchronizer, so the edge   |          | 4.6 and 6.5 ns of ring phase against         | fails at all four).            |
+|       | at which it acts moves with the phase.       |          | core_clk, each step checked exactly.         |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R42   | The datasheet left out that LOADER, like     | low      | Interface datasheet 6.2 states that LOADER's | +test=confidence_edge (F1).    |
+|       | RESULTS, running and done, registers what it |          | beat field takes an accepted RF beat one     |                                |
+|       | counts one edge late, so a bench written     |          | edge after its transfer. The edge test       |                                |
+|       | from it could mis-time a LOADER read.        |          | offers one beat at a chosen edge and reads   |                                |
+|       |                                              |          | LOADER from two edges before to one after.   |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R43   | The README was 16 KB with five pictures,     | low      | The README keeps what the design is, one     | Reading the README at the      |
+|       | where a block's README opens with what the   |          | small picture of the routed top, the status, | release commit.                |
+|       | design is, one small layout picture and the  |          | the targets table of the release run, what   |                                |
+|       | targets table.                               |          | changed, what is open and the build commits; |                                |
+|       |                                              |          | the other pictures moved to the documents    |                                |
+|       |                                              |          | that discuss them.                           |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R44   | Moving the normalizer's gates changes the    | medium   | The plan names the pairs that split at the   | runs/shared_branch.rst: C22    |
+|       | shared clock of the paths at the group's     |          | shared buffer (1 to 2 and 6 to 7), and make  | and C24 at the tree stage and  |
+|       | edges: the registers that feed stage 1 and   |          | tracker-group-paths reports the worst setup  | routed.                        |
+|       | those behind stage 11 no longer share the    |          | at slow and hold at slow and fast of every   |                                |
+|       | gates' old H-tree halves, and once gate 1    |          | stage pair and of the paths into stage 1 and |                                |
+|       | moves to the shared buffer's net the pair 1  |          | out of stage 11, with the pessimism credit,  |                                |
+|       | to 2 also splits there, which the plan did   |          | at the tree stage and routed.                |                                |
+|       | not say or measure.                          |          |                                              |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R45   | The balance passes exempt a shared group's   | medium   | A late group is brought inside the window by | C24: balance buffers inside    |
+|       | gates, the routed repair rounds buffer early |          | the partition feeds' delay, like any late    | the group, the mend stage's    |
+|       | top sinks one by one, and a late group had   |          | top register. Raising the whole group was    | span check and the flat clock  |
+|       | no remedy, so the group could come apart     |          | tried and lost 0.04 ns (run Y4). The group's | shares.                        |
+|       | again or end after the window with nothing   |          | registers lie in the late half of the top's  |                                |
+|       | to fix it.                                   |          | sinks, so the repair rounds are not expected |                                |
+|       |                                              |          | to buffer them; the run record counts any    |                                |
+|       |                                              |          | such buffer, and the mend stage fails on a   |                                |
+|       |                                              |          | sink outside the span.                       |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R46   | The hand-edited copies missed the likeliest  | medium   | Four more copies in tests/cases/bench_faults | make bench-faults: the four    |
+|       | mistakes: a set taken from the registered    |          | (registered_accept, start_clears,            | fail 2, 5, 3 and 3 of 12 runs; |
+|       | acceptance (differs only at the edge after   |          | clear_any_write, set_ignores_flag). The      | the bench is unchanged.        |
+|       | the acceptance), a START that clears the     |          | sweep is tied to the core edge at which the  |                                |
+|       | bit, a clear taken from any STATUS write,    |          | write is performed, which the model          |                                |
+|       | and a set that ignores bit 63.               |          | computes.                                    |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R47   | The reach was measured to a cluster's        | medium   | The stage's bound, the place check and make  | P6 on C22's databases. C24:    |
+|       | centre, though a fix may need any of its     |          | sizes measure the Manhattan distance from a  | the place check and make sizes |
+|       | spares and the farthest cell lies 17 um      |          | register's centre to the farthest corner of  | at both levels.                |
+|       | beyond it, while the 270 um reach was        |          | its nearest cluster's fixed cells. The top   |                                |
+|       | derived from 277 um of wire, so a register   |          | takes 39 clusters (1.33% of its cell area),  |                                |
+|       | at 268 um from a centre could be 285 um from |          | the partition keeps its 23. Combinational    |                                |
+|       | its spare.                                   |          | cells in row slivers too narrow for a        |                                |
+|       |                                              |          | register stay unbounded, since the reach is  |                                |
+|       |                                              |          | defined from registers.                      |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R48   | The reach's derivation said a fix of one or  | low      | The specification (section 7.5) gives about  | None needed (a correction of   |
+|       | two spares fits a path with a tenth of the   |          | 1.0 ns of slack for a one-spare fix and      | the text).                     |
+|       | period as slack, but a one-spare fix has a   |          | states that the reach does not bound a       |                                |
+|       | leg out and a leg back (about 0.8 ns) before |          | second cluster.                              |                                |
+|       | the spare's own delay, and a second spare of |          |                                              |                                |
+|       | one kind comes from another cluster, beyond  |          |                                              |                                |
+|       | the reach.                                   |          |                                              |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R49   | A band fitted to one run's residue and       | medium   | The abstract check judges the released,      | C24's abstract check. Run V3   |
+|       | judged by the same comparison can look       |          | banded views against independent flat timing | (C24's views without a band).  |
+|       | circular, the plan let the scan outputs'     |          | and fails on any hold optimism, so a residue |                                |
+|       | hold reading be stated rather than fixed     |          | above its band fails the release run. A      |                                |
+|       | beside a rule that no port is optimistic,    |          | pessimistic reading may stand with its       |                                |
+|       | and a band from an older run's residue need  |          | cause, an optimistic one never. The run      |                                |
+|       | not describe new views.                      |          | record gives the release run's residues      |                                |
+|       |                                              |          | without a band, port by port.                |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R50   | The plan's figures-held table gave hold at   | medium   | The table adds hold at slow and both modes,  | C24's sign-off, both modes at  |
+|       | fast only and no shift mode, its baseline    |          | states that the outline is sized to 52% and  | three corners, and the flat    |
+|       | utilization of 52.15% read as over a 52%     |          | the cells fill it to 52.15%, and sets the    | check.                         |
+|       | limit, and a flat +0.15 ns aim cannot be met |          | flat aim at the partition's +0.131 ns, the   |                                |
+|       | while the partition's own worst path (+0.131 |          | top's at +0.15 ns.                           |                                |
+|       | ns) lies inside flat timing.                 |          |                                              |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R51   | The plan said the chains stay as in 1.4 and  | low      | The chains hold the design's registers, the  | C24's scan flush of every      |
+|       | the specification that they hold release     |          | flag included, and the spares stay off them. | chain.                         |
+|       | 1.2's registers, though the new flag is a    |          | Both budgets take the scan register's setup  |                                |
+|       | chain register, and the flag's budget took   |          | at 0.44 ns as the timer reads it at slow;    |                                |
+|       | 0.4 ns of setup where the stage budget took  |          | the stage budget is 5.99 ns.                 |                                |
+|       | 0.30 ns for the same cell.                   |          |                                              |                                |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 
 2. Budgets rechecked
