@@ -448,3 +448,92 @@ Known weaknesses, though passing:
 * No mutant of the default draw lands in the new logic, so the mutant figures say nothing
   direct about it. The same-edge test rests on one ring phase, and the datasheet gives no edge
   for LOADER's beat count, which the bench measured one edge after the beat is taken.
+
+11. Release 1.6
+===============
+
+Release 1.6 is the next base-layer revision. Both levels are laid out again from the sources,
+which now hold release 1.5's function: STATUS bit 6, "low confidence seen", as a synthesized
+register, with VERSION 0x00010002 (interface datasheet, sections 6.2 and 6.5). The 1.5 and 1.6
+dies share one register map and its timing. The release is the last commit that changes this
+file. Its build inputs are those of commit b246386. The commits after it change documents, and
+one adds a repair margin of the top that the next takes back, so that the build inputs are
+b246386's again (run C25 builds the margin). Release 1.4 builds from commit 30af953 (run C21) and release 1.5 from commit
+0f0c413 (run C22).
+
+The release was built by run C24 (Clean runs: make signoff from a checkout, section 24), one
+uninterrupted ``make signoff`` of commit b246386 begun in a clean checkout with an empty
+``build/``, from 00:15:38 to 02:37:27 UTC (2 h 22 min), with exit status 0. Both levels are
+signed off, ``SIGNOFF PASS correlator: 29 passed`` and ``SIGNOFF PASS tracker: 30 passed``, with
+DRC, LVS, antennas and routing clean, and every own check passes. CI (``.ci/run`` with an empty
+home folder) passed on commit 07f4b76 in 613 s, whose build inputs are b246386's.
+
+Changes:
+
+* STATUS bit 6 and VERSION 0x00010002 in ``rtl/`` (review row R39). The flag's set term is one
+  AND of the result buffer's acceptance and bit 63. The metal-only change's patches, script and
+  configuration leave ``make signoff`` and CI.
+* The testbench is release 1.5's patched bench under the cases' own names, with the same-edge
+  sweep at four ring phases (R41) and LOADER read at the edge of an RF acceptance (R42). Eight
+  hand-edited RTL copies each fail it (``make bench-faults``, R40 and R46).
+* The score normalizer's eleven stage gates hang from one shared clock buffer after the tree
+  builder, and the balance passes no longer raise one of them alone (R28, runs Y1 to Y4).
+* The spare stage bounds the reach at every row site that can hold a register, measured to the
+  farthest cell of the nearest cluster, and the place stage and ``make sizes`` fail on any
+  register beyond it (R29, R47, run P6). The top takes 39 clusters.
+* The views' hold guard band is set per mode and corner where its residue was read, and the
+  ``abstract`` check references an output's budget on the path's own side (R30, runs V2 and V3).
+* The trunk pass of each repair round ends after eight iterations, since it cannot move the
+  routed nets that it keeps (run C23).
+
+Results of run C24, against release 1.4's run C21:
+
+==========================================  ===================  ====================  ====================
+Item                                        Limit                Run C21 (1.4)         Run C24 (1.6)
+==========================================  ===================  ====================  ====================
+``make signoff``                            exit status 0        0                     0
+levels signed off                           SIGNOFF PASS         2 of 2                2 of 2
+partition setup (slow), hold (fast)         0 ns                 +0.131, +0.059 ns     +0.131, +0.059 ns
+top setup (slow), hold (fast)               0 ns                 +0.0585, +0.0694 ns   +0.1037, +0.0661 ns
+top hold (slow)                             0 ns                 +0.1889 ns            +0.1598 ns
+flat setup (slow), hold (fast)              0 ns                 +0.059, +0.064 ns     +0.104, +0.064 ns
+flat core_clk skew, insertion               0.7 ns, 5.1 ns       0.425, 3.121 ns       0.414, 3.120 ns
+top's own skew, clock-pin slew              0.7 ns, 0.4 ns       0.275, 0.317 ns       0.358, 0.300 ns
+views against flat, worst difference        0.025 ns             -0.0247 ns            +0.010 ns
+static drop, both levels added              2%                   0.152%                0.152%
+scan flush                                  every chain          32 of 32              32 of 32
+bench runs of the top                       pass                 9 of 9                12 of 12
+mutants caught, top (all, control)          26 of 30, 14 of 20   27, 16                27, 16
+mutants caught, partition                   26 of 30, 14 of 20   29, 16                29, 16
+spare cells, top                            1%, at most 2%       319, 0.99%            429, 1.32%
+worst register to its spare cluster         270 um               272.9 um (centre)     251.3 um (farthest
+                                                                                       cell)
+placed cells, block                         reported             135,058               135,098
+die area                                    outline              7,062,178 um2         7,062,178 um2
+hand-off set built twice, equal sums        34 of 34             34 of 34              34 of 34
+==========================================  ===================  ====================  ====================
+
+The plan and its review are in the specification, section 10, and the design review record
+(rows R44 to R51, all fixed). Review rows R28 to R30 and R39 to R43 are closed.
+
+Open items (``signoff/pending``):
+
+* The top's setup slack at slow is +0.1037 ns, above release 1.4's +0.0585 ns and under the
+  +0.15 ns aimed at. Its worst paths run from the context queue's ungated ``fit_pointer`` to the
+  drift integrator's ``running_sum`` behind its update gate, which share only the tap. Run C25
+  took the top's repair margin after routing to 0.20 ns and had not finished at the release.
+* The top's hold slack at fast is +0.0661 ns, 0.0033 ns under release 1.4's, on a path from the
+  drift integrator into a node table's data input, left by the new placement above the repair
+  rounds' 0.02 ns margin. Flat hold reads +0.064 ns, as in release 1.4.
+
+Known weaknesses, though passing:
+
+* The scan outputs' band at shift typical is 1.25 times the residue that the release's views
+  read without it (+0.0016 against 0.002 ns), and the released reading keeps 0.0003 ns from the
+  hold rule (run V3).
+* The paths into the normalizer's first stage lost 0.046 ns of hold at fast (+0.0512 ns),
+  because their launch registers no longer share the gates' old branch.
+* Row slivers narrower than a register are not bounded by the spare reach, and no check holds
+  the spare share to the final cell area beyond the stage's cap of twice the floorplan's count.
+* The default mutant draw still places no mutant in the flag's terms; the hand-edited copies
+  stand in for it.

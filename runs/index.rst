@@ -81,6 +81,17 @@ X2     tracker     ECO 1 trial (stopped)     --         --         --        -- 
 X3     tracker     ECO 1 trial (final)       +0.058     0.000      +0.028    0          0      79% with macros
 X4     tracker     ECO 1 trial (final)       +0.059     0.000      +0.028    0          0      79% with macros
 C22    all three   make signoff PASS         +0.131     0.000      +0.059    0          0      52.2%, 79% top
+Y1     tracker     tree stage (trial)        +0.030     0.000      --        --         --     79% with macros
+Y2     tracker     tree stage (trial)        +0.030     0.000      --        --         --     79% with macros
+Y3     tracker     tree stage (trial)        +0.030     0.000      --        --         --     79% with macros
+Y4     tracker     tree stage (trial)        +0.030     0.000      --        --         --     79% with macros
+F1     tracker     testbench, RTL copies     --         --         --        --         --     --
+P6     both        spare stage (trial)       --         --         --        --         --     1.33% spares
+V2     correlator  views, abstract check     --         --         --        --         --     6 views
+C23    both        top repair (stopped)      -0.047     --         -0.015    0          --     52.2%, 79% top
+C24    both        make signoff PASS         +0.104     0.000      +0.066    0          0      52.2%, 79% top
+V3     correlator  views without band        --         --         --        --         --     6 views
+C25    both        top repair (unfinished)   --         --         --        --         --     52.2%, 79% top
 =====  ==========  ========================  =========  =========  ========  =========  =====  ==============
 
 2. Records
@@ -132,6 +143,16 @@ C22    all three   make signoff PASS         +0.131     0.000      +0.059    0  
   change's proofs, wires by layer and own checks, and what failed on the way (X1), and the
   trials on the setup margin that it costs the top (X2 to X4). C22 is in
   ``clean_run.rst``, section 22.
+* ``bench_merge.rst``: the testbench with STATUS bit 6 in the sources, its diff against release
+  1.5's bench, the same-edge sweep at four ring phases and the hand-edited RTL copies (F1).
+* ``shared_branch.rst``: the normalizer's stage gates on one shared clock branch, the tree-stage
+  trials on C22's placement (Y1 to Y4), and the top's ten worst paths and the group's pairs in
+  C22 and C24.
+* ``spare_reach.rst``: the spare reach bounded at every row site and judged at every register,
+  to the farthest cell of the cluster (P6).
+* ``view_band.rst``: the scan outputs' hold reading traced to its pieces, the bands by mode and
+  corner (V2), and the release run's views without a band (V3). C23 to C25 are in
+  ``clean_run.rst``, sections 23 to 25.
 
 R7 and R8 are sign-off runs of R5's partition layout against the limits with the
 ``die_area_um2`` goals, R7 on the RTL before the result buffer's change and R8 on the RTL after

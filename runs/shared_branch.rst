@@ -96,3 +96,79 @@ stage 1 to 2 path lost 0.037 ns against Y3, and the fast corner's hold after the
 from +0.070 to +0.032 ns, so Y4 was dropped and a late group is left to the feeds' delay. The
 release takes Y3. The top's worst path at the tree stage stays the ``fit_pointer`` path in
 every trial.
+
+4. The release run
+==================
+
+Run C24 built the change from the sources (Clean runs: make signoff from a checkout, section
+24). Its tree stage moved no gate after the balance passes, because the new placement left no
+branch a group buffer's delay after the median:
+
+::
+
+   shared_branch: normalizer, 11 gates from clknet_1_0_2_clock_tap13522 through clock_shared_normalizer at (1410.8, 989.4) um in 2 groups
+
+The table gives the ten worst setup paths at slow at the tree stage (``cts.odb``, placement
+parasitics, propagated tree) and on the routed top (``final.odb`` with ``final_slow.spef``). The
+tree stage's database is byte for byte C23's.
+
+====  ===========  =======  =======  =======  =========  =======  =======  ======================================
+Rank  Stage        Slack    Launch   Capture  Shared at  Credit   Derate   Path
+====  ===========  =======  =======  =======  =========  =======  =======  ======================================
+1     tree         +0.0108  3.3244   2.7988   2.5945     0.3665   0.1086   ``shift_10[0]`` to ``normal_score[12]``
+2     tree         +0.0185  3.3244   2.7993   2.5945     0.3665   0.1087   ``shift_10[0]`` to ``normal_score[7]``
+3     tree         +0.0315  3.3244   2.8023   2.5945     0.3665   0.1088   ``shift_10[0]`` to ``normal_score[9]``
+4     tree         +0.0418  3.4311   2.9533   1.4513     0.2013   0.2945   ``fit_pointer`` to ``running_sum[26]``
+5     tree         +0.0608  3.4311   2.9423   1.4513     0.2013   0.2939   ``fit_pointer`` to ``running_sum[15]``
+6     tree         +0.0637  3.3244   2.8024   2.5945     0.3665   0.1087   ``shift_10[0]`` to ``normal_score[13]``
+7     tree         +0.0789  3.4311   2.9584   1.4513     0.2013   0.2947   ``fit_pointer`` to ``running_sum[6]``
+8     tree         +0.0876  3.4311   2.9583   1.4513     0.2013   0.2947   ``fit_pointer`` to ``running_sum[17]``
+9     tree         +0.0943  3.4311   2.9422   1.4513     0.2013   0.2939   ``fit_pointer`` to ``running_sum[18]``
+10    tree         +0.1035  3.3244   2.8012   2.5945     0.3665   0.1087   ``shift_10[0]`` to ``normal_score[8]``
+1     routed       +0.1037  2.9125   2.5367   1.0363     0.1508   0.2848   ``fit_pointer`` to ``running_sum[6]``
+2     routed       +0.1043  2.9125   2.5368   1.0363     0.1508   0.2848   ``fit_pointer`` to ``running_sum[11]``
+3     routed       +0.1344  2.9125   2.5335   1.0363     0.1508   0.2847   ``fit_pointer`` to ``running_sum[10]``
+4     routed       +0.1599  2.9125   2.5368   1.0363     0.1508   0.2848   ``fit_pointer`` to ``running_sum[9]``
+5     routed       +0.1670  port     1.8680   --         0        --       ``res_ready`` to the head entry's gate
+6     routed       +0.2104  2.9125   2.5301   1.0363     0.1508   0.2844   ``fit_pointer`` to ``running_sum[4]``
+7     routed       +0.2162  2.9125   2.5405   1.0363     0.1508   0.2850   ``fit_pointer`` to ``running_sum[0]``
+8     routed       +0.2284  2.9125   2.5376   1.0363     0.1508   0.2849   ``fit_pointer`` to ``running_sum[13]``
+9     routed       +0.2406  2.9125   2.5406   1.0363     0.1508   0.2851   ``fit_pointer`` to ``running_sum[3]``
+10    routed       +0.2548  2.9125   2.5366   1.0363     0.1508   0.2849   ``fit_pointer`` to ``running_sum[7]``
+====  ===========  =======  =======  =======  =========  =======  =======  ======================================
+
+The normalizer's worst path left the list. Its stage pairs and edges, read by ``make
+tracker-group-paths`` on the routed tops of C22 and C24 (setup at slow, hold at fast, and the
+setup path's pessimism credit), are below.
+
+===============  ===========================  ===========================
+Pair             C22 setup / hold (credit)    C24 setup / hold (credit)
+===============  ===========================  ===========================
+into stage 1     +3.4952 / +0.0969 (0.1497)   +4.2645 / +0.0512 (0.1508)
+stage 1 to 2     +0.0585 / +0.0738 (0.1746)   +0.2680 / +0.1139 (0.3086)
+stage 2 to 3     +0.7072 / +0.1233 (0.2450)   +1.0639 / +0.1290 (0.3086)
+stage 3 to 4     +1.3256 / +0.0847 (0.2450)   +1.6283 / +0.1622 (0.3086)
+stage 4 to 5     +2.3300 / +0.0973 (0.2450)   +2.2499 / +0.1153 (0.3086)
+stage 5 to 6     +0.8638 / +0.1283 (0.2981)   +0.7978 / +0.1290 (0.3086)
+stage 6 to 7     +1.7675 / +0.0847 (0.2450)   +1.8901 / +0.1076 (0.2868)
+stage 7 to 8     +0.7503 / +0.0613 (0.3132)   +0.6353 / +0.0977 (0.3088)
+stage 8 to 9     +1.1124 / +0.1245 (0.2450)   +1.1188 / +0.1121 (0.3088)
+stage 9 to 10    +1.1770 / +0.1367 (0.2981)   +1.1123 / +0.1365 (0.3088)
+stage 10 to 11   +0.3510 / +0.2111 (0.1746)   +0.3102 / +0.1557 (0.3088)
+out of stage 11  +4.7827 / +0.1185 (0.3208)   +4.6223 / +0.1116 (0.2476)
+===============  ===========================  ===========================
+
+The stage 1 to 2 path gains 0.210 ns, its credit rising from 0.1746 to 0.3086 ns, and every
+pair inside the group keeps at least 0.0977 ns of hold at fast. The paths into stage 1 lose
+0.046 ns of hold at fast (``cand_index[3]`` to stage 1, +0.0512 ns), because their launch
+registers no longer share the gates' old branch, as the plan's review expected (review row R44).
+The top's worst setup path is now the ``fit_pointer`` group, from an ungated register of the
+context queue to the drift integrator's update gate, sharing only the tap (credit 0.1508 ns,
+derate share 0.285 ns). It is not a pair of gated branches, and at the tree stage it was
+within 0.2 ns of the worst, so it is the next candidate for the same treatment.
+
+The routed repair rounds gave five clock balance buffers to early top sinks, all in the first
+round and none below the shared buffer, and the mend stage's span check passed with the top's
+sinks from 2.741 to 3.099 ns inside the partitions' 2.719 to 3.133 ns (review row R45). The
+top's own skew is 0.358 ns (release 1.4: 0.275 ns) and the flat skew 0.414 ns, with the shares
+at 0.378, 0.036 and 0.000 ns.

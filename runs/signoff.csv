@@ -19,33 +19,16 @@ tracker,bench_node_cycles,2304
 tracker,bench_result_latency,71
 tracker,bench_steady_from_ns,51882
 tracker,bench_steady_to_ns,427379
-tracker,cell_area_um2,538118
+tracker,cell_area_um2,543066
 tracker,core_area_um2,7.01681e+06
 tracker,die_area_um2,7.06218e+06
-tracker,excepted_endpoints,1260
+tracker,excepted_endpoints,1278
 tracker,exceptions,17
-tracker,hold_slack_ns,0.069355
+tracker,hold_slack_ns,0.066068
 tracker,max_delays_ns,47.407
 tracker,period_ns,7.407
-tracker,power_mw,177.206
-tracker,setup_slack_ns,0.058523
-tracker,synth_cells,23125
-tracker,timed_endpoints,18804
-tracker,wire_length_um,2.00851e+06
-tracker_eco1,bench_node_cycles,2304
-tracker_eco1,bench_result_latency,71
-tracker_eco1,bench_steady_from_ns,51882
-tracker_eco1,bench_steady_to_ns,427379
-tracker_eco1,cell_area_um2,538118
-tracker_eco1,core_area_um2,7.01681e+06
-tracker_eco1,die_area_um2,7.06218e+06
-tracker_eco1,excepted_endpoints,1262
-tracker_eco1,exceptions,17
-tracker_eco1,hold_slack_ns,0.069367
-tracker_eco1,max_delays_ns,47.407
-tracker_eco1,period_ns,7.407
-tracker_eco1,power_mw,177.216
-tracker_eco1,setup_slack_ns,0.05848
-tracker_eco1,synth_cells,23075
-tracker_eco1,timed_endpoints,18810
-tracker_eco1,wire_length_um,2.01113e+06
+tracker,power_mw,177.363
+tracker,setup_slack_ns,0.103672
+tracker,synth_cells,23016
+tracker,timed_endpoints,18818
+tracker,wire_length_um,2.01909e+06

@@ -95,6 +95,16 @@ the spread was preferred. The box overstates the farthest cell by up to 3.78 um 
 beyond the cluster's shorter row. The checks fail on the same bad inputs as before, now naming
 the farthest cell (the place check on C22's top: 11 cells beyond, the worst at 290.6 um).
 
+The release run C24 placed the top's 39 clusters and the partition's 23 and measured every
+register on the final layouts: at most 251.3 um (top, ``u_context_queue.gen_entry[1]``'s gate)
+and 230.6 um (partition) from the farthest cell of the nearest cluster, with 429 and 253 spare
+cells, 1.32% and 0.99% of the placed cells' area. ``flow/spare_map.py`` draws the clusters (red)
+over the registers (blue) and macros (grey).
+
+.. image:: ../doc/images/tracker_c24_spares.svg
+
+.. image:: ../doc/images/correlator_c24_spares.svg
+
 5. Not checked
 ==============
 

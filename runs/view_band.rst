@@ -90,3 +90,29 @@ ns of the port wire stays, because a view that carried the wire's effect on slew
 model that Liberty does not offer. The scan outputs' setup readings now lean optimistic in
 shift, by up to 0.0168 ns at fast (0.0042 ns of it the band), inside the tolerance and against a
 40 ns shift period. The next clean run reads the views of its own partition.
+
+5. Run V3: the release run's views without a band
+=================================================
+
+V3 wrote C24's six views again with every band at 0, from C24's routed partition with the
+stage's own command, and ran the ``abstract`` comparison against C24's top hand-off and its own
+flat reports. Banding those views again gives C24's released views byte for byte, and the
+comparison on the released views reproduces C24's own check. The table gives the worst hold
+optimism without a band (model less flat, positive is optimistic), the band that the release
+applies, and the released reading.
+
+======  ======  ==========  ==================================  ========  ==========  ==================================  ========
+Mode    Corner  Data band   Data, no band                       Released  Scan band   Scan, no band                       Released
+======  ======  ==========  ==================================  ========  ==========  ==================================  ========
+func    slow    0.003       +0.0014 ``u_corr3/unl_energy[33]``  -0.0015   0           not timed                           --
+func    typ     0.007       +0.0033 ``u_corr0/unl_energy[33]``  -0.0034   0           not timed                           --
+func    fast    0.007       +0.0034 ``u_corr0/unl_energy[33]``  -0.0032   0           not timed                           --
+shift   slow    0.003       +0.0014 ``u_corr3/unl_energy[29]``  -0.0015   0           -0.0010 ``u_corr1/scan_out[0]``     -0.0010
+shift   typ     0.007       +0.0033 ``u_corr3/unl_energy[33]``  -0.0034   0.002       +0.0016 ``u_corr1/scan_out[5]``     -0.0003
+shift   fast    0.007       +0.0034 ``u_corr0/unl_energy[33]``  -0.0033   0.004       +0.0018 ``u_corr2/scan_out[0]``     -0.0020
+======  ======  ==========  ==================================  ========  ==========  ==================================  ========
+
+No port's residue exceeds its band in any session. The narrowest is the scan outputs at shift
+typical, whose residue grew from +0.0010 ns on C22's top to +0.0016 ns on C24's, so their band
+is 1.25 times the residue where the others are about twice it, and the released reading keeps
+0.0003 ns from the hold rule. The band values were left as they are.
