@@ -6,7 +6,10 @@ Speckle tracker: metal-only change 1 (ECO 1)
 =========
 
 Release 1.5 adds STATUS bit 6, "low confidence seen", and reads VERSION 0x00010001, as the
-interface datasheet gives in sections 6.2 and 6.5. The change is made on release 1.4's routed
+interface datasheet gives in sections 6.2 and 6.5. This document is the record of that change.
+Its patches, script, make rules and sign-off configuration named below are those of commit
+0f0c413, from which release 1.5 builds (run C22); release 1.6 holds the function in its sources
+and no longer builds the change. The change is made on release 1.4's routed
 top in metal and vias alone, with spare cells that the top has carried since release 1.3. The
 partition, the base layers, the clock tree's cells and every cell's place stay as released.
 

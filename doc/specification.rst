@@ -661,8 +661,8 @@ spares on the 1.4 base layers. Release 1.6 holds that function in the RTL, so ev
 whole again on the 1.6 die.
 
 **Counting.** ``make sizes`` counts the spares apart from the design's cells, gives their share
-of the placed cells' area and the worst distance from a design register to the centre of its
-nearest cluster, and fails if a spare is not fixed, if an input is not held by a tie cell or
+of the placed cells' area and the worst distance from a design register to the farthest cell of
+its nearest cluster, and fails if a register lies beyond the reach, if a spare is not fixed, if an input is not held by a tie cell or
 routed to it, if an output drives a net, or if a spare lies nearer a strap than its clearance.
 
 8. Clocks and timing

@@ -36,16 +36,33 @@ Rank  Slack    Launch   Capture  Shared at  Credit   Share    Plain    Path
 10    +0.3121  2.8920   2.5085   1.0292     0.1497   0.2338   -0.0487  ``fit_pointer`` to ``running_sum[28]``
 ====  =======  =======  =======  =========  =======  =======  =======  ==========================================
 
-On the worst path the launch clock arrives 0.5833 ns after the capture clock, the credit gives
+At the tree stage of C22 (``cts.odb``, placement parasitics, propagated tree) the same report
+reads as below.
+
+====  =======  =======  =======  =========  =======  =======  =======  ==========================================
+Rank  Slack    Launch   Capture  Shared at  Credit   Share    Plain    Path
+====  =======  =======  =======  =========  =======  =======  =======  ==========================================
+1     +0.0279  3.4620   2.9860   1.4568     0.2017   0.2743   -0.0237  ``fit_pointer`` to ``running_sum[12]``
+2     +0.0451  3.4620   2.9858   1.4568     0.2017   0.2745   -0.0235  ``fit_pointer`` to ``running_sum[4]``
+3     +0.0791  3.4620   2.9974   1.4568     0.2017   0.2629   -0.0358  ``fit_pointer`` to ``running_sum[11]``
+4     +0.0803  3.4620   2.9762   1.4568     0.2017   0.2841   -0.0135  ``fit_pointer`` to ``running_sum[28]``
+5     +0.1006  3.5977   2.8166   1.6421     0.2285   0.5526   0.2835   ``window_1[3]`` to ``exponent_2[5]``
+6     +0.1068  3.4620   2.9762   1.4568     0.2017   0.2841   -0.0134  ``fit_pointer`` to ``running_sum[35]``
+7     +0.1237  3.4620   2.9768   1.4568     0.2017   0.2835   -0.0141  ``fit_pointer`` to ``running_sum[31]``
+8     +0.1405  3.4620   2.9860   1.4568     0.2017   0.2743   -0.0238  ``fit_pointer`` to ``running_sum[22]``
+9     +0.1440  3.4620   2.9771   1.4568     0.2017   0.2832   -0.0144  ``fit_pointer`` to ``running_sum[29]``
+10    +0.1444  3.4620   2.9859   1.4568     0.2017   0.2744   -0.0236  ``fit_pointer`` to ``running_sum[18]``
+====  =======  =======  =======  =========  =======  =======  =======  ==========================================
+
+On the routed worst path the launch clock arrives 0.5833 ns after the capture clock, the credit gives
 back 0.1746 ns, and of the 0.4087 ns left 0.2588 ns is derate and 0.1499 ns real skew. The
 shared pin is ``clkbuf_0_clock_tap13735``, 290 um east of the two gates, which lie 57 um apart.
 The launch branch runs east to x = 2,264 um and back through 12 cell stages that the capture
 branch does not share. The worst report's slack equals sign-off's to four decimals, on the
-flow's extraction and on sign-off's own. At the tree stage of C22 (``cts.odb``, placement
-parasitics) the same path is fifth at +0.1006 ns with 0.2691 ns of derate share, and the four
-worst are the ``fit_pointer`` to ``running_sum`` paths, from an ungated register of the context
-queue to the drift integrator's update gate, at +0.0279 to +0.0803 ns, whose data the repair
-stages later shorten.
+flow's extraction and on sign-off's own. At the tree stage the same path is fifth at +0.1006 ns
+with 0.2691 ns of derate share, and the others are the ``fit_pointer`` to ``running_sum``
+paths, from an ungated register of the context queue to the drift integrator's update gate,
+whose data the repair stages later shorten.
 
 2. Change
 =========
