@@ -466,7 +466,8 @@ uninterrupted ``make signoff`` of commit b246386 begun in a clean checkout with 
 ``build/``, from 00:15:38 to 02:37:27 UTC (2 h 22 min), with exit status 0. Both levels are
 signed off, ``SIGNOFF PASS correlator: 29 passed`` and ``SIGNOFF PASS tracker: 30 passed``, with
 DRC, LVS, antennas and routing clean, and every own check passes. CI (``.ci/run`` with an empty
-home folder) passed on commit 07f4b76 in 613 s, whose build inputs are b246386's.
+home folder) passed on commit 07f4b76 in 613 s and on the release's documents commit 329029c in
+574 s, whose build inputs are b246386's.
 
 Changes:
 

@@ -21,9 +21,9 @@ empty `build/`, 2 h 22 min, exit status 0. `SIGNOFF PASS correlator: 29 passed` 
 PASS tracker: 30 passed`, DRC, LVS, antennas and routing clean, and every own check passes
 (flat timing, the views against flat timing, the flat clock check with its shares, both clock
 checks, the scan flush of every chain, the summed static drop, the channels and the sizes with
-the spare reach). The four-state reset check runs in CI, which passed on commit 07f4b76, whose
-build inputs are b246386's. The figures below come from C24 unless another
-run is named; the release commit differs from b246386 in documents alone.
+the spare reach). The four-state reset check runs in CI, which passed on commit 329029c, whose
+build inputs are b246386's. The figures below come from C24 unless another run is named, and
+the release commit's build inputs equal b246386's.
 
 Changed since release 1.5:
 
@@ -47,8 +47,10 @@ Open, in `signoff/pending`:
 * The top's setup slack at slow is +0.1037 ns (flat +0.104 ns), up from release 1.4's
   +0.0585 ns but under the +0.15 ns aimed at. The worst paths now run from the context queue's
   ungated `fit_pointer` to the drift integrator's `running_sum` behind its update gate, sharing
-  only the tap (0.285 ns of derate share). Two attempts are made: the shared normalizer branch
-  (C24) and the top's repair margin after routing at 0.20 ns (run C25, not signed off at release; its second repair round began at +0.213 ns at the flow's extraction, against C24's +0.055 ns).
+  only the tap (0.285 ns of derate share). Two attempts were made: the shared normalizer
+  branch (C24) and the top's repair margin after routing at 0.20 ns (run C25, not signed off
+  at release; its second repair round began at +0.213 ns at the flow's extraction, against
+  C24's +0.055 ns).
 * The top's hold slack at fast is +0.0661 ns, 0.0033 ns under release 1.4's +0.0694 ns, on a
   path from the drift integrator into a node table, which the new placement left above the
   repair rounds' 0.02 ns margin. Flat hold reads +0.064 ns, as in release 1.4.
