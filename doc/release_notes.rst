@@ -522,9 +522,9 @@ Open items (``signoff/pending``):
 * The top's setup slack at slow is +0.1037 ns, above release 1.4's +0.0585 ns and under the
   +0.15 ns aimed at. Its worst paths run from the context queue's ungated ``fit_pointer`` to the
   drift integrator's ``running_sum`` behind its update gate, which share only the tap. Run C25
-  took the top's repair margin after routing to 0.20 ns and had not reached its sign-off at the
-  release; its second repair round began at +0.213 ns at the flow's extraction, where C24's
-  began at +0.055 ns.
+  took the top's repair margin after routing to 0.20 ns, and its sign-off passed at both levels
+  with the top at +0.2200 ns setup and +0.0659 ns hold; its own checks had not finished when
+  the release was cut.
 * The top's hold slack at fast is +0.0661 ns, 0.0033 ns under release 1.4's, on a path from the
   drift integrator into a node table's data input, left by the new placement above the repair
   rounds' 0.02 ns margin. Flat hold reads +0.064 ns, as in release 1.4.
