@@ -213,7 +213,7 @@ $(call stage,$(1),eco,$(BUILD)/$(1)/eco.odb,\
   flow/rcx.tcl flow/extract.tcl flow/corners.tcl flow/route.mk flow/cts.mk flow/final.mk flow/eco.mk flow/mend.mk flow/top_balance.tcl flow/clock_sinks.tcl,\
   $(call corners,$(1)) INPUT=$(BUILD)/$(1)/route.odb OUTPUT=$(BUILD)/$(1)/eco.odb \
   REPORT_DIR=$(BUILD)/$(1) MAX_UTILIZATION=$($(1)_MAX_UTILIZATION) $($(1)_ECO_SPAN) \
-  OPENROAD="$(OPENROAD)" bash flow/eco_rounds.sh)
+  ECO_SETUP_MARGIN=$($(1)_ECO_SETUP_MARGIN) OPENROAD="$(OPENROAD)" bash flow/eco_rounds.sh)
 
 $(call stage,$(1),final,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.spef \
   $(BUILD)/$(1)/final_slow.spef $(BUILD)/$(1)/final_fast.spef,\
@@ -264,6 +264,7 @@ $(eval $(call stage,tracker,mend,$(BUILD)/tracker/mend.odb,\
   ECO_REPORT=$(BUILD)/tracker/mend/mend.txt OPENROAD="$(OPENROAD)" bash flow/trunk_mend.sh && \
   $(call corners,tracker) INPUT=$(BUILD)/tracker/mend/mend.odb OUTPUT=$(BUILD)/tracker/mend.odb \
   REPORT_DIR=$(BUILD)/tracker/mend MAX_UTILIZATION=$(tracker_MAX_UTILIZATION) ECO_ROUNDS=$(MEND_ROUNDS) \
+  ECO_SETUP_MARGIN=$(tracker_ECO_SETUP_MARGIN) \
   SPAN_REPORT=$(BUILD)/tracker/mend_span.txt SPAN_FAIL=1 OPENROAD="$(OPENROAD)" bash flow/eco_rounds.sh))
 
 # core_clk sink arrivals of the top by class, at the slow and fast corners

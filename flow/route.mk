@@ -42,3 +42,10 @@ export TRUNK_END_ITERATION := 8
 # Timed at the sign-off corners' extraction, so small margins suffice
 export ECO_SETUP_MARGIN := 0.05
 export ECO_HOLD_MARGIN  := 0.02
+
+# Repair stops once every path keeps its margin, so the top signed off
+# within 0.01 ns of 0.05 ns in runs C21 and C22 whatever its clock, and
+# 0.055 ns after the first round of run C24. The top aims at 0.15 ns, so its
+# rounds repair to 0.20 ns. The partition keeps 0.05 ns and its +0.131 ns.
+correlator_ECO_SETUP_MARGIN := 0.05
+tracker_ECO_SETUP_MARGIN    := 0.20
