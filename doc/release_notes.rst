@@ -456,18 +456,18 @@ Release 1.6 is the next base-layer revision. Both levels are laid out again from
 which now hold release 1.5's function: STATUS bit 6, "low confidence seen", as a synthesized
 register, with VERSION 0x00010002 (interface datasheet, sections 6.2 and 6.5). The 1.5 and 1.6
 dies share one register map and its timing. The release is the last commit that changes this
-file. Its build inputs are those of commit b246386. The commits after it change documents, and
-one adds a repair margin of the top that the next takes back, so that the build inputs are
-b246386's again (run C25 builds the margin). Release 1.4 builds from commit 30af953 (run C21) and release 1.5 from commit
+file. Its build inputs are those of commit 5c3437c, and the commits after it change documents
+(one commit took 5c3437c's setting back while C25 ran and the next restored it). Release 1.4 builds from commit 30af953 (run C21) and release 1.5 from commit
 0f0c413 (run C22).
 
-The release was built by run C24 (Clean runs: make signoff from a checkout, section 24), one
-uninterrupted ``make signoff`` of commit b246386 begun in a clean checkout with an empty
-``build/``, from 00:15:38 to 02:37:27 UTC (2 h 22 min), with exit status 0. Both levels are
+The release was built by run C25 (Clean runs: make signoff from a checkout, section 25), one
+uninterrupted ``make signoff`` of commit 5c3437c begun in a clean checkout with an empty
+``build/``, from 01:35:37 to 04:01:44 UTC (2 h 26 min), with exit status 0. Run C24 (section 24), of
+commit b246386, is the same flow with the top's repair rounds at 0.05 ns, and passed as well. Both levels are
 signed off, ``SIGNOFF PASS correlator: 29 passed`` and ``SIGNOFF PASS tracker: 30 passed``, with
 DRC, LVS, antennas and routing clean, and every own check passes. CI (``.ci/run`` with an empty
-home folder) passed on commit 07f4b76 in 613 s and on the release's documents commit 329029c in
-574 s, whose build inputs are b246386's.
+home folder) passed on commit 07f4b76 in 613 s and on commit 329029c in 574 s, whose build
+inputs are b246386's, and on 272ca73 in 706 s, whose build inputs are 5c3437c's.
 
 Changes:
 
@@ -486,18 +486,20 @@ Changes:
   ``abstract`` check references an output's budget on the path's own side (R30, runs V2 and V3).
 * The trunk pass of each repair round ends after eight iterations, since it cannot move the
   routed nets that it keeps (run C23).
+* The top's repair rounds after routing aim at 0.20 ns of setup slack, since repair stops at
+  its margin and left C24's top at +0.1037 ns.
 
-Results of run C24, against release 1.4's run C21:
+Results of run C25, against release 1.4's run C21:
 
 ==========================================  ===================  ====================  ====================
-Item                                        Limit                Run C21 (1.4)         Run C24 (1.6)
+Item                                        Limit                Run C21 (1.4)         Run C25 (1.6)
 ==========================================  ===================  ====================  ====================
 ``make signoff``                            exit status 0        0                     0
 levels signed off                           SIGNOFF PASS         2 of 2                2 of 2
 partition setup (slow), hold (fast)         0 ns                 +0.131, +0.059 ns     +0.131, +0.059 ns
-top setup (slow), hold (fast)               0 ns                 +0.0585, +0.0694 ns   +0.1037, +0.0661 ns
-top hold (slow)                             0 ns                 +0.1889 ns            +0.1598 ns
-flat setup (slow), hold (fast)              0 ns                 +0.059, +0.064 ns     +0.104, +0.064 ns
+top setup (slow), hold (fast)               0 ns                 +0.0585, +0.0694 ns   +0.2200, +0.0659 ns
+top hold (slow)                             0 ns                 +0.1889 ns            +0.1657 ns
+flat setup (slow), hold (fast)              0 ns                 +0.059, +0.064 ns     +0.131, +0.064 ns
 flat core_clk skew, insertion               0.7 ns, 5.1 ns       0.425, 3.121 ns       0.414, 3.120 ns
 top's own skew, clock-pin slew              0.7 ns, 0.4 ns       0.275, 0.317 ns       0.358, 0.300 ns
 views against flat, worst difference        0.025 ns             -0.0247 ns            +0.010 ns
@@ -519,21 +521,18 @@ The plan and its review are in the specification, section 10, and the design rev
 
 Open items (``signoff/pending``):
 
-* The top's setup slack at slow is +0.1037 ns, above release 1.4's +0.0585 ns and under the
-  +0.15 ns aimed at. Its worst paths run from the context queue's ungated ``fit_pointer`` to the
-  drift integrator's ``running_sum`` behind its update gate, which share only the tap. Run C25
-  took the top's repair margin after routing to 0.20 ns and had not reached its sign-off at the
-  release; its second repair round began at +0.213 ns at the flow's extraction, where C24's
-  began at +0.055 ns.
-* The top's hold slack at fast is +0.0661 ns, 0.0033 ns under release 1.4's, on a path from the
-  drift integrator into a node table's data input, left by the new placement above the repair
-  rounds' 0.02 ns margin. Flat hold reads +0.064 ns, as in release 1.4.
+* The top's hold slack at fast is +0.0659 ns, under release 1.4's +0.0694 ns, on the drift integrator's ``running_sum[37]`` into the node table ``gen_table[1]``'s ``A_DIN[15]``,
+  left by the new placement above the repair rounds' 0.02 ns margin. Flat hold reads +0.064 ns.
+
+The top's setup slack at slow, +0.2200 ns, meets the +0.15 ns aimed at, and flat setup reads
++0.131 ns, the partition's own worst path. C24's top, at +0.1037 ns with the 0.05 ns margin,
+is in the run record.
 
 Known weaknesses, though passing:
 
 * The scan outputs' band at shift typical is 1.25 times the residue that the release's views
   read without it (+0.0016 against 0.002 ns), and the released reading keeps 0.0003 ns from the
-  hold rule (run V3).
+  hold rule on C24's top (run V3).
 * The paths into the normalizer's first stage lost 0.046 ns of hold at fast (+0.0512 ns),
   because their launch registers no longer share the gates' old branch.
 * Row slivers narrower than a register are not bounded by the spare reach, and no check holds

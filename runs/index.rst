@@ -91,7 +91,7 @@ V2     correlator  views, abstract check     --         --         --        -- 
 C23    both        top repair (stopped)      -0.047     --         -0.015    0          --     52.2%, 79% top
 C24    both        make signoff PASS         +0.104     0.000      +0.066    0          0      52.2%, 79% top
 V3     correlator  views without band        --         --         --        --         --     6 views
-C25    both        top repair (unfinished)   --         --         --        --         --     52.2%, 79% top
+C25    both        make signoff PASS         +0.220       0.000      +0.066      0          0      52.2%, 79% top
 =====  ==========  ========================  =========  =========  ========  =========  =====  ==============
 
 2. Records

@@ -189,3 +189,9 @@ round and none below the shared buffer, and the mend stage's span check passed w
 sinks from 2.741 to 3.099 ns inside the partitions' 2.719 to 3.133 ns (review row R45). The
 top's own skew is 0.358 ns (release 1.4: 0.275 ns) and the flat skew 0.414 ns, with the shares
 at 0.378, 0.036 and 0.000 ns.
+
+Run C25 repaired the routed top to 0.20 ns instead of 0.05 ns (Clean runs: make signoff from a
+checkout, section 25). Its worst setup paths are the same ``fit_pointer`` group at +0.2200 ns
+(routed, the flow's extraction), with the same shared pin, credit (0.1508 ns) and derate share
+(0.285 ns), so the repair took the margin from their data paths. The normalizer's stage 1 to 2
+path reads +0.2693 ns and its edge and pair readings equal C24's to 0.002 ns.

@@ -19,16 +19,16 @@ tracker,bench_node_cycles,2304
 tracker,bench_result_latency,71
 tracker,bench_steady_from_ns,51882
 tracker,bench_steady_to_ns,427379
-tracker,cell_area_um2,543066
+tracker,cell_area_um2,543170
 tracker,core_area_um2,7.01681e+06
 tracker,die_area_um2,7.06218e+06
 tracker,excepted_endpoints,1278
 tracker,exceptions,17
-tracker,hold_slack_ns,0.066068
+tracker,hold_slack_ns,0.065912
 tracker,max_delays_ns,47.407
 tracker,period_ns,7.407
 tracker,power_mw,177.363
-tracker,setup_slack_ns,0.103672
+tracker,setup_slack_ns,0.219987
 tracker,synth_cells,23016
 tracker,timed_endpoints,18818
-tracker,wire_length_um,2.01909e+06
+tracker,wire_length_um,2.01915e+06
