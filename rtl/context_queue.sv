@@ -55,7 +55,6 @@ module context_queue
     if (!rst_n) begin
       write_pointer     <= '0;
       candidate_pointer <= '0;
-      fit_pointer       <= '0;
     end else begin
       if (ctx_valid) begin
         write_pointer <= advance(write_pointer);
@@ -63,9 +62,16 @@ module context_queue
       if (candidates_done) begin
         candidate_pointer <= advance(candidate_pointer);
       end
-      if (node_done) begin
-        fit_pointer <= advance(fit_pointer);
-      end
+    end
+  end
+
+  // The fit pointer selects the node table address, so a core reset clears
+  // it only at a clock edge, after the reset has dropped the table enables.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fit_pointer <= '0;
+    end else if (node_done) begin
+      fit_pointer <= advance(fit_pointer);
     end
   end
 

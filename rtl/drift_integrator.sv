@@ -110,7 +110,10 @@ module drift_integrator (
     end
   end
 
-  assign tbl_ack = state == RING_ACK;
+  // A write is acknowledged at the edge at which the macro takes it, so that
+  // a core reset can never separate a performed write from its reply. A read
+  // is acknowledged once its word is captured.
+  assign tbl_ack = tbl_write ? (state == RING_ACCESS) : (state == RING_ACK);
 
   // --------------------------------------------------------------------------
   // Node table ports
@@ -127,15 +130,11 @@ module drift_integrator (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      table_enable  <= 4'b0000;
-      table_write   <= 1'b0;
-      ring_port     <= 1'b0;
-      ring_upper    <= 1'b0;
-      store_closure <= 1'b0;
+      table_enable <= 4'b0000;
+      table_write  <= 1'b0;
     end else begin
       table_enable <= 4'b0000;
       table_write  <= 1'b0;
-      ring_port    <= state_next == RING_ACCESS;
       case (state_next)
         STATE_READ : begin
           table_enable[{node[8], 1'b0}] <= 1'b1;
@@ -145,17 +144,26 @@ module drift_integrator (
           table_enable[{node[8], 1'b0}] <= 1'b1;
           table_enable[{node[8], 1'b1}] <= !backward && last_frame;
           table_write                   <= 1'b1;
-          store_closure                 <= !backward && last_frame;
         end
         RING_ACCESS : begin
           table_enable[{tbl_node[8], tbl_slice[1]}] <= 1'b1;
           table_write                               <= tbl_write;
-          ring_upper                                <= tbl_slice[0];
         end
-        default : begin
-          table_write <= 1'b0;
-        end
+        default : ;
       endcase
+    end
+  end
+
+  // The port and mask selects have no reset. A core reset drops only the
+  // enables, and the address, data and mask stay put until the next edge, so
+  // a write cut by the reset can only hit its own word.
+  always_ff @(posedge clk) begin
+    ring_port <= state_next == RING_ACCESS;
+    if (state_next == RING_ACCESS) begin
+      ring_upper <= tbl_slice[0];
+    end
+    if (state_next == WRITE_BACK) begin
+      store_closure <= !backward && last_frame;
     end
   end
 

@@ -125,18 +125,20 @@ module tile_loader (
   // --------------------------------------------------------------------------
   // Ready
   // --------------------------------------------------------------------------
-  // A beat offered with rf_ready high is taken as accepted. A kernel beat
-  // holds the input register for four cycles while its samples pass the
-  // single squarer, so rf_ready drops for three cycles after it. If the
-  // source did not take the offer, the next cycle sees the true count.
+  // A kernel beat holds the input register for four cycles while its samples
+  // pass the single squarer, so rf_ready drops for three cycles after it.
+  // Otherwise rf_ready stays high until a beat is accepted.
   logic [8:0] offered_beat;
   logic [1:0] occupied_next;
   logic       loading_next;
   logic       offered_kernel;
   logic       offered_last;
   logic [1:0] pace;
+  logic       accepted;
   logic       ready_after_offer;
   logic       ready_without_offer;
+
+  assign accepted = rf_valid && rf_ready;
 
   assign offered_beat   = beat_valid ? (node_last_beat ? '0 : ld_beat + 1'b1) : ld_beat;
   assign occupied_next  = occupied + 2'(store) - 2'(slot_release);
@@ -155,8 +157,8 @@ module tile_loader (
       rf_ready <= 1'b1;
       pace     <= '0;
     end else begin
-      rf_ready <= rf_ready ? ready_after_offer : ready_without_offer;
-      if (rf_ready && offered_kernel) begin
+      rf_ready <= accepted ? ready_after_offer : ready_without_offer;
+      if (accepted && offered_kernel) begin
         pace <= 2'd3;
       end else if (pace != 2'd0) begin
         pace <= pace - 1'b1;
