@@ -385,12 +385,6 @@ ci-early: ci-flow tracker-synth
 bench-faults:
 	BUILD=$(BUILD) bash tests/bench_faults/run.sh
 
-# Scan shift through every chain of both levels
-.PHONY: scan-flush
-scan-flush: $(BUILD)/correlator/place.odb $(BUILD)/tracker/place.odb
-	bash tests/scan/run.sh correlator
-	bash tests/scan/run.sh tracker
-
 # Placed cells of each level by kind, from the final layouts
 .PHONY: sizes
 sizes: $(BUILD)/correlator/final.odb $(BUILD)/tracker/final.odb

@@ -95,6 +95,13 @@ handoff-$(PARTITION): $(foreach corner,slow typ fast,$(HANDOFF)/$(PARTITION)/$(P
 .PHONY: handoff
 handoff: handoff-correlator handoff-tracker
 
+# Scan shift through every chain of both levels, on the netlists that are
+# handed off, since every stage after placement still edits the netlist
+.PHONY: scan-flush
+scan-flush: $(HANDOFF)/correlator/correlator.v $(HANDOFF)/tracker/tracker.v
+	bash tests/scan/run.sh correlator $(HANDOFF)/correlator/correlator.v
+	bash tests/scan/run.sh tracker $(HANDOFF)/tracker/tracker.v
+
 # The set built a second time from the same layouts, in a folder of its own,
 # must give equal SHA-256 sums, file for file (review row R18)
 HANDOFF_REPEAT := $(BUILD)/handoff_repeat

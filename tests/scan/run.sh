@@ -3,12 +3,13 @@
 # run.sh : gate-level scan shift flush of one level
 # ============================================================================
 # Usage: tests/scan/run.sh correlator|tracker [netlist.v|database.odb]
+# The default is the level's hand-off netlist.
 
 set -u
 cd "$(dirname "$0")/../.."
 
 level=${1:-}
-input=${2:-build/$level/place.odb}
+input=${2:-build/handoff/$level/$level.v}
 out=${SCAN_OUT:-build/scan}
 cell_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sram_lib=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
