@@ -83,7 +83,8 @@ both high. The source may raise or drop ``rf_valid`` in any cycle, and ``rf_data
 when no beat is accepted. The tracker raises ``rf_ready`` only while a run is active, beats of
 that run remain to be loaded and a kernel and tile buffer is free for them. After each accepted
 kernel beat ``rf_ready`` is low for 3 cycles, because one squarer computes the kernel energy
-from the four samples in turn. A node therefore needs at least 72 x 4 + 432 = 720 cycles of
+from the four samples in turn. Apart from these 3 cycles and a core reset, ``rf_ready`` stays
+high until a beat is accepted. A node therefore needs at least 72 x 4 + 432 = 720 cycles of
 input, well within its 2,304-cycle search time.
 
 3.2 Beat format
@@ -201,7 +202,8 @@ none since the ring reset            0            0
 
 The console therefore learns the outcome of a transfer from the next frame that it sends to the
 station. The reply bit of an incoming frame is not read. A frame whose strobe falls before its
-56th bit, or stays high after it, is passed on but never executed.
+56th bit, or stays high after it, is passed on but never executed. It is not a transfer, so
+the next frame to the station reports the transfer before it.
 
 5.3 Execution
 -------------
@@ -210,7 +212,9 @@ A frame addressed here is executed in the cycle after its last bit, when its str
 address and data and raises its request toward the core domain. The core end performs the
 access and acknowledges, and the four-phase handshake then returns to idle. The handshake must
 return to idle within the 16-cycle gap between frames, which holds for every register and for
-a node table access that waits for the integrator (section 9.1).
+a node table access that waits for the integrator (section 9.1). ``ring_clk`` may stop once
+the handshake has returned to idle, and must run while a frame passes and during every reset
+(section 8.5).
 
 A frame addressed here is dropped, and never performed, in the following cases:
 
@@ -459,8 +463,9 @@ release. A shorter reset is not supported.
 ------------------------------
 
 The ring domain leaves reset at the second rising edge of ``ring_clk`` at which ``ring_rst_n``
-is sampled high. A frame whose first bit is sampled at the next rising edge is received and
-executed normally.
+is sampled high. A frame whose first bit is sampled at that second edge, or earlier, is not
+received. A frame whose first bit is sampled at the next rising edge is received and executed
+normally.
 
 After a core reset the ring end of the crossing is released two or three ``ring_clk`` cycles
 after ``core_rst_n`` rises. A frame whose first bit arrives 4 or more ``ring_clk`` cycles after
@@ -476,14 +481,15 @@ presents it.
 9.1 Node table access against the integrator
 --------------------------------------------
 
-The drift integrator updates a node by a read-modify-write of its two 64-bit table words. A ring
-access to NODE_STATE is performed between two such updates and is atomic against them. When both
-address the same node the order is free. A ring write either precedes the update and is used
-by it, or follows it and overwrites it. A ring read returns the state either before or after
-the update, never a mix. The four slices of a node are separate transfers, so a node read
-slice by slice during a run can mix states of two frames. The integrator writes back only
-running and, at frame N of the forward pass, closure. It never writes start. The ring waits
-at most one node update (a few cycles) for the table.
+The drift integrator updates a node by a read-modify-write of its two 64-bit table words, which
+it writes before the node's result becomes valid. A ring access to NODE_STATE is performed
+between two such updates and is atomic against them. When both address the same node the order
+is free. A ring write either precedes the update and is used by it, or follows it and
+overwrites it. A ring read returns the state either before or after the update, never a mix.
+The four slices of a node are separate transfers, so a node read slice by slice during a run
+can mix states of two frames. The integrator writes back only running and, at frame N of the
+forward pass, closure. It never writes start. The ring waits at most one node update (a few
+cycles) for the table.
 
 9.2 START while running
 -----------------------
@@ -514,11 +520,11 @@ is lost, duplicated or reordered.
 ---------------------------------
 
 When ``rf_valid`` is low the loader waits at whatever beat it has reached. A node is committed
-only when all 504 of its beats have been accepted. If that is not the case when the current
-node reaches its last kernel row, the search engine finishes the current node and waits at
-the boundary. With the engine idle and the result port ready, a node starts a fixed number of
-cycles after its last beat is accepted, as given in the Speckle tracker specification,
-section 3.4. Starvation delays results but never changes them.
+only when all 504 of its beats have been accepted. If that is not the case at the commit check
+(Speckle tracker specification, section 3.3), the search engine finishes the current node and
+waits at the boundary. With the engine idle and the result port ready, a node starts a fixed
+number of cycles after its last beat is accepted, as given in the Speckle tracker
+specification, section 3.4. Starvation delays results but never changes them.
 
 10. Scan
 ========

@@ -93,12 +93,15 @@ LANES       GROUPS  Node cycles  Lanes unused in the last group
 3.3 Node boundary
 -----------------
 
-The next node is committed at the start of the current node's last kernel row, 32 cycles before
-its last reference sample. The commit needs the next node's kernel and all four of its tiles
-loaded, and an unreserved entry in the result buffer. From the commit on, the window owns the
-next node's tiles and prefetches their first row, so the next node starts in the cycle after the
-last reference sample of the current one, with no bubble. If the commit check fails, the search
-engine finishes the current node and waits at the boundary, never inside a node.
+The commit check is made 38 cycles before the current node's last reference sample is
+multiplied. The next node starts without a bubble if its last RF beat is accepted at least 39
+cycles, and the result that frees its entry at least 38 cycles, before that product. Otherwise
+it starts 4 cycles after the boundary at the earliest. The commit needs the next node's kernel
+and all four of its tiles loaded, and an unreserved entry in the result buffer. From the commit
+on, the window owns the next node's tiles and prefetches their first row, so the next node
+starts in the cycle after the last reference sample of the current one, with no bubble. If the
+commit check fails, the search engine finishes the current node and waits at the boundary,
+never inside a node.
 
 At commit each node takes its context, which travels with it to the result: node index, pass,
 first frame (f = 1), last frame (f = N), the frame ratio (section 5.8), the kernel energy Ek and
@@ -120,7 +123,8 @@ which the node's last RF beat is accepted. The search engine waits if it could s
 The last product then falls LAST_PRODUCT_DELAY = 2,319 cycles after that beat, and the testbench
 measures
 
-  result_latency = (cycle in which ``res_valid`` rises) - (cycle of the last beat) - 2,319.
+  result_latency = (first rising edge of ``core_clk`` at which ``res_valid`` is sampled high) -
+  (edge at which the last beat is accepted) - 2,319.
 
 Only the last pass lies on this path, because the candidates of each earlier pass are unloaded
 and normalized during the following pass (288 cycles for at most 32 candidates). The budget is
