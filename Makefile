@@ -368,6 +368,7 @@ ci: ci-tests ci-signoff ci-flow ci-early ci-floorplan
 ci-tests:
 	python3 -m pytest -q tests
 	bash tests/xcheck/run.sh
+	bash tests/node_table/run.sh
 
 # Each sign-off run gets its own folder, since a run empties it first
 ci-signoff:
