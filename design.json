@@ -56,7 +56,7 @@
       "+test=flat",
       "+test=registers",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+3 +watchdog_us=8000",
       "+test=reset_ring +verilator+rand+reset+2 +verilator+seed+5",
       "+test=workload"
     ]

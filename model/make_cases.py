@@ -56,13 +56,19 @@ OP_EDGE_CLEAR    = 0x1E
 OP_EDGE_START    = 0x1F
 OP_EDGE_CUT      = 0x20
 OP_EDGE_LOADER   = 0x21
+OP_LOAD_TIME     = 0x22
+OP_REPLY_SWEEP   = 0x23
 
-CORE_RESETS      = (OP_CORE_SWEEP, OP_CORE_RESET_AT, OP_TEST_MODE, OP_CORE_PULSE)
+CORE_RESETS      = (OP_CORE_SWEEP, OP_CORE_RESET_AT, OP_TEST_MODE, OP_CORE_PULSE, OP_REPLY_SWEEP)
 
 RF_GREEDY        = 0
 RF_JUST_IN_TIME  = 1
 RF_RANDOM        = 2
 RF_PAUSE         = 3
+RF_CADENCE       = 4
+
+CADENCE_KERNEL   = 0
+CADENCE_LAST     = 1
 
 RES_ALWAYS       = 0
 RES_RANDOM       = 1
@@ -626,6 +632,11 @@ def case_coordinates():
 # Back-pressure and starvation
 # =============================================================================
 
+# A node takes 72 kernel beats 4 cycles apart and then 432 search beats, so a source that offers
+# each beat as soon as it may be taken loads it in 720 cycles. A source that offers the last beat
+# one cycle in two from the cycle after the beat before it may hold it back one cycle more.
+LOAD_CYCLES      = model.KERNEL_BEATS * 4 + model.SEARCH_BEATS
+
 
 def case_backpressure():
     case = Case("backpressure", 15)
@@ -675,6 +686,22 @@ def case_backpressure():
     case.run(0, replay(late))
     case.op(OP_INTERVAL, 1, model.NODE_CYCLES + 1, 0)
     case.finish_run_checks()
+    case.op(OP_RF_MODE, RF_GREEDY)
+
+    # kernel beats offered one cycle in four at each phase, then the run's last beat one cycle in two.
+    # A core reset ahead of each run keeps a run that never ends from holding up the next.
+    pair = replay([case.dataset(*speckle(case.rng, random_shift(case.rng), noise=20.0))])
+    cadences = [(4, phase, CADENCE_KERNEL, LOAD_CYCLES) for phase in range(4)]
+    cadences += [(2, phase, CADENCE_LAST, LOAD_CYCLES + (phase == 0)) for phase in range(2)]
+    for period, phase, scope, last_limit in cadences:
+        case.core_pulse()
+        case.configure(1, 1)
+        case.op(OP_RF_MODE, RF_CADENCE, period, phase | (scope << 8))
+        case.run(0, pair, timeout=6 * model.NODE_CYCLES)
+        case.op(OP_LOAD_TIME, LOAD_CYCLES, last_limit)
+        case.read(ADDR_STATUS, STATUS_DONE, 0x03)
+        case.read(ADDR_RESULTS, len(pair))
+        case.read(ADDR_VERSION, model.VERSION)
     case.op(OP_RF_MODE, RF_GREEDY)
     case.flush()
     return case
@@ -841,6 +868,16 @@ def case_reset_core():
     case.configure(node_count, frames)
     case.run(0, replay(forward))
     case.finish_run_checks()
+
+    # core reset in each core cycle of a NODE_STATE write, from 2 ring cycles before its last bit to 10
+    # after. The write's reply must agree with the word read back.
+    node, slice_index, passes = 5, 0, 3
+    cycles = math.ceil(12 * RING_PERIOD_NS / CORE_PERIOD_NS)
+    case.op(OP_REPLY_SWEEP, node_state_address(node, slice_index), passes, cycles)
+    case.tracker.forget(node)
+    case.node_count, case.cycle_frames, case.threshold = 1, 1, 0
+    case.read(ADDR_NODE_COUNT, 1)
+    case.read(ADDR_STATUS, 0)
     case.flush()
     return case
 

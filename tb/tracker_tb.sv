@@ -13,6 +13,7 @@ module tracker_tb;
   // ==========================================================================
 
   localparam int          NODE_BEATS      = 504;
+  localparam int          KERNEL_BEATS    = 72;
   localparam int          DATA_WORDS      = 64 * NODE_BEATS;
   localparam int          SEQUENCE_WORDS  = 4096;
   localparam int          EXPECT_WORDS    = 4096;
@@ -65,11 +66,18 @@ module tracker_tb;
   localparam int OP_EDGE_START    = 'h1F;
   localparam int OP_EDGE_CUT      = 'h20;
   localparam int OP_EDGE_LOADER   = 'h21;
+  localparam int OP_LOAD_TIME     = 'h22;
+  localparam int OP_REPLY_SWEEP   = 'h23;
 
   localparam int RF_GREEDY        = 0;
   localparam int RF_JUST_IN_TIME  = 1;
   localparam int RF_RANDOM        = 2;
   localparam int RF_PAUSE         = 3;
+  localparam int RF_CADENCE       = 4;
+
+  // beats that an RF_CADENCE source holds back between its offers
+  localparam int CADENCE_KERNEL   = 0;
+  localparam int CADENCE_LAST     = 1;
 
   localparam int RES_ALWAYS       = 0;
   localparam int RES_RANDOM       = 1;
@@ -188,6 +196,19 @@ module tracker_tb;
   int     late_entry     = -1;
   int     late_beat      = 0;
   int     late_offset    = 0;
+  int     cadence_period = 4;
+  int     cadence_phase  = 0;
+  int     cadence_scope  = CADENCE_KERNEL;
+  longint first_beat_cycle [SEQUENCE_WORDS];
+
+  // rf_ready rule
+  bit     run_open       = 1'b0;
+  longint open_cycle     = 0;
+  longint kernel_cycle   = 0;
+  longint beat_taken     = 0;
+  int     refused        = 0;
+  int     refused_total  = 0;
+  int     offers_due     = 0;
 
   // result sink
   int     res_mode       = RES_ALWAYS;
@@ -310,11 +331,32 @@ module tracker_tb;
     return data_mem[dataset * NODE_BEATS + source_beat];
   endfunction
 
+  // A held beat is offered only in the cycles origin + k x period + phase. For the kernel beats the
+  // origin is the run's first cycle with rf_ready high, for the run's last beat it is the cycle that
+  // took the beat before it.
+  function automatic bit cadence_due();
+    longint origin;
+    if (cadence_scope == CADENCE_KERNEL) begin
+      if (source_beat >= KERNEL_BEATS)
+        return 1'b1;
+      if (!run_open)
+        return 1'b0;
+      origin = open_cycle;
+    end else begin
+      if (source_node != segment_nodes - 1 || source_beat != NODE_BEATS - 1)
+        return 1'b1;
+      origin = beat_taken;
+    end
+    return (cycle + 1 - origin) % cadence_period == longint'(cadence_phase);
+  endfunction
+
   function automatic bit beat_due();
     longint first_product;
     longint due;
     if (rf_mode == RF_RANDOM)
       return random_below(100) < rf_param;
+    if (rf_mode == RF_CADENCE)
+      return cadence_due();
     if (rf_mode != RF_JUST_IN_TIME || source_node == 0)
       return 1'b1;
     first_product = last_beat_cycle[0] + FIRST_PRODUCT_DELAY;
@@ -346,6 +388,31 @@ module tracker_tb;
     if (late_entry < 1 || source_node != late_entry || source_beat != late_beat)
       return 1'b0;
     return cycle + 1 < last_beat_cycle[late_entry - 1] + late_offset;
+  endfunction
+
+  // A beat offered while the run is open, beats remain and a buffer is free must be taken, except in
+  // the 3 cycles after a kernel beat. A buffer is surely free once at most one loaded node has not
+  // delivered its result, because a node leaves its buffer when its search ends.
+  function automatic void check_offer();
+    if (!run_open || source_stale || !segment_armed || source_node >= segment_nodes)
+      return;
+    if (source_node - results_done > 1 || cycle - kernel_cycle <= 3)
+      return;
+    offers_due++;
+    if (rf_ready)
+      return;
+    refused++;
+    refused_total++;
+    if (refused == 1)
+      fail($sformatf("rf_ready low for an offered beat: stream node %0d beat %0d, %0d cycles after the run opened, %0d after the last beat taken",
+                     source_node, source_beat, cycle - open_cycle, cycle - beat_taken));
+  endfunction
+
+  function automatic void close_offers();
+    if (refused > 1)
+      $display("rf_ready: %0d offered beats refused in that run", refused);
+    refused  = 0;
+    run_open = 1'b0;
   endfunction
 
   // Outside a run the source keeps offering unrelated beats, so that any beat taken early shows
@@ -527,6 +594,14 @@ module tracker_tb;
         fail("rf_ready high after core reset before START");
       if (rf_ready)
         ready_edge = cycle;
+      if (rf_ready && segment_armed && !source_stale && !run_open) begin
+        run_open     = 1'b1;
+        open_cycle   = cycle;
+        kernel_cycle = cycle - 4;
+        beat_taken   = cycle;
+      end
+      if (rf_valid)
+        check_offer();
       if (rf_valid && rf_ready)
         beat_edge = cycle;
       if (rf_valid && rf_ready) begin
@@ -534,12 +609,19 @@ module tracker_tb;
           fail("RF beat accepted before START");
         else if (!segment_armed || source_node >= segment_nodes)
           fail($sformatf("RF beat accepted beyond the %0d nodes of the run", segment_nodes));
-        else if (source_beat == NODE_BEATS - 1) begin
-          last_beat_cycle[source_node] = cycle;
-          source_node++;
-          source_beat = 0;
-        end else begin
-          source_beat++;
+        else begin
+          beat_taken = cycle;
+          if (source_beat < KERNEL_BEATS)
+            kernel_cycle = cycle;
+          if (source_beat == 0)
+            first_beat_cycle[source_node] = cycle;
+          if (source_beat == NODE_BEATS - 1) begin
+            last_beat_cycle[source_node] = cycle;
+            source_node++;
+            source_beat = 0;
+          end else begin
+            source_beat++;
+          end
         end
       end
 
@@ -592,6 +674,7 @@ module tracker_tb;
   endtask
 
   task automatic arm_segment();
+    close_offers();
     segment_first  = next_first;
     segment_nodes  = next_nodes;
     segment_expect = next_expect;
@@ -741,6 +824,7 @@ module tracker_tb;
   // ==========================================================================
 
   task automatic core_reset_begin();
+    close_offers();
     core_rst_n    = 1'b0;
     start_pending = 1'b1;
     source_stale  = 1'b1;
@@ -859,6 +943,8 @@ module tracker_tb;
                        offset, value, scratch_old, scratch_new));
       if (write_done && value != scratch_new)
         fail($sformatf("core sweep step %0d: write reported done but not performed", step));
+      if (!write_done && value == scratch_new)
+        fail($sformatf("core sweep step %0d (offset %0.1f ns): write reported dropped but performed", step, offset));
       if (offset <= -490.0 && (!write_done || value != scratch_new))
         fail($sformatf("core sweep step %0d: frame ending %0.1f ns after the release was not performed",
                        step, -offset - RESET_NS));
@@ -871,6 +957,108 @@ module tracker_tb;
       ring_read(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF);
     end
     $display("core reset sweep: %0d steps, write performed %0d, dropped %0d", steps, performed, dropped);
+  endtask
+
+  // Core reset of the minimum length over a NODE_STATE write, asserted in the middle of each core
+  // cycle in turn from 2 ring cycles before the edge that samples the frame's last bit. The phase
+  // between the clocks moves from one write to the next.
+  task automatic reply_sweep(input logic [13:0] address, input int passes, input int cycles);
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] reply;
+    logic [31:0] value;
+    bit          write_done;
+    bit          read_done;
+    real         last_bit;
+    real         offset;
+    real         first_bad;
+    real         last_bad;
+    int          completed;
+    int          dropped;
+    int          lost_reply;
+    int          lost_write;
+    int          other;
+    int          bad;
+    completed  = 0;
+    dropped    = 0;
+    lost_reply = 0;
+    lost_write = 0;
+    other      = 0;
+    first_bad  = 0.0;
+    last_bad   = 0.0;
+    old_word   = 32'h6C00_0000;
+    ring_write(address, old_word);
+    for (int pass = 0; pass < passes; pass++) begin
+      for (int step = 1; step <= cycles; step++) begin
+        new_word = {8'h6D, 12'(pass), 12'(step)};
+        ring_align();
+        last_bit = $realtime + 2240.0;
+        fork
+          ring_transfer(1'b1, address, new_word);
+          begin
+            #(2240.0 - 2.0 * RING_PERIOD);
+            repeat (step) @(posedge core_clk);
+            #(core_period / 2.0);
+            offset = $realtime - last_bit;
+            core_reset_pulse();
+          end
+        join
+
+        // the write's reply comes with the next frame, the word with the one after
+        repeat (5) @(negedge ring_clk);
+        reply_check = 1'b0;
+        ring_read(address);
+        write_done  = last_reply_done;
+        reply       = last_reply_data;
+        reply_check = 1'b0;
+        ring_read(14'h0000, DIE_VERSION, 32'hFFFF_FFFF);
+        read_done = last_reply_done;
+        value     = last_reply_data;
+
+        bad = lost_reply + lost_write + other;
+        if (!read_done)
+          fail($sformatf("reply sweep: core reset %0.1f ns after the write's last bit: read-back dropped", offset));
+        else if (write_done && value == new_word)
+          completed++;
+        else if (!write_done && value == old_word)
+          dropped++;
+        else if (!write_done && value == new_word)
+          lost_reply++;
+        else if (write_done && value == old_word)
+          lost_write++;
+        else
+          other++;
+        if (lost_reply + lost_write + other != bad) begin
+          if (bad == 0) begin
+            first_bad = offset;
+            last_bad  = offset;
+            fail($sformatf("reply sweep: core reset %0.1f ns after the write's last bit: reply %0d, word %08h (old %08h, written %08h)",
+                           offset, write_done, value, old_word, new_word));
+          end
+          if (offset < first_bad)
+            first_bad = offset;
+          if (offset > last_bad)
+            last_bad = offset;
+        end
+        if (reply != 32'h0)
+          fail($sformatf("reply sweep: core reset %0.1f ns after the write's last bit: write replied with data %08h",
+                         offset, reply));
+        if (read_done && (value == new_word || value == old_word)) begin
+          old_word = value;
+        end else begin
+          old_word = 32'h6C00_0000;
+          ring_write(address, old_word);
+        end
+      end
+    end
+    bad = lost_reply + lost_write + other;
+    $display("reply sweep: %0d core resets, one in each core cycle from %0.1f ns before the write's last bit, in %0d passes: %0d completed with the new word, %0d dropped with the old, %0d dropped with the new, %0d completed with the old, %0d other",
+             passes * cycles, 2.0 * RING_PERIOD, passes, completed, dropped, lost_reply, lost_write, other);
+    if (bad != 0)
+      fail($sformatf("reply sweep: %0d of %0d replies disagree with the word, resets from %0.1f to %0.1f ns after the last bit",
+                     bad, passes * cycles, first_bad, last_bad));
+    if (completed == 0 || dropped == 0)
+      fail("reply sweep: the write was never both performed and dropped");
   endtask
 
   // Ring reset swept over every phase of a ring transfer while the core runs
@@ -1109,6 +1297,20 @@ module tracker_tb;
       fail($sformatf("result %0d follows result %0d by %0d cycles, expected at most %0d", index, index - 1,
                      interval, most));
   endtask
+
+  // Load time of each node, counting the cycles that take its first and its last beat. The run's last
+  // node has a limit of its own.
+  function automatic void check_load_time(input int limit, input int last_limit);
+    longint cycles;
+    int     allowed;
+    for (int n = 0; n < source_node && n < segment_nodes; n++) begin
+      cycles  = last_beat_cycle[n] - first_beat_cycle[n] + 1;
+      allowed = (n == segment_nodes - 1) ? last_limit : limit;
+      $display("stream node %0d loaded in %0d cycles", n, cycles);
+      if (cycles > allowed)
+        fail($sformatf("stream node %0d loaded in %0d cycles, limit %0d", n, cycles, allowed));
+    end
+  endfunction
 
   // ==========================================================================
   // Low-confidence flag
@@ -1487,6 +1689,11 @@ module tracker_tb;
             late_entry  = -1;
             if (rf_mode == RF_JUST_IN_TIME && b != 0)
               jit_lead = int'(b);
+            if (rf_mode == RF_CADENCE) begin
+              cadence_period = int'(b);
+              cadence_phase  = int'(c[7:0]);
+              cadence_scope  = int'(c[15:8]);
+            end
           end
         end
         OP_RES_MODE: begin
@@ -1530,6 +1737,8 @@ module tracker_tb;
         OP_EDGE_LOADER:   edge_loader(int'(a), b, c);
         OP_CORE_PULSE:    core_pulse(int'(a), b, c);
         OP_RING_PULSE:    ring_pulse(int'(a), b, c);
+        OP_LOAD_TIME:     check_load_time(int'(a), int'(b));
+        OP_REPLY_SWEEP:   reply_sweep(a[13:0], int'(b), int'(c));
         default:          fail($sformatf("unknown script operation %0h at line %0d", op, pc));
       endcase
     end
@@ -1600,12 +1809,14 @@ module tracker_tb;
     repeat (8) @(negedge ring_clk);
 
     run_script();
+    close_offers();
 
     if (segment_armed && results_done != segment_nodes)
       fail($sformatf("run ended with %0d of %0d results", results_done, segment_nodes));
     $display("test %s: %0d results checked, %0d ring transfers", test_name, results_total, ring_transfers);
     $display("test %s: STATUS bit 6 checked on %0d reads, %0d near a result allowed either value", test_name,
              low_checked, low_either);
+    $display("test %s: %0d offered beats due to be taken, %0d refused", test_name, offers_due, refused_total);
     if (same_edge_clears != 0)
       $display("test %s: %0d clears at the edge that took a low-confidence result", test_name, same_edge_clears);
     if (alternative_seen)
