@@ -14,7 +14,9 @@ that commit, a fifth (rows R19 and R20) read release 1.1's documents and records
 to R23) read release 1.2's, a seventh (rows R24 to R27) read release 1.3's, and an eighth (rows R28 to R30) read release
 1.4's. Rows R31 to R38 come from the review of metal-only change 1's plan, and from its bench.
 A ninth round (rows R39 to R43) read release 1.5 at its release commit, and rows R44 to R51
-come from the review of release 1.6's plan (Speckle tracker: specification, section 10). Every
+come from the review of release 1.6's plan (Speckle tracker: specification, section 10). Rows
+R52 to R55 are faults of the release 1.6 RTL and flow, shown by simulation and by reading the
+flow, and fixed in the repaired 1.6 layout. Every
 fault below was shown with its failing case. R28 to R30 lay in the base layers or in the
 partition's views, so they stayed open through the metal-only change and were closed by
 release 1.6, which lays both levels out again; every other fault is fixed in the
@@ -420,6 +422,28 @@ run by make outside it.
 |       | chain register, and the flag's budget took   |          | at 0.44 ns as the timer reads it at slow;    |                                |
 |       | 0.4 ns of setup where the stage budget took  |          | the stage budget is 5.99 ns.                 |                                |
 |       | 0.30 ns for the same cell.                   |          |                                              |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R52   | rf_ready fell after every cycle in which it  | high     | The next rf_ready and the kernel pace are    | Bench run backpressure (four   |
+|       | was high, taken or not, so a source offering |          | chosen from the acceptance (rf_valid and     | phases, both last-beat phases) |
+|       | kernel beats one cycle in four at another    |          | rf_ready). The datasheet states that         | and the rule checked on every  |
+|       | phase, or the run's last beat one cycle in   |          | rf_ready otherwise stays high until a beat   | offer of every run; fault copy |
+|       | two, was never served and the run hung.      |          | is accepted.                                 | ready_from_offer.              |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R53   | A NODE_STATE write was acknowledged two      | medium   | A write's acknowledge is raised in the cycle | Bench run reset_core (reply    |
+|       | edges after the macro took it, so a core     |          | whose ending edge writes the macro. Register | sweep against a read-back);    |
+|       | reset between the two replied a performed    |          | writes already acknowledge at their own      | fault copy late_write_ack.     |
+|       | write as dropped (6 of 195 resets).          |          | edge, and reads have no effect.              |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R54   | A core reset cleared the selects of the node | medium   | Those selects carry no reset, and            | Unit test tests/node_table,    |
+|       | tables' address, data and mask (ring_port,   |          | fit_pointer is cleared at a clock edge, so a | run in CI.                     |
+|       | ring_upper, store_closure, fit_pointer) at   |          | reset drops only the enables.                |                                |
+|       | the same moment as their enables, so a write |          |                                              |                                |
+|       | cut by the reset could land in another       |          |                                              |                                |
+|       | node's word.                                 |          |                                              |                                |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| R55   | The scan flush read each level's placed      | medium   | make signoff flushes every chain of each     | The scan flush of the release  |
+|       | database, though every later stage edits the |          | level's hand-off netlist, written from the   | run.                           |
+|       | netlist that carries the chains.             |          | final database.                              |                                |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 
 2. Budgets rechecked
