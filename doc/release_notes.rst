@@ -539,3 +539,74 @@ Known weaknesses, though passing:
   the spare share to the final cell area beyond the stage's cap of twice the floorplan's count.
 * The default mutant draw still places no mutant in the flag's terms; the hand-edited copies
   stand in for it.
+
+12. Release 1.6, second layout
+==============================
+
+The release 1.6 die is laid out a second time, with three repairs in the top's RTL and one in
+the flow. It replaces the first 1.6 layout (commit 0babb64, run C25). The partition's RTL does
+not change, and neither do the register map, its timing or VERSION 0x00010002. The release is
+the last commit that changes this file, and its build inputs are those of commit 4b54a13.
+
+The release was built by run C27 (Clean runs: make signoff from a checkout, section 27), one
+uninterrupted ``make signoff`` of commit 4b54a13 begun in a clean checkout with an empty
+``build/``, with exit status 0. Run C26 (section 26) built the same inputs as a trial and gave
+the same layouts. Both levels are signed off, ``SIGNOFF PASS correlator: 29 passed`` and
+``SIGNOFF PASS tracker: 30 passed``, with DRC, LVS, antennas and routing clean, and every own
+check passes. CI (``.ci/run`` with an empty home folder) passed on commit 4b54a13 in 682 s.
+
+Changes (review rows R52 to R55, Speckle tracker: repairs of the release 1.6 top):
+
+* ``rf_ready`` and the kernel pace follow the acceptance (``rf_valid`` and ``rf_ready``), so a
+  beat that is offered but not taken no longer drops ``rf_ready``. A source offering one cycle
+  in four, or the run's last beat one cycle in two, was locked out before.
+* A ring write to a node table is acknowledged in the cycle whose ending edge writes the
+  macro, so a core reset between the write and its acknowledge can no longer reply a
+  performed write as dropped.
+* A core reset drops only the node tables' enables. The selects of their address, data and
+  mask carry no reset, and the fit pointer is cleared at a clock edge.
+* ``make signoff`` flushes every scan chain of each level's hand-off netlist, which the stages
+  after placement still edit, instead of the placed database's.
+* The testbench checks the ``rf_ready`` rule on every offered beat and holds new sections in
+  ``backpressure`` (sources at every phase) and ``reset_core`` (a reply sweep against a
+  read-back). Two more hand-edited RTL copies fail it. A unit test holds the node tables' pins
+  through a late core reset.
+
+Results of run C27, against the first 1.6 layout's run C25:
+
+==========================================  ===================  ====================  ====================
+Item                                        Limit                Run C25               Run C27
+==========================================  ===================  ====================  ====================
+``make signoff``                            exit status 0        0                     0
+levels signed off                           SIGNOFF PASS         2 of 2                2 of 2
+partition setup (slow), hold (fast)         0 ns                 +0.131, +0.059 ns     +0.131, +0.059 ns
+top setup (slow), hold (fast)               0 ns                 +0.2200, +0.0659 ns   +0.2225, +0.0497 ns
+top hold (slow)                             0 ns                 +0.1657 ns            +0.0961 ns
+``rf_valid`` to ``rf_ready`` setup (slow)   0 ns                 --                    +1.704 ns
+flat setup (slow), hold (fast)              0 ns                 +0.131, +0.064 ns     +0.131, +0.050 ns
+flat core_clk skew, insertion               0.7 ns, 5.1 ns       0.414, 3.120 ns       0.434, 3.025 ns
+top's own skew, clock-pin slew              0.7 ns, 0.4 ns       0.358, 0.300 ns       0.370, 0.275 ns
+views against flat, worst difference        0.025 ns             +0.010 ns             +0.009 ns
+scan flush                                  every chain          32 of 32 (placed)     32 of 32 (hand-off)
+bench runs of the top                       pass                 12 of 12              12 of 12
+hand-edited RTL copies failing the bench    every copy           8 of 8                10 of 10
+spare cells, top                            1%, at most 2%       429, 1.32%            429, 1.34%
+worst register to its spare cluster         270 um               251.3 um              255.2 um
+placed cells, block                         reported             135,098               134,736
+hand-off set built twice, equal sums        34 of 34             34 of 34              34 of 34
+==========================================  ===================  ====================  ====================
+
+Open items (``signoff/pending``):
+
+* The top's hold slack at fast is +0.0497 ns, under release 1.4's +0.0694 ns, on the drift
+  integrator's ``running_sum[0]`` into the node table ``gen_table[2]``'s ``A_DIN[0]``, left by
+  the new placement above the repair rounds' 0.02 ns margin. Flat hold reads +0.050 ns.
+
+Known weaknesses, though passing:
+
+* The testbench cannot see the loader's buffers, so it judges ``rf_ready`` only while at most
+  one loaded node has no result. The reply sweep runs with no tracking run active.
+* The unit test's enable lag (0.5 ns) and reset lead (0.3 ns) are chosen values, not read from
+  the layout.
+* The scan outputs' band at shift typical is narrow (run V3), and row slivers narrower than a
+  register are not bounded by the spare reach.

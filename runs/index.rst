@@ -92,6 +92,9 @@ C23    both        top repair (stopped)      -0.047     --         -0.015    0  
 C24    both        make signoff PASS         +0.104     0.000      +0.066    0          0      52.2%, 79% top
 V3     correlator  views without band        --         --         --        --         --     6 views
 C25    both        make signoff PASS         +0.220       0.000      +0.066      0          0      52.2%, 79% top
+C26    both        make signoff PASS         +0.222     0.000      +0.050    0          0      52.2%, 79% top
+C27    both        make signoff PASS         +0.222     0.000      +0.050    0          0      52.2%, 79% top
+F2     tracker     testbench, RTL copies     --         --         --        --         --     --
 =====  ==========  ========================  =========  =========  ========  =========  =====  ==============
 
 2. Records
@@ -153,6 +156,10 @@ C25    both        make signoff PASS         +0.220       0.000      +0.066     
 * ``view_band.rst``: the scan outputs' hold reading traced to its pieces, the bands by mode and
   corner (V2), and the release run's views without a band (V3). C23 to C25 are in
   ``clean_run.rst``, sections 23 to 25.
+* ``repairs_16.rst``: the rf_ready lock-out, the late write acknowledge, the node tables'
+  selects under a core reset and the scan flush of the hand-off netlists, with the tests
+  before and after the mends and the hand-edited copies that keep them (F2). C26 and C27 are
+  in ``clean_run.rst``, sections 26 and 27.
 
 R7 and R8 are sign-off runs of R5's partition layout against the limits with the
 ``die_area_um2`` goals, R7 on the RTL before the result buffer's change and R8 on the RTL after
